@@ -1,0 +1,437 @@
+=====================================================
+Ammannia-VCE vector compress/expand unit: specification
+=====================================================
+
+1. Design
+=========
+
+The unit packs the mask-active elements of a register group into
+consecutive slots (compress) and spreads packed elements back to the
+active positions (expand). It takes one 1,024-bit source beat per cycle
+at 1.0 GHz in ASAP7 and is built as two levels. The lane tile
+(``vce_tile``) handles one 128-bit lane and is hardened once and placed
+eight times. The top (``vce_top``) holds the global prefix, the write
+and read pointers, the registered spine, the source window for expand,
+the micro-op sequencer and the AXI4-Lite registers. The ports, the
+registers and the function seen at them are given in the interface
+document (doc/interface.rst), which this document does not repeat.
+
+A row flows from the register banks into the tiles, up to the top,
+back down over the spine and out to the banks. In compress each tile
+counts and compacts its own active bytes and sends the packed chunk
+and its byte count north. The top computes each tile's destination
+offset from the eight counts and the running write pointer, and
+registers the eight chunks with their offsets and counts on the spine.
+Each tile takes off the spine the packed bytes that land in its
+16-byte slice of the destination and writes them to its bank at once,
+with byte enables. Bytes that land in the next destination row wait
+one cycle in the carry-over register and are merged with that row's
+next bytes.
+
+In expand each tile counts the active bytes of its mask and sends the
+count north. The top computes each tile's source offset from the counts
+and the running read pointer. It keeps a window of two packed source
+rows, one in its own registers and one in the tiles' up registers, and
+puts on the spine the 128 source bytes that start at the read pointer.
+Each tile rotates the spine by its offset and spreads the packed bytes
+to its active positions.
+
+All counts, offsets and pointers are in bytes.
+
+2. Pipeline
+===========
+
+2.1 Stages
+----------
+
+The stages of one row are given in the table below. Cycle 1 is the
+row's read cycle (interface, section 3.4). A row starts in cycle 2 when
+every lane's queues hold its beats. The cycle numbers are those of a
+row that is not held.
+
+.. list-table:: Pipeline of one row
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - Cycle
+     - Level
+     - Work
+   * - 1
+     - tile
+     - Data and mask beats enter the lane's data queue and mask queue. The top counts the handshakes of every lane and registers the start of the row (``ctl_start``) with its mode, width and first-row flag.
+   * - 2
+     - tile
+     - The mask beat is popped. Element mask to byte mask by SEW, population count, and the local prefix of every byte. In compress the data beat is popped as well. The count is registered on ``up_count``.
+   * - 3
+     - top, tile
+     - Top: global prefix over the eight counts, pointer update, offsets, row number and source advance registered. Tile: local compaction into ``up_data`` (compress), or the source window row loaded into ``up_data`` (expand).
+   * - 4
+     - top
+     - Spine register: 1,024 data bits, eight offsets, eight counts and the row fields. In expand the top's source register takes ``up_data`` when the window advances.
+   * - 5
+     - tile
+     - Network stage 1: each 16-byte chunk of the spine is rotated by its offset and its coverage of the tile's slice is decoded.
+   * - 6
+     - tile
+     - Network stage 2: chunks merged into the slice's current-row and next-row bytes (compress) or into the packed source bytes (expand).
+   * - 7
+     - tile
+     - Compress: the merged bytes split into the current-row and next-row parts. Expand: packed bytes spread to the active positions.
+   * - 8
+     - tile
+     - Carry-over merge and the write slot (section 2.5). The slice is loaded into the write-port register, or into the staging queue while that register is busy or the queue holds entries.
+   * - 9
+     - bank
+     - ``wr_valid`` high, write handshake.
+
+A byte written directly is handshaken in cycle 9 and one that waits in
+the carry-over register in cycle 10, so every byte meets the 10-cycle
+latency of the interface. A stage added for timing must be taken out
+elsewhere.
+
+2.2 Pointer loop
+----------------
+
+The pointer update closes in one cycle in the top, from the registered
+tile counts (``up_count``) to the registered pointer. At a micro-op's
+first row the pointer starts from 0. In compress, tile ``i`` gets the
+offset ``(P + C0 + ... + C(i-1)) % 128``, where ``P`` is the write
+pointer, and the row's current destination row is ``P / 128``. In
+expand the same sum over the read pointer gives source offsets, and the
+destination row is the row's index in the group. The counts are sent in
+cycle 2 in both modes, so that micro-ops of different modes can follow
+each other with no idle cycle. The compress offsets wait one cycle in
+the top's offset register and meet their chunks at the spine register.
+
+2.3 Hold loop
+-------------
+
+A tile asks for a hold (``up_hold``, registered) while its write-port
+register is stalled (``wr_valid`` high and ``wr_ready`` low) or its
+staging queue holds an entry. The top ORs the eight requests into
+``ctl_hold``, which every tile and the top register. While that
+register is high, no register from the start of a row to the carry-over
+changes, in any tile or in the top. The read queues go on filling, and
+the staging queue and write port go on draining.
+
+Each row produces at most one write per tile (section 2.5). A stall
+seen in cycle ``t`` freezes the pipeline from cycle ``t + 2``, so at
+most two slices reach the staging queue after it. The ``STAGE_DEPTH``
+entries absorb them at every depth from 2 to 8, and the queue never
+overflows. Without write back-pressure the queue is bypassed and stays
+empty, so no hold is raised and throughput does not depend on the
+depth.
+
+2.4 Lane-alignment loop
+-----------------------
+
+Each lane's bank can withhold either stream on its own. The top watches
+the eight lanes' read handshakes at its ports and keeps, for each lane
+and stream, the number of beats that are queued in the tile and not yet
+claimed by a start. It starts a row, in all eight lanes at once, only
+when every lane has an unclaimed data beat and an unclaimed mask beat,
+counting the handshakes of the same cycle. In the aligned case this
+adds no cycle. The queues absorb a lane or stream that runs ahead.
+
+Each tile's queues give a registered ready from their own fill level.
+The mask queue has ``MASK_DEPTH`` = 4 entries. The data queue has
+``SOURCE_DEPTH`` = 18 entries, because it also holds the packed source
+of an expand micro-op (section 2.6).
+
+2.5 Write slot and carry-over
+-----------------------------
+
+Stage 8 of a tile offers at most one slice per cycle to the write
+port. A row in stage 8 has a current part (bytes of its destination
+row ``R``) and, in compress, a next part (bytes of row ``R + 1``, which
+exist only when the row's packed bytes wrap past byte 127 inside this
+tile's slice). The carry-over register holds at most one pending
+write: data, enables, row and the last-write flag. A part is owed a
+write even without enables when it is the last write of its micro-op,
+or when it is an expand row. The slot is given by the rules below, in
+order.
+
+1. A pending carry of the same micro-op and row as the current part is
+   merged with it, and the merged slice is written. The next part, if
+   any, becomes the carry.
+2. Otherwise a pending carry is written alone. The current part, if it
+   has enables or is owed a write, becomes the carry. This happens at a
+   micro-op's first row, when the previous row ended exactly at a row
+   boundary, for every expand row that follows a pending carry, and in
+   a cycle with no row in stage 8. A current part taken into the carry
+   never has a next part, since its row starts at byte 0.
+3. With no pending carry, the current part is written if it has
+   enables or is owed a write, and the next part becomes the carry.
+
+Every written byte thus waits at most one cycle in the carry-over
+register, and a tile never needs two writes in one cycle. The
+last-write flag travels with the part that holds the micro-op's final
+bytes in the tile. ``wr_row`` is the part's destination row, and for a
+compress write without enables it is the current row of the
+micro-op's last row.
+
+2.6 Source-advance loop (expand)
+--------------------------------
+
+In expand the data stream of a lane carries the packed source rows in
+step with the mask rows, one per row of the group. A destination row
+``m`` reads packed bytes from read pointer ``P`` onward, where
+``P <= 128 * m``, so every source row that row ``m`` needs has been read
+by the time it starts. The data queue keeps the source rows of the
+running micro-op until they have been loaded into the window, and
+releases the rest when the next micro-op's first row starts.
+
+The window holds source row ``U = ceil(P / 128)`` in the tiles'
+``up_data`` registers and row ``U - 1`` in the top's source register.
+Spine byte ``j`` is taken from the top's register when ``P % 128`` is
+not 0 and ``j >= P % 128``, and from ``up_data`` otherwise. After a row
+with total count ``T``, the window advances by one row when ``P % 128``
+is 0 and ``T`` is not 0, or when ``P % 128 + T > 128``. The advance is
+decided in the pointer stage (cycle 3) and registered as
+``ctl_advance``. At the closing edge of the next cycle the top's
+register takes ``up_data`` and each tile loads its next source row into
+``up_data``, so the following row finds its window in its own cycle 4.
+At a micro-op's first row the tile loads the row's own data beat, which
+is packed source row 0, into ``up_data`` at the end of cycle 3, since the
+read pointer starts at 0. No advance is given after a micro-op's last
+row.
+
+The tile's rotation network serves both modes. In expand the eight
+spine chunks are given the offsets ``(16 * i - O) % 128``, where ``O``
+is the tile's source offset, so that the merge delivers spine bytes
+``O`` to ``O + 15`` in order.
+
+2.7 Micro-op sequencer
+----------------------
+
+The sequencer keeps a queue of two accepted micro-ops and issues their
+rows in order, one row per start, with the mode, width, row index and
+first-row and last-row flags of each row. ``uop_ready`` is registered
+and high while the queue has room. The top counts, per lane, the write
+handshakes that carry ``wr_last``, and gives ``uop_done`` once every
+lane has completed the oldest micro-op's last write.
+
+3. Partition interface
+======================
+
+3.1 Tile ports
+--------------
+
+The tile's ports are grouped by edge in the table below. The bank ports
+are those of one lane of the unit (interface, section 3.1).
+
+.. list-table:: Ports of vce_tile
+   :header-rows: 1
+   :widths: 10 26 64
+
+   * - Edge
+     - Port
+     - Function
+   * - south
+     - ``rd_data[127:0]``, ``rd_data_valid``, ``rd_data_ready``, ``rd_mask[15:0]``, ``rd_mask_valid``, ``rd_mask_ready``
+     - Bank read port
+   * - south
+     - ``wr_data[127:0]``, ``wr_be[15:0]``, ``wr_row[3:0]``, ``wr_last``, ``wr_valid``, ``wr_ready``
+     - Bank write port
+   * - north
+     - ``spine_data[1023:0]``, ``spine_offset[55:0]``, ``spine_count[39:0]``
+     - Spine: eight chunks, eight 7-bit offsets and eight 5-bit counts, chunk ``i`` in bits ``[128*i +: 128]``
+   * - north
+     - ``spine_valid``, ``spine_mode``, ``spine_row[3:0]``, ``spine_first``, ``spine_last``
+     - Row fields of the spine: a row is present, its mode, its destination row, first and last row of its micro-op
+   * - north
+     - ``up_data[127:0]``, ``up_count[4:0]``, ``up_hold``
+     - Chunk or source row, active byte count, hold request
+   * - west
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - Clock (core_clk in func, test_clk in shift), synchronous reset from the top's reset register, test
+   * - west
+     - ``ctl_start``, ``ctl_mode``, ``ctl_sew[1:0]``, ``ctl_first``, ``ctl_advance``, ``ctl_hold``
+     - Row start with its mode, width and first-row flag, window advance, hold
+   * - west
+     - ``tile_id[2:0]``
+     - Tile index, tied at the top
+
+3.2 Timing across the boundary
+------------------------------
+
+Every control and spine signal that the top sends comes from a top
+register, except ``ctl_hold``, which is the OR of the eight registered
+``up_hold`` bits. The table below gives, for one row, the cycle in
+which each signal carries it. ``S`` is the cycle of ``ctl_start``.
+While the hold register is high every signal of the table keeps its
+value and the row stays where it is.
+
+.. list-table:: Signals of one row
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Signal
+     - Cycle
+     - Meaning
+   * - ``ctl_start``, ``ctl_mode``, ``ctl_sew``, ``ctl_first``
+     - ``S``
+     - The tile pops its mask queue (and in compress its data queue) at the end of ``S``
+   * - ``up_count``
+     - ``S + 1``
+     - Active bytes of the tile's slice for the row
+   * - ``up_data``
+     - ``S + 2``
+     - Compress chunk, or the expand window's newer source row
+   * - ``ctl_advance``
+     - ``S + 2``
+     - The window moves at the end of this cycle (expand, not after a last row)
+   * - ``spine_*``
+     - ``S + 3``
+     - The row on the spine
+   * - ``wr_*``
+     - ``S + 7``
+     - Direct write, or ``S + 8`` after the carry-over
+
+``up_hold`` rises in the cycle after a stall is seen, and every tile's
+and the top's hold register follows one cycle later.
+
+3.3 Port budgets of the tile
+----------------------------
+
+The tile is timed alone against the budgets below, which leave the top
+the rest of each cycle. The bank-port budget adds to the unit's 450 ps
+the top's port buffer (about 25 ps at SS) and the 10 ps by which tile
+clock pins may differ, with 10 ps of margin. The other budgets follow
+the top's placement, in which the spine register and the prefix logic
+sit in the strip that the tiles' north edges face. They are revised
+from the top's placed paths.
+
+.. list-table:: Tile port budgets (core_clk, 1,000 ps)
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Ports
+     - Budget
+     - Reason
+   * - ``rd_*``, ``wr_*``
+     - 495 ps
+     - Unit budget 450 ps, port buffer 25 ps, clock pins 10 ps, margin 10 ps
+   * - ``spine_*``
+     - 250 ps in
+     - Top register to tile pin across half the strip
+   * - ``up_count``
+     - 750 ps out
+     - The top's prefix and pointer loop need most of the cycle
+   * - ``up_data``
+     - 600 ps out
+     - Spine multiplexer and register in the top
+   * - ``up_hold``, ``ctl_hold``
+     - 650 ps out, 700 ps in
+     - OR of eight requests in the top, then straight to the hold register
+   * - ``ctl_start``, ``ctl_mode``, ``ctl_sew``, ``ctl_first``, ``ctl_advance``
+     - 300 ps in
+     - Top register to the tile's west edge
+   * - ``rst_n``
+     - 300 ps in
+     - Top reset register to the tile's reset register
+
+4. Sizes
+========
+
+The planned sizes are 26,000 cells per tile and 12,000 in the top, or
+about 220,000 placed. The network takes about a quarter of a tile. The
+data queue (18 entries of 128 bits) is the largest register array of
+the tile. ``STAGE_DEPTH`` moves a tile by about 300 cells an entry and
+is set at the first synthesis, between 2 and 8, to come nearest 26,000.
+The counts measured at synthesis are recorded in runs/.
+
+5. Floorplan
+============
+
+A tile is a 2.5:1 rectangle at 52% utilization, its area taken from the
+synthesized cell area with scan flops. Spine and up ports are on the
+north long edge, bank ports on the south long edge, and clock, test and
+control on the west edge, with ``clk`` at the end of the west edge
+nearest the spine strip. Inside the tile the read path runs south to
+north and the write path north to south. The network sits along the
+north edge and the staging queue along the south edge. Tiles route
+signals on M1 to M6.
+
+The unit places tiles 0 to 3 in the south row and tiles 4 to 7 above
+the spine strip, mirrored about the horizontal axis, so that every
+spine edge faces the strip and every bank edge faces its lane. A 10 um
+channel lies west of every tile, including tiles 0 and 4, and carries
+the tiles' clock, test and control. The strip's width is set by the
+top's first global route, from a starting 60 um. Rows about 2 um high
+along the north and south boundaries hold the bank port buffers. The
+micro-op, AXI4-Lite, clock, reset and test ports are on the west edge
+of the strip. The top routes on M7 and above the tiles uses M7 only.
+
+6. Clocks and resets
+====================
+
+core_clk and csr_clk enter as ports and are timed together. Two clock
+multiplexers in the top select test_clk in test mode, one for each.
+Each tile has one clock port, which carries core_clk in ``func`` and
+test_clk in ``shift``.
+
+The insertion budget is given in the table below. The top's registers
+are balanced to the mean arrival at the tiles' registers, not to the
+tile clock pins.
+
+.. list-table:: Clock insertion budget
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Segment
+     - Budget
+   * - core_clk port to each tile ``clk`` pin
+     - 240 ps, pins within 10 ps of each other
+   * - Inside a tile, ``clk`` pin to register
+     - 300 ps, within 30 ps (cap 350 ps)
+   * - core_clk port to any core_clk register
+     - 600 ps cap, all registers within 100 ps
+   * - csr_clk port to any csr_clk register
+     - 710 ps cap
+   * - Skew
+     - 80 ps within a tile, 100 ps across the unit
+
+The top's tree is a fishbone rooted at the west edge, with one tap per
+tile column and the near taps padded to match the farthest. csr_clk
+reaches only the top's registers.
+
+Clock gates (the kit's integrated clock gate behind the wrapper
+``vce_clock_gate``, test enable tied to ``scan_en``) gate every register
+group that has a valid, such as the spine, the queue entries and the
+carry-over. Each domain has its own reset, synchronized by two
+registers and applied from a register as a synchronous reset to control
+registers only. A control register that is reset sits on an ungated
+clock, or its gate's enable includes the reset, so that a reset during
+a hold or with a pending carry clears it. The write-port valid and byte
+enables are reset, and other data registers are not.
+
+7. Test
+=======
+
+Every register is on a scan chain. Each tile has four chains and the
+top four, and the 32 tile chains are brought out as top ports. Scan
+registers replace plain ones after the floorplan and are stitched by
+location after global placement. In ``shift``, ``test_mode`` and
+``scan_en`` are 1 and test_clk runs at 100 MHz through the
+multiplexers.
+
+8. Power
+========
+
+Tiles carry M1 and M2 rails with M5 and M6 straps, and expose their M6
+straps as power pins. The top adds M7 straps, shared with its M7
+signals, and M8 and M9 straps, which carry only power. Bumps on a 50 um
+array, alternating VDD and VSS, land on M9 and are the sources of the
+top's IR analysis, fed at points on the M9 straps under each bump.
+
+Static IR drop is linear in current, so the 3% limit at 1.25 times
+virus power is 2.4% at 1.0 times. It is split as 1.9% for the top
+(bumps to tile pins) and 0.5% for each tile (its pins to its cells).
+
+The power virus streams random data with a fresh 50% mask every beat
+through all lanes, once in compress and once in expand. The worse of
+the two is the power workload. The densest cells and the clock buffers
+gather under the network along each tile's north edge, so the grid is
+refined there with added straps and vias, and leaf clock buffers are
+spread within the insertion budget.
