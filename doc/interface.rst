@@ -421,7 +421,9 @@ not a multiple of 4, gets SLVERR, reads as 0 and changes nothing.
      - 0
      - core_clk cycles in which the pipeline was held
 
-Counters wrap from 0xFFFFFFFF to 0. A write to STATUS gets OKAY and
+OPS counts the cycles in which ``uop_done`` is high, ROWS counts the
+cycles in which the unit starts a row, and HOLDS counts the cycles in
+which the pipeline is held. Counters wrap from 0xFFFFFFFF to 0. A write to STATUS gets OKAY and
 changes nothing. A write updates the bytes whose WSTRB bit is set.
 OPS, ROWS, HOLDS and STATUS are reset by core_rst_n, and CTRL by
 csr_rst_n.
@@ -453,7 +455,7 @@ table below.
    * - Read and write of one register at the same csr_clk edge
      - The read returns the value before the write
    * - Counter read while it counts
-     - The value at the core_clk edge that coincides with the csr_clk edge taking the read address
+     - The value held just before the csr_clk edge that takes the read address
    * - Counter write while it counts
      - The counter holds the written bytes at the end of the next csr_clk cycle. Events in the two core_clk cycles of that csr_clk cycle are not counted
    * - CTRL write while a micro-op runs

@@ -189,8 +189,12 @@ with total count ``T``, the window advances by one row when ``P % 128``
 is 0 and ``T`` is not 0, or when ``P % 128 + T > 128``. The advance is
 decided in the pointer stage (cycle 3) and registered as
 ``ctl_advance``. At the closing edge of the next cycle the top's
-register takes ``up_data`` and each tile loads its next source row into
-``up_data``, so the following row finds its window in its own cycle 4.
+register takes ``up_data``. Each tile loads its next source row into
+``up_data`` at the end of the following row's cycle 3, which is the same
+edge when the rows follow each other. When a lagging lane delays the
+following row, the load waits for it, because that row's data beat, which
+may be the source row to load, is only certain to be queued once the row
+has started. The following row then finds its window in its own cycle 4.
 At a micro-op's first row the tile loads the row's own data beat, which
 is packed source row 0, into ``up_data`` at the end of cycle 3, since the
 read pointer starts at 0. No advance is given after a micro-op's last
@@ -295,7 +299,8 @@ and the top's hold register follows one cycle later.
 ----------------------------
 
 The tile is timed alone against the budgets below, which leave the top
-the rest of each cycle. The bank-port budget adds to the unit's 450 ps
+the rest of each cycle. Like every port budget of the unit, they count
+from the mean clock arrival at the tile's registers. The bank-port budget adds to the unit's 450 ps
 the top's port buffer (about 25 ps at SS) and the 10 ps by which tile
 clock pins may differ, with 10 ps of margin. The other budgets follow
 the top's placement, in which the spine register and the prefix logic
@@ -330,6 +335,12 @@ from the top's placed paths.
    * - ``rst_n``
      - 300 ps in
      - Top reset register to the tile's reset register
+   * - ``tile_id``
+     - 100 ps in
+     - Tied at the top, so it never switches
+   * - ``scan_in``, ``scan_out``
+     - 700 ps in and out (func), 3,000 ps (shift, test_clk)
+     - Top scan ports at 500 ps (func) and 2,500 ps (shift), plus wiring to the farthest tile column
 
 4. Sizes
 ========
@@ -395,6 +406,12 @@ tile clock pins.
 The top's tree is a fishbone rooted at the west edge, with one tap per
 tile column and the near taps padded to match the farthest. csr_clk
 reaches only the top's registers.
+
+The core reset is synchronized and registered once in the top, and that
+register drives every tile's ``rst_n``. Each tile registers it again for
+its own control registers, and the top's own core registers use a second
+top register that follows the first, so that the top and the tiles
+leave reset at the same edge.
 
 Clock gates (the kit's integrated clock gate behind the wrapper
 ``vce_clock_gate``, test enable tied to ``scan_en``) gate every register

@@ -1,0 +1,35 @@
+# ============================================================================
+# Makefile: build, test and sign-off of the unit
+# ============================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eo pipefail -c
+BUILD         ?= build
+THREADS       ?= 8
+
+.PHONY: all help
+all: place
+
+help:
+	@echo "make bench      bench runs on the RTL, as the sign-off runs them"
+	@echo "make depths     bench runs at staging depths 2, 3 and 8"
+	@echo "make synth      synthesis of both levels"
+	@echo "make place      floorplan, scan and placement of both levels"
+	@echo "make ci         the checks that every landing runs"
+
+# ----------------------------------------------------------------------------
+# Tools and flow
+# ----------------------------------------------------------------------------
+include tools/tools.mk
+include flow/flow.mk
+include ci.mk
+
+# ----------------------------------------------------------------------------
+# Bench
+# ----------------------------------------------------------------------------
+.PHONY: bench depths
+bench:
+	signoff run signoff/vce_top.toml --only design,bench --out $(BUILD)/bench/signoff
+
+depths:
+	bash tests/run_depths.sh
