@@ -1,0 +1,19 @@
+// ============================================================================
+// vce_clock_gate.sv: integrated clock gate wrapper
+// ============================================================================
+
+module vce_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_L u_icg (
+    .GCLK (gated_clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .CLK  (clk)
+  );
+
+endmodule
