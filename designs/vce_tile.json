@@ -1,0 +1,35 @@
+{
+  "top": "vce_tile",
+  "files": ["rtl/vce_pkg.sv",
+            "rtl/vce_clock_gate.sv",
+            "rtl/vce_tile_read.sv",
+            "rtl/vce_tile_prefix.sv",
+            "rtl/vce_tile_pack.sv",
+            "rtl/vce_tile_network.sv",
+            "rtl/vce_tile_spread.sv",
+            "rtl/vce_tile_write.sv",
+            "rtl/vce_tile.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "vce_tb",
+    "files": ["rtl/vce_clock_mux.sv", "rtl/vce_sync.sv", "rtl/vce_top_start.sv", "rtl/vce_top_pointer.sv",
+              "rtl/vce_top_spine.sv", "rtl/vce_top_sequencer.sv", "rtl/vce_top_counters.sv", "rtl/vce_top_csr.sv",
+              "rtl/vce_top.sv", "tb/vce_model.sv", "tb/vce_tb.sv"],
+    "inc": ["tb"],
+    "data": [],
+    "seconds": null,
+    "instance": "dut.u_tile_0",
+    "plusargs": ["+test=compress", "+test=expand", "+test=back_to_back", "+test=write_stall",
+                 "+test=lane_skew", "+test=core_reset", "+test=csr_reset", "+test=axi",
+                 "+test=virus_compress", "+test=virus_expand", "+test=source_pause"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/vce_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/vce_tile/config.mk", "sdc": ["constraints/vce_tile.func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,194 @@
+# ============================================================================
+# vce_tile.toml: lane tile sign-off configuration
+# ============================================================================
+
+include = "signoff/vce_tile.limits.toml"
+design  = "designs/vce_tile.json"
+
+[files]
+synth = "build/flow/vce_tile/synth/vce_tile.v"
+def   = "build/flow/vce_tile/orfs/results/asap7/vce_tile/base/6_final.def"
+gds   = "build/flow/vce_tile/orfs/results/asap7/vce_tile/base/6_final.gds"
+
+[power]
+workload = "test=virus_compress"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/vce_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vce_tile.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Functional port budgets (specification, section 3.3)
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = "spine_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.25]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "up_data*"
+modes     = ["func"]
+output_ns = [0.0, 0.60]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "up_count*"
+modes     = ["func"]
+output_ns = [0.0, 0.75]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "up_hold"
+modes     = ["func"]
+output_ns = [0.0, 0.65]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "ctl_hold"
+modes     = ["func"]
+input_ns  = [0.0, 0.70]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "ctl_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.30]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.30]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+# tile_id is tied at the top and never switches, so its budget is nominal.
+[[timing.port]]
+name      = "tile_id*"
+modes     = ["func"]
+input_ns  = [0.0, 0.10]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+# The top's 500 ps scan budget plus its wiring to the farthest tile column.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.70]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.70]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Shift port budgets
+# ----------------------------------------------------------------------------
+# The top's 2,500 ps scan budget plus its buffers and wiring to the farthest
+# tile column.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+# While shifting, every register takes its scan input and the functional
+# ports carry no data, so each gets half the test period.
+[[timing.port]]
+name      = "rd_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4
+
+[[timing.port]]
+name      = "wr_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4
+
+[[timing.port]]
+name      = "spine_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "up_*"
+modes     = ["shift"]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "ctl_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "tile_id*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Clock and static ports
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = "clk"
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_en"
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "Scan registers replace plain ones after the floorplan and are stitched by location after global placement. The RTL ties scan_out low."
