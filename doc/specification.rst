@@ -128,10 +128,19 @@ depth.
 Each lane's bank can withhold either stream on its own. The top watches
 the eight lanes' read handshakes at its ports and keeps, for each lane
 and stream, the number of beats that are queued in the tile and not yet
-claimed by a start. It starts a row, in all eight lanes at once, only
-when every lane has an unclaimed data beat and an unclaimed mask beat,
-counting the handshakes of the same cycle. In the aligned case this
-adds no cycle. The queues absorb a lane or stream that runs ahead.
+taken by a started row. It starts a row, in all eight lanes at once,
+only when every lane has a free data beat and a free mask beat,
+counting the handshakes of the same cycle and leaving out the beats
+that the registered start holds. In the aligned case this adds no
+cycle. The queues absorb a lane or stream that runs ahead.
+
+The handshakes arrive late in the cycle from ports up to 290 um away,
+so they reach only the start decision and their own lane's count. The
+counts and the sequencer move with the registered start, and the row
+offered for the next start is chosen from registers alone. The start
+register, and the spine's offsets, counts and row fields, are kept in
+two copies, one for the west tiles (0, 1, 4, 5) and one for the east
+tiles, to shorten the wires to the far tiles.
 
 Each tile's queues give a registered ready from their own fill level.
 The mask queue has ``MASK_DEPTH`` = 4 entries. The data queue has
@@ -208,12 +217,15 @@ is the tile's source offset, so that the merge delivers spine bytes
 2.7 Micro-op sequencer
 ----------------------
 
-The sequencer keeps a queue of two accepted micro-ops and issues their
+The sequencer keeps a queue of four accepted micro-ops and issues their
 rows in order, one row per start, with the mode, width, row index and
-first-row and last-row flags of each row. ``uop_ready`` is registered
-and high while the queue has room. The top counts, per lane, the write
-handshakes that carry ``wr_last``, and gives ``uop_done`` once every
-lane has completed the oldest micro-op's last write.
+first-row and last-row flags of each row. A micro-op leaves the queue
+when the start of its last row moves on, so four entries let one-row
+micro-ops follow each other at one row a cycle. ``uop_ready`` is
+registered and high while the queue has room. The top counts, per lane,
+the write handshakes that carry ``wr_last``, and gives ``uop_done`` two
+cycles after the last lane has completed the oldest micro-op's last
+write.
 
 3. Partition interface
 ======================
@@ -247,7 +259,7 @@ are those of one lane of the unit (interface, section 3.1).
      - ``up_data[127:0]``, ``up_count[4:0]``, ``up_hold``
      - Chunk or source row, active byte count, hold request
    * - west
-     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - Clock (core_clk in func, test_clk in shift), synchronous reset from the top's reset register, test
    * - west
      - ``ctl_start``, ``ctl_mode``, ``ctl_sew[1:0]``, ``ctl_first``, ``ctl_advance``, ``ctl_hold``

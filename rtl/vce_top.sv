@@ -132,7 +132,8 @@ module vce_top
   // --------------------------------------------------------------------------
   logic       ctrl_mode;
   logic       busy;
-  logic       row_claim;
+  logic       row_take;
+  logic       start_valid;
   logic       issue_available;
   logic       issue_mode;
   logic [1:0] issue_sew;
@@ -148,7 +149,8 @@ module vce_top
     .uop_valid     (uop_valid),
     .uop_ready     (uop_ready),
     .uop_fields    (uop_data[5:0]),
-    .row_claim     (row_claim),
+    .start_valid   (start_valid),
+    .row_take      (row_take),
     .row_available (issue_available),
     .row_mode      (issue_mode),
     .row_sew       (issue_sew),
@@ -165,12 +167,14 @@ module vce_top
   // --------------------------------------------------------------------------
   // Row start
   // --------------------------------------------------------------------------
-  logic       ctl_start;
-  logic       ctl_mode;
-  logic [1:0] ctl_sew;
-  logic       ctl_first;
-  logic       start_last;
-  logic [3:0] start_index;
+  logic [1:0]      ctl_start;
+  logic [1:0]      ctl_mode;
+  logic [1:0][1:0] ctl_sew;
+  logic [1:0]      ctl_first;
+  logic            start_mode;
+  logic            start_first;
+  logic            start_last;
+  logic [3:0]      start_index;
 
   vce_top_start u_start (
     .clk           (core_clock),
@@ -186,11 +190,14 @@ module vce_top
     .row_first     (issue_first),
     .row_last      (issue_last),
     .row_index     (issue_index),
-    .row_claim     (row_claim),
+    .row_take      (row_take),
     .ctl_start     (ctl_start),
     .ctl_mode      (ctl_mode),
     .ctl_sew       (ctl_sew),
     .ctl_first     (ctl_first),
+    .start_valid   (start_valid),
+    .start_mode    (start_mode),
+    .start_first   (start_first),
     .start_last    (start_last),
     .start_index   (start_index)
   );
@@ -207,16 +214,16 @@ module vce_top
   logic [6:0]         row_position;
   logic [LANES*7-1:0] row_offset;
   logic [LANES*5-1:0] row_count;
-  logic               ctl_advance;
+  logic [1:0]         ctl_advance;
 
   vce_top_pointer u_pointer (
     .clk             (core_clock),
     .rst_n           (core_reset_n),
     .scan_en         (scan_en),
     .hold            (hold),
-    .ctl_start       (ctl_start),
-    .ctl_mode        (ctl_mode),
-    .ctl_first       (ctl_first),
+    .ctl_start       (start_valid),
+    .ctl_mode        (start_mode),
+    .ctl_first       (start_first),
     .start_last      (start_last),
     .start_index     (start_index),
     .up_count        (up_count),
@@ -236,13 +243,13 @@ module vce_top
   // --------------------------------------------------------------------------
   logic [ROW_BYTES*8-1:0] up_data;
   logic [ROW_BYTES*8-1:0] spine_data;
-  logic [LANES*7-1:0]     spine_offset;
-  logic [LANES*5-1:0]     spine_count;
-  logic                   spine_valid;
-  logic                   spine_mode;
-  logic [3:0]             spine_row;
-  logic                   spine_first;
-  logic                   spine_last;
+  logic [1:0][LANES*7-1:0] spine_offset;
+  logic [1:0][LANES*5-1:0] spine_count;
+  logic [1:0]             spine_valid;
+  logic [1:0]             spine_mode;
+  logic [1:0][3:0]        spine_row;
+  logic [1:0]             spine_first;
+  logic [1:0]             spine_last;
 
   vce_top_spine u_spine (
     .clk             (core_clock),
@@ -319,7 +326,7 @@ module vce_top
     .clk          (core_clock),
     .rst_n        (core_reset_n),
     .done_event   (uop_done),
-    .row_event    (ctl_start & ~hold),
+    .row_event    (row_take),
     .hold_event   (hold),
     .write_ops    (write_ops),
     .write_rows   (write_rows),
@@ -354,21 +361,21 @@ module vce_top
     .wr_valid      (wr_valid[0]),
     .wr_ready      (wr_ready[0]),
     .spine_data    (spine_data),
-    .spine_offset  (spine_offset),
-    .spine_count   (spine_count),
-    .spine_valid   (spine_valid),
-    .spine_mode    (spine_mode),
-    .spine_row     (spine_row),
-    .spine_first   (spine_first),
-    .spine_last    (spine_last),
+    .spine_offset  (spine_offset[0]),
+    .spine_count   (spine_count[0]),
+    .spine_valid   (spine_valid[0]),
+    .spine_mode    (spine_mode[0]),
+    .spine_row     (spine_row[0]),
+    .spine_first   (spine_first[0]),
+    .spine_last    (spine_last[0]),
     .up_data       (up_data[127:0]),
     .up_count      (up_count[4:0]),
     .up_hold       (up_hold[0]),
-    .ctl_start     (ctl_start),
-    .ctl_mode      (ctl_mode),
-    .ctl_sew       (ctl_sew),
-    .ctl_first     (ctl_first),
-    .ctl_advance   (ctl_advance),
+    .ctl_start     (ctl_start[0]),
+    .ctl_mode      (ctl_mode[0]),
+    .ctl_sew       (ctl_sew[0]),
+    .ctl_first     (ctl_first[0]),
+    .ctl_advance   (ctl_advance[0]),
     .ctl_hold      (ctl_hold)
   );
 
@@ -392,21 +399,21 @@ module vce_top
     .wr_valid      (wr_valid[1]),
     .wr_ready      (wr_ready[1]),
     .spine_data    (spine_data),
-    .spine_offset  (spine_offset),
-    .spine_count   (spine_count),
-    .spine_valid   (spine_valid),
-    .spine_mode    (spine_mode),
-    .spine_row     (spine_row),
-    .spine_first   (spine_first),
-    .spine_last    (spine_last),
+    .spine_offset  (spine_offset[0]),
+    .spine_count   (spine_count[0]),
+    .spine_valid   (spine_valid[0]),
+    .spine_mode    (spine_mode[0]),
+    .spine_row     (spine_row[0]),
+    .spine_first   (spine_first[0]),
+    .spine_last    (spine_last[0]),
     .up_data       (up_data[255:128]),
     .up_count      (up_count[9:5]),
     .up_hold       (up_hold[1]),
-    .ctl_start     (ctl_start),
-    .ctl_mode      (ctl_mode),
-    .ctl_sew       (ctl_sew),
-    .ctl_first     (ctl_first),
-    .ctl_advance   (ctl_advance),
+    .ctl_start     (ctl_start[0]),
+    .ctl_mode      (ctl_mode[0]),
+    .ctl_sew       (ctl_sew[0]),
+    .ctl_first     (ctl_first[0]),
+    .ctl_advance   (ctl_advance[0]),
     .ctl_hold      (ctl_hold)
   );
 
@@ -430,21 +437,21 @@ module vce_top
     .wr_valid      (wr_valid[2]),
     .wr_ready      (wr_ready[2]),
     .spine_data    (spine_data),
-    .spine_offset  (spine_offset),
-    .spine_count   (spine_count),
-    .spine_valid   (spine_valid),
-    .spine_mode    (spine_mode),
-    .spine_row     (spine_row),
-    .spine_first   (spine_first),
-    .spine_last    (spine_last),
+    .spine_offset  (spine_offset[1]),
+    .spine_count   (spine_count[1]),
+    .spine_valid   (spine_valid[1]),
+    .spine_mode    (spine_mode[1]),
+    .spine_row     (spine_row[1]),
+    .spine_first   (spine_first[1]),
+    .spine_last    (spine_last[1]),
     .up_data       (up_data[383:256]),
     .up_count      (up_count[14:10]),
     .up_hold       (up_hold[2]),
-    .ctl_start     (ctl_start),
-    .ctl_mode      (ctl_mode),
-    .ctl_sew       (ctl_sew),
-    .ctl_first     (ctl_first),
-    .ctl_advance   (ctl_advance),
+    .ctl_start     (ctl_start[1]),
+    .ctl_mode      (ctl_mode[1]),
+    .ctl_sew       (ctl_sew[1]),
+    .ctl_first     (ctl_first[1]),
+    .ctl_advance   (ctl_advance[1]),
     .ctl_hold      (ctl_hold)
   );
 
@@ -468,21 +475,21 @@ module vce_top
     .wr_valid      (wr_valid[3]),
     .wr_ready      (wr_ready[3]),
     .spine_data    (spine_data),
-    .spine_offset  (spine_offset),
-    .spine_count   (spine_count),
-    .spine_valid   (spine_valid),
-    .spine_mode    (spine_mode),
-    .spine_row     (spine_row),
-    .spine_first   (spine_first),
-    .spine_last    (spine_last),
+    .spine_offset  (spine_offset[1]),
+    .spine_count   (spine_count[1]),
+    .spine_valid   (spine_valid[1]),
+    .spine_mode    (spine_mode[1]),
+    .spine_row     (spine_row[1]),
+    .spine_first   (spine_first[1]),
+    .spine_last    (spine_last[1]),
     .up_data       (up_data[511:384]),
     .up_count      (up_count[19:15]),
     .up_hold       (up_hold[3]),
-    .ctl_start     (ctl_start),
-    .ctl_mode      (ctl_mode),
-    .ctl_sew       (ctl_sew),
-    .ctl_first     (ctl_first),
-    .ctl_advance   (ctl_advance),
+    .ctl_start     (ctl_start[1]),
+    .ctl_mode      (ctl_mode[1]),
+    .ctl_sew       (ctl_sew[1]),
+    .ctl_first     (ctl_first[1]),
+    .ctl_advance   (ctl_advance[1]),
     .ctl_hold      (ctl_hold)
   );
 
@@ -506,21 +513,21 @@ module vce_top
     .wr_valid      (wr_valid[4]),
     .wr_ready      (wr_ready[4]),
     .spine_data    (spine_data),
-    .spine_offset  (spine_offset),
-    .spine_count   (spine_count),
-    .spine_valid   (spine_valid),
-    .spine_mode    (spine_mode),
-    .spine_row     (spine_row),
-    .spine_first   (spine_first),
-    .spine_last    (spine_last),
+    .spine_offset  (spine_offset[0]),
+    .spine_count   (spine_count[0]),
+    .spine_valid   (spine_valid[0]),
+    .spine_mode    (spine_mode[0]),
+    .spine_row     (spine_row[0]),
+    .spine_first   (spine_first[0]),
+    .spine_last    (spine_last[0]),
     .up_data       (up_data[639:512]),
     .up_count      (up_count[24:20]),
     .up_hold       (up_hold[4]),
-    .ctl_start     (ctl_start),
-    .ctl_mode      (ctl_mode),
-    .ctl_sew       (ctl_sew),
-    .ctl_first     (ctl_first),
-    .ctl_advance   (ctl_advance),
+    .ctl_start     (ctl_start[0]),
+    .ctl_mode      (ctl_mode[0]),
+    .ctl_sew       (ctl_sew[0]),
+    .ctl_first     (ctl_first[0]),
+    .ctl_advance   (ctl_advance[0]),
     .ctl_hold      (ctl_hold)
   );
 
@@ -544,21 +551,21 @@ module vce_top
     .wr_valid      (wr_valid[5]),
     .wr_ready      (wr_ready[5]),
     .spine_data    (spine_data),
-    .spine_offset  (spine_offset),
-    .spine_count   (spine_count),
-    .spine_valid   (spine_valid),
-    .spine_mode    (spine_mode),
-    .spine_row     (spine_row),
-    .spine_first   (spine_first),
-    .spine_last    (spine_last),
+    .spine_offset  (spine_offset[0]),
+    .spine_count   (spine_count[0]),
+    .spine_valid   (spine_valid[0]),
+    .spine_mode    (spine_mode[0]),
+    .spine_row     (spine_row[0]),
+    .spine_first   (spine_first[0]),
+    .spine_last    (spine_last[0]),
     .up_data       (up_data[767:640]),
     .up_count      (up_count[29:25]),
     .up_hold       (up_hold[5]),
-    .ctl_start     (ctl_start),
-    .ctl_mode      (ctl_mode),
-    .ctl_sew       (ctl_sew),
-    .ctl_first     (ctl_first),
-    .ctl_advance   (ctl_advance),
+    .ctl_start     (ctl_start[0]),
+    .ctl_mode      (ctl_mode[0]),
+    .ctl_sew       (ctl_sew[0]),
+    .ctl_first     (ctl_first[0]),
+    .ctl_advance   (ctl_advance[0]),
     .ctl_hold      (ctl_hold)
   );
 
@@ -582,21 +589,21 @@ module vce_top
     .wr_valid      (wr_valid[6]),
     .wr_ready      (wr_ready[6]),
     .spine_data    (spine_data),
-    .spine_offset  (spine_offset),
-    .spine_count   (spine_count),
-    .spine_valid   (spine_valid),
-    .spine_mode    (spine_mode),
-    .spine_row     (spine_row),
-    .spine_first   (spine_first),
-    .spine_last    (spine_last),
+    .spine_offset  (spine_offset[1]),
+    .spine_count   (spine_count[1]),
+    .spine_valid   (spine_valid[1]),
+    .spine_mode    (spine_mode[1]),
+    .spine_row     (spine_row[1]),
+    .spine_first   (spine_first[1]),
+    .spine_last    (spine_last[1]),
     .up_data       (up_data[895:768]),
     .up_count      (up_count[34:30]),
     .up_hold       (up_hold[6]),
-    .ctl_start     (ctl_start),
-    .ctl_mode      (ctl_mode),
-    .ctl_sew       (ctl_sew),
-    .ctl_first     (ctl_first),
-    .ctl_advance   (ctl_advance),
+    .ctl_start     (ctl_start[1]),
+    .ctl_mode      (ctl_mode[1]),
+    .ctl_sew       (ctl_sew[1]),
+    .ctl_first     (ctl_first[1]),
+    .ctl_advance   (ctl_advance[1]),
     .ctl_hold      (ctl_hold)
   );
 
@@ -620,21 +627,21 @@ module vce_top
     .wr_valid      (wr_valid[7]),
     .wr_ready      (wr_ready[7]),
     .spine_data    (spine_data),
-    .spine_offset  (spine_offset),
-    .spine_count   (spine_count),
-    .spine_valid   (spine_valid),
-    .spine_mode    (spine_mode),
-    .spine_row     (spine_row),
-    .spine_first   (spine_first),
-    .spine_last    (spine_last),
+    .spine_offset  (spine_offset[1]),
+    .spine_count   (spine_count[1]),
+    .spine_valid   (spine_valid[1]),
+    .spine_mode    (spine_mode[1]),
+    .spine_row     (spine_row[1]),
+    .spine_first   (spine_first[1]),
+    .spine_last    (spine_last[1]),
     .up_data       (up_data[1023:896]),
     .up_count      (up_count[39:35]),
     .up_hold       (up_hold[7]),
-    .ctl_start     (ctl_start),
-    .ctl_mode      (ctl_mode),
-    .ctl_sew       (ctl_sew),
-    .ctl_first     (ctl_first),
-    .ctl_advance   (ctl_advance),
+    .ctl_start     (ctl_start[1]),
+    .ctl_mode      (ctl_mode[1]),
+    .ctl_sew       (ctl_sew[1]),
+    .ctl_first     (ctl_first[1]),
+    .ctl_advance   (ctl_advance[1]),
     .ctl_hold      (ctl_hold)
   );
 

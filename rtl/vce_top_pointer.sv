@@ -32,7 +32,7 @@ module vce_top_pointer
   output logic [OFFSET_WIDTH-1:0]        row_position,
   output logic [LANES*OFFSET_WIDTH-1:0]  row_offset,
   output logic [LANES*COUNT_WIDTH-1:0]   row_count,
-  output logic                           ctl_advance
+  output logic [1:0]                     ctl_advance
 );
 
   // --------------------------------------------------------------------------
@@ -120,13 +120,15 @@ module vce_top_pointer
                                      : ({1'b0, position} + total > TOTAL_WIDTH'(ROW_BYTES));
   assign advance  = count_valid & (count_mode == MODE_EXPAND) & ~count_last & crossing;
 
+  // One advance copy for each half of the unit shortens the wires to the far
+  // tiles and to the source register chunks beside them
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_valid   <= 1'b0;
-      ctl_advance <= 1'b0;
+      ctl_advance <= '0;
     end else if (!hold) begin
       row_valid   <= count_valid;
-      ctl_advance <= advance;
+      ctl_advance <= {2{advance}};
     end
   end
 

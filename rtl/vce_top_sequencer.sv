@@ -14,7 +14,8 @@ module vce_top_sequencer
   output logic             uop_ready,
   input  logic [5:0]       uop_fields,
 
-  input  logic             row_claim,
+  input  logic             start_valid,
+  input  logic             row_take,
   output logic             row_available,
   output logic             row_mode,
   output logic [1:0]       row_sew,
@@ -29,7 +30,7 @@ module vce_top_sequencer
   output logic             busy
 );
 
-  // At most 20 micro-ops are accepted and not done at STAGE_DEPTH 8: two
+  // At most 22 micro-ops are accepted and not done at STAGE_DEPTH 8: four
   // queued and one row in each of eight stages, the carry-over, the write
   // port and the staging entries of the slowest lane. Five bits cover them.
   localparam int PENDING_WIDTH = 5;
@@ -37,41 +38,48 @@ module vce_top_sequencer
   // --------------------------------------------------------------------------
   // Micro-op queue
   // --------------------------------------------------------------------------
-  logic            push;
-  logic            pop;
-  logic            write_slot;
-  logic            read_slot;
-  logic [1:0]      occupancy;
-  logic [1:0]      occupancy_next;
-  logic [1:0]      entry_load;
-  logic [1:0]      entry_clk;
-  logic [1:0]      entry_mode;
-  logic [1:0][1:0] entry_sew;
-  logic [1:0][3:0] entry_last_row;
+  // Four entries let one-row micro-ops follow each other at one row a cycle,
+  // since a micro-op leaves the queue only when its last row's start moves on.
+  localparam int UOP_DEPTH = 4;
+  localparam int SLOT_WIDTH = $clog2(UOP_DEPTH);
 
+  logic                                push;
+  logic                                pop;
+  logic [SLOT_WIDTH-1:0]               write_slot;
+  logic [SLOT_WIDTH-1:0]               read_slot;
+  logic                                head_last;
+  logic [3:0]                          head_index;
+  logic [SLOT_WIDTH:0]                 occupancy;
+  logic [SLOT_WIDTH:0]                 occupancy_next;
+  logic [UOP_DEPTH-1:0]                entry_load;
+  logic [UOP_DEPTH-1:0]                entry_clk;
+  logic [UOP_DEPTH-1:0]                entry_mode;
+  logic [UOP_DEPTH-1:0][1:0]           entry_sew;
+  logic [UOP_DEPTH-1:0][3:0]           entry_last_row;
+
+  // The head row leaves when the registered start that holds it moves on
   assign push           = uop_valid & uop_ready;
-  assign pop            = row_claim & row_last;
-  assign occupancy_next = occupancy + {1'b0, push} - {1'b0, pop};
+  assign pop            = row_take & head_last;
+  assign occupancy_next = occupancy + (SLOT_WIDTH+1)'(push) - (SLOT_WIDTH+1)'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupancy  <= '0;
-      write_slot <= 1'b0;
-      read_slot  <= 1'b0;
+      write_slot <= '0;
+      read_slot  <= '0;
       uop_ready  <= 1'b0;
     end else begin
       occupancy  <= occupancy_next;
-      write_slot <= write_slot ^ push;
-      read_slot  <= read_slot ^ pop;
-      uop_ready  <= occupancy_next != 2'd2;
+      write_slot <= write_slot + SLOT_WIDTH'(push);
+      read_slot  <= read_slot + SLOT_WIDTH'(pop);
+      uop_ready  <= occupancy_next != (SLOT_WIDTH+1)'(UOP_DEPTH);
     end
   end
 
-  assign entry_load[0] = push & ~write_slot;
-  assign entry_load[1] = push & write_slot;
-
   // The mode is taken from CTRL at the edge that accepts the micro-op
-  for (genvar k = 0; k < 2; k++) begin : g_entry
+  for (genvar k = 0; k < UOP_DEPTH; k++) begin : g_entry
+    assign entry_load[k] = push & (write_slot == SLOT_WIDTH'(k));
+
     vce_clock_gate u_entry_gate (
       .clk       (clk),
       .enable    (entry_load[k]),
@@ -97,24 +105,48 @@ module vce_top_sequencer
   // --------------------------------------------------------------------------
   // Row issue
   // --------------------------------------------------------------------------
-  assign row_available = occupancy != 2'd0;
-  assign row_mode      = entry_mode[read_slot];
-  assign row_sew       = entry_sew[read_slot];
-  assign row_first     = row_index == 4'd0;
-  assign row_last      = row_index == entry_last_row[read_slot];
+  // While the start register holds the head row, the row offered for the
+  // next start is the one after it. Every input of this choice is a
+  // register, so the start decision only waits for the port handshakes.
+  logic [SLOT_WIDTH-1:0] next_slot;
+  logic [3:0]            next_index;
+
+  assign head_last  = head_index == entry_last_row[read_slot];
+  assign next_slot  = head_last ? read_slot + SLOT_WIDTH'(1) : read_slot;
+  assign next_index = head_last ? 4'd0 : head_index + 4'd1;
+
+  always_comb begin
+    if (start_valid) begin
+      row_available = head_last ? (occupancy > (SLOT_WIDTH+1)'(1)) : 1'b1;
+      row_mode      = entry_mode[next_slot];
+      row_sew       = entry_sew[next_slot];
+      row_index     = next_index;
+      row_first     = next_index == 4'd0;
+      row_last      = next_index == entry_last_row[next_slot];
+    end else begin
+      row_available = occupancy != '0;
+      row_mode      = entry_mode[read_slot];
+      row_sew       = entry_sew[read_slot];
+      row_index     = head_index;
+      row_first     = head_index == 4'd0;
+      row_last      = head_last;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      row_index <= '0;
-    else if (pop)
-      row_index <= '0;
-    else if (row_claim)
-      row_index <= row_index + 4'd1;
+      head_index <= '0;
+    else if (row_take)
+      head_index <= next_index;
   end
 
   // --------------------------------------------------------------------------
   // Completion
   // --------------------------------------------------------------------------
+  // Each lane writes its micro-ops in order, so the oldest one is done when
+  // every lane holds one unreported last write. The decision reads only the
+  // pending counts, so the late wr_ready handshakes feed nothing but their
+  // own lane's count.
   logic [LANES-1:0]         last_write;
   logic [LANES-1:0]         lane_finished;
   logic                     all_finished;
@@ -124,7 +156,7 @@ module vce_top_sequencer
   assign last_write = wr_valid & wr_ready & wr_last;
 
   for (genvar t = 0; t < LANES; t++) begin : g_lane
-    assign lane_finished[t] = last_write[t] | (lane_pending[t] != '0);
+    assign lane_finished[t] = lane_pending[t] != '0;
 
     always_ff @(posedge clk) begin
       if (!rst_n)
@@ -136,8 +168,6 @@ module vce_top_sequencer
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(last_write[t] && lane_pending[t] == '1));
   end
 
-  // Each lane writes its micro-ops in order, so the oldest one is done when
-  // every lane has one unreported last write.
   assign all_finished = &lane_finished;
 
   always_ff @(posedge clk) begin
@@ -155,7 +185,7 @@ module vce_top_sequencer
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && !row_available));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(row_take && occupancy == '0));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(all_finished && outstanding == '0));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !all_finished && outstanding == '1));
 

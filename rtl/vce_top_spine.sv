@@ -24,33 +24,33 @@ module vce_top_spine
   input  logic [OFFSET_WIDTH-1:0]        row_position,
   input  logic [LANES*OFFSET_WIDTH-1:0]  row_offset,
   input  logic [LANES*COUNT_WIDTH-1:0]   row_count,
-  input  logic                           ctl_advance,
+  input  logic [1:0]                     ctl_advance,
   input  logic [ROW_BITS-1:0]            up_data,
 
   output logic [ROW_BITS-1:0]            spine_data,
-  output logic [LANES*OFFSET_WIDTH-1:0]  spine_offset,
-  output logic [LANES*COUNT_WIDTH-1:0]   spine_count,
-  output logic                           spine_valid,
-  output logic                           spine_mode,
-  output logic [3:0]                     spine_row,
-  output logic                           spine_first,
-  output logic                           spine_last
+  output logic [1:0][LANES*OFFSET_WIDTH-1:0] spine_offset,
+  output logic [1:0][LANES*COUNT_WIDTH-1:0]  spine_count,
+  output logic [1:0]                     spine_valid,
+  output logic [1:0]                     spine_mode,
+  output logic [1:0][3:0]                spine_row,
+  output logic [1:0]                     spine_first,
+  output logic [1:0]                     spine_last
 );
 
   // --------------------------------------------------------------------------
   // Source register
   // --------------------------------------------------------------------------
+  // Tiles 0, 1, 4 and 5 form the west half and the others the east half.
+  // Each chunk sits beside its tile and takes the advance of its half.
   logic [ROW_BITS-1:0] source_row;
-  logic                source_load;
   logic [LANES-1:0]    source_clk;
 
-  assign source_load = ctl_advance & ~hold;
-
-  // One gate per chunk keeps each gated tree within its tile column
   for (genvar i = 0; i < LANES; i++) begin : g_source
+    localparam int HALF = (i % 4) / 2;
+
     vce_clock_gate u_source_gate (
       .clk       (clk),
-      .enable    (source_load),
+      .enable    (ctl_advance[HALF] & ~hold),
       .scan_en   (scan_en),
       .gated_clk (source_clk[i])
     );
@@ -82,15 +82,9 @@ module vce_top_spine
   // --------------------------------------------------------------------------
   logic             spine_load;
   logic [LANES-1:0] spine_clk;
+  logic [1:0]       field_clk;
 
   assign spine_load = row_valid & ~hold;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      spine_valid <= 1'b0;
-    else if (!hold)
-      spine_valid <= row_valid;
-  end
 
   for (genvar i = 0; i < LANES; i++) begin : g_spine
     vce_clock_gate u_spine_gate (
@@ -100,28 +94,58 @@ module vce_top_spine
       .gated_clk (spine_clk[i])
     );
 
-    logic [CHUNK_BITS-1:0]   chunk;
-    logic [OFFSET_WIDTH-1:0] offset;
-    logic [COUNT_WIDTH-1:0]  count;
+    logic [CHUNK_BITS-1:0] chunk;
 
     always_ff @(posedge spine_clk[i]) begin
-      chunk  <= window[CHUNK_BITS*i +: CHUNK_BITS];
-      offset <= row_offset[OFFSET_WIDTH*i +: OFFSET_WIDTH];
-      count  <= row_count[COUNT_WIDTH*i +: COUNT_WIDTH];
+      chunk <= window[CHUNK_BITS*i +: CHUNK_BITS];
     end
 
-    assign spine_data[CHUNK_BITS*i +: CHUNK_BITS]       = chunk;
-    assign spine_offset[OFFSET_WIDTH*i +: OFFSET_WIDTH] = offset;
-    assign spine_count[COUNT_WIDTH*i +: COUNT_WIDTH]    = count;
+    assign spine_data[CHUNK_BITS*i +: CHUNK_BITS] = chunk;
   end
 
-  always_ff @(posedge clk) begin
-    if (spine_load) begin
-      spine_mode  <= row_mode;
-      spine_row   <= row_destination;
-      spine_first <= row_first;
-      spine_last  <= row_last;
+  // Offsets, counts and row fields drive wide logic in every tile, so each
+  // half of the unit gets its own copy
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic valid;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        valid <= 1'b0;
+      else if (!hold)
+        valid <= row_valid;
     end
+
+    assign spine_valid[h] = valid;
+
+    vce_clock_gate u_field_gate (
+      .clk       (clk),
+      .enable    (spine_load),
+      .scan_en   (scan_en),
+      .gated_clk (field_clk[h])
+    );
+
+    logic [LANES*OFFSET_WIDTH-1:0] offset;
+    logic [LANES*COUNT_WIDTH-1:0]  count;
+    logic                          mode;
+    logic [3:0]                    destination;
+    logic                          first;
+    logic                          last;
+
+    always_ff @(posedge field_clk[h]) begin
+      offset      <= row_offset;
+      count       <= row_count;
+      mode        <= row_mode;
+      destination <= row_destination;
+      first       <= row_first;
+      last        <= row_last;
+    end
+
+    assign spine_offset[h] = offset;
+    assign spine_count[h]  = count;
+    assign spine_mode[h]   = mode;
+    assign spine_row[h]    = destination;
+    assign spine_first[h]  = first;
+    assign spine_last[h]   = last;
   end
 
 endmodule
