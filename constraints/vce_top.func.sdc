@@ -74,10 +74,13 @@ set_output_delay {*}$core_reference -max 550 $uop_out
 # ----------------------------------------------------------------------------
 # core_clk: scan ports
 # ----------------------------------------------------------------------------
+# In functional use the scan ports are held by the test controller beside the
+# unit, so they get a short outside budget. That leaves the wires to the far
+# tile column, about 450 um, most of the cycle.
 set_input_delay  {*}$core_reference -min   0 [get_ports scan_in]
-set_input_delay  {*}$core_reference -max 500 [get_ports scan_in]
+set_input_delay  {*}$core_reference -max 200 [get_ports scan_in]
 set_output_delay {*}$core_reference -min   0 [get_ports scan_out]
-set_output_delay {*}$core_reference -max 500 [get_ports scan_out]
+set_output_delay {*}$core_reference -max 200 [get_ports scan_out]
 
 # ----------------------------------------------------------------------------
 # core_clk: reset

@@ -352,7 +352,7 @@ from the top's placed paths.
      - Tied at the top, so it never switches
    * - ``scan_in``, ``scan_out``
      - 700 ps in and out (func), 3,000 ps (shift, test_clk)
-     - Top scan ports at 500 ps (func) and 2,500 ps (shift), plus wiring to the farthest tile column
+     - Top scan ports at 200 ps (func) and 2,500 ps (shift), plus wiring to the farthest tile column
 
 4. Sizes
 ========

@@ -45,14 +45,14 @@ sdc  = ["constraints/vce_top.shift.sdc"]
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [0.0, 0.50]
+input_ns  = [0.0, 0.20]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 10
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [0.0, 0.50]
+output_ns = [0.0, 0.20]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 10
 
