@@ -13,7 +13,7 @@ synth:     synth-tile synth-top
 floorplan: floorplan-tile floorplan-top
 place:     place-tile place-top
 views:     views-tile
-pictures:  picture-tile picture-top
+pictures:  picture-tile picture-top $(IMAGE_DIR)/vce_top_small.png
 
 # ------------------------------------------------------------------------------
 # Kit
@@ -238,6 +238,14 @@ $(IMAGE_DIR)/vce_top_place.png: $(TOP)/place.done
 	@PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_FILE=$@ PICTURE_WIDTH=2400 KIT_DIR=$(KIT_DIR) \
 	  PICTURE_LEFS="$(TILE_VIEWS)/vce_tile.lef" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl > $(TOP)/picture.log 2>&1
+
+# The README's picture is the same layout at a third of the width
+$(IMAGE_DIR)/vce_top_small.png: $(TOP)/place.done
+	@mkdir -p $(IMAGE_DIR)
+	@echo "vce_top: small picture"
+	@PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_FILE=$@ PICTURE_WIDTH=800 KIT_DIR=$(KIT_DIR) \
+	  PICTURE_LEFS="$(TILE_VIEWS)/vce_tile.lef" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl > $(TOP)/picture_small.log 2>&1
 
 # ------------------------------------------------------------------------------
 # First global route, which sets the strip's width
