@@ -28,3 +28,13 @@ layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # $(call pnr_script,SCRIPT,LOG) runs one script in a session of its own
 pnr_script = $(PNR_EXE) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
+
+# ------------------------------------------------------------------------------
+# Equivalence (eqcheck)
+# ------------------------------------------------------------------------------
+include $(TOOLS_DIR)/equiv.mk
+
+# ------------------------------------------------------------------------------
+# Simulation (Poppy, with Verilator's command line)
+# ------------------------------------------------------------------------------
+SIM_VERILATE := poppy verilate
