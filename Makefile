@@ -32,4 +32,4 @@ bench:
 	signoff run signoff/vce_top.toml --only design,bench --out $(BUILD)/bench/signoff
 
 depths:
-	bash tests/run_depths.sh
+	SIM_VERILATE="$(SIM_VERILATE)" bash tests/run_depths.sh

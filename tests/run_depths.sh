@@ -11,6 +11,9 @@ depths=${DEPTHS:-2 3 8}
 tests=${TESTS:-write_stall group_stall}
 status=0
 
+# The simulator's build command comes from the tool layer (make depths)
+simulator=${SIM_VERILATE:?SIM_VERILATE names the simulator build command}
+
 # RTL files in the order of the unit's design file, package first
 rtl_files() {
   local dir=$1
@@ -33,7 +36,7 @@ for depth in $depths; do
   fi
 
   # Build
-  if ! verilator --binary --timing -Wno-fatal --top-module vce_tb -j "$threads" \
+  if ! $simulator --binary --timing -Wno-fatal --top-module vce_tb -j "$threads" \
        --Mdir "$dir/obj" -I"$dir/rtl" \
        $(rtl_files "$dir/rtl") "$root/tb/kit_cells.sv" "$root/tb/vce_model.sv" "$root/tb/vce_tb.sv" \
        > "$dir/build.log" 2>&1; then
