@@ -97,6 +97,7 @@ is reported in the README with the power virus it was measured at.
 5. Views
 ========
 
-``make views`` builds the hand-off views of both levels: GDS, LEF,
-Liberty for the slow, typical and fast corners, the netlist, SPEF and
-the SDC of each mode.
+The hand-off views of both levels are GDS, LEF, Liberty for the slow,
+typical and fast corners, the netlist, SPEF and the SDC of each mode.
+They are built from the routed databases, and the README gives which of
+them exist at its commit.

@@ -357,18 +357,42 @@ from the top's placed paths.
 4. Sizes
 ========
 
-The planned sizes are 26,000 cells per tile and 12,000 in the top, or
-about 220,000 placed. The network takes about a quarter of a tile. The
-data queue (18 entries of 128 bits) is the largest register array of
-the tile. ``STAGE_DEPTH`` moves a tile by about 300 cells an entry and
-is set at the first synthesis, between 2 and 8, to come nearest 26,000.
-The counts measured at synthesis are recorded in runs/.
+The plan gave 26,000 cells per tile and 12,000 in the top, or about
+220,000 placed. The first synthesis gave the tile counts in the table
+below, so no staging depth comes near the plan. ``STAGE_DEPTH`` is 8,
+the depth nearest it, and the tile's planned size is corrected to
+18,500 cells at synthesis. The top synthesizes to 8,200 cells. Placed
+with scan flops, port buffers and repair, the unit holds about 196,000
+cells. The runs that measured these counts are recorded in runs/.
+
+.. list-table:: Tile cells by staging depth (first synthesis)
+   :header-rows: 1
+
+   * - STAGE_DEPTH
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 8
+   * - Cells
+     - 16,748
+     - 17,009
+     - 17,310
+     - 17,492
+     - 17,707
+     - 18,453
+
+Each staging entry adds about 290 cells. The data queue (18 entries of
+128 bits) is the largest register array of the tile, and the network
+takes about a quarter of its cells.
 
 5. Floorplan
 ============
 
 A tile is a 2.5:1 rectangle at 52% utilization, its area taken from the
-synthesized cell area with scan flops. Spine and up ports are on the
+synthesized cell area with scan flops. This gives a tile of 135.0 x 54.0
+um and a unit of 582.3 x 174.7 um with a 60.2 um strip. Spine and up ports are on the
 north long edge, bank ports on the south long edge, and clock, test and
 control on the west edge, with ``clk`` at the end of the west edge
 nearest the spine strip. Inside the tile the read path runs south to
