@@ -8,17 +8,21 @@ CI_FAULT_DEF  := $(CI_DIR)/fault_clock_pin.def
 FLOORPLAN     := KIT_DIR=$(KIT_DIR) openroad -no_init -no_splash -exit $(ROOT_DIR)/scripts/check_floorplan.tcl
 
 .PHONY: ci ci-bench ci-early-tile ci-early-top ci-floorplan ci-floorplan-fault
-ci: ci-bench flow-ci ci-early-tile ci-early-top ci-floorplan ci-floorplan-fault
+ci: ci-bench flow-ci equiv-tile equiv-tile-fault ci-early-tile ci-early-top ci-floorplan ci-floorplan-fault
 
 # ----------------------------------------------------------------------------
 # Bench on the RTL
 # ----------------------------------------------------------------------------
 ci-bench:
-	signoff run signoff/vce_top.toml --only lock,design,bench --out $(CI_DIR)/bench
+	signoff run signoff/vce_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/bench
 
 # ----------------------------------------------------------------------------
 # Tile after global placement
 # ----------------------------------------------------------------------------
+# equiv-tile proves the placed netlist equal to the RTL, and
+# equiv-tile-fault sees that proof fail on a planted fault. Both are in
+# tools/, with the equivalence checker's command lines.
+
 # The sign-off command and the floorplan check read DEF, so the globally
 # placed database of the landing flow is written out once.
 $(CI_TILE_DEF): flow-ci
@@ -28,7 +32,7 @@ $(CI_TILE_DEF): flow-ci
 	  || (cat $(CI_DIR)/write_def.log; false)
 
 ci-early-tile: $(CI_TILE_DEF)
-	signoff run signoff/vce_tile.toml --early $(CI_TILE_DEF) --out $(CI_DIR)/early_tile
+	signoff run signoff/vce_tile.toml --early $(CI_TILE_DEF) -j $(THREADS) --out $(CI_DIR)/early_tile
 
 ci-floorplan: $(CI_TILE_DEF)
 	FLOORPLAN_DEF=$(CI_TILE_DEF) FLOORPLAN_CONFIG=$(TILE_CONFIG) $(FLOORPLAN)
@@ -48,7 +52,7 @@ ci-floorplan-fault: $(CI_TILE_DEF)
 # Top constraints on its netlist
 # ----------------------------------------------------------------------------
 ci-early-top: synth-top
-	signoff run signoff/vce_top.toml --early $(TOP_NETLIST) --out $(CI_DIR)/early_top
+	signoff run signoff/vce_top.toml --early $(TOP_NETLIST) -j $(THREADS) --out $(CI_DIR)/early_top
 
 # ----------------------------------------------------------------------------
 # Floorplan checks of the full placement
