@@ -8,7 +8,7 @@ Ammannia-VCE vector compress/expand unit: design review
 The implementation plan was reviewed against the requirements before
 design work began, by working concrete cases through it. A second
 reading of the plan later added six cases (R2-1 to R2-6). The
-specification (doc/specification.rst and doc/interface.rst) carries
+specification and the interface document of the unit carry
 every fix below. Each finding names the bench run (``+test=NAME``) or
 layout run that covers it. A run that is planned and has not yet been
 made says so.

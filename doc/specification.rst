@@ -13,8 +13,8 @@ at 1.0 GHz in ASAP7 and is built as two levels. The lane tile
 eight times. The top (``vce_top``) holds the global prefix, the write
 and read pointers, the registered spine, the source window for expand,
 the micro-op sequencer and the AXI4-Lite registers. The ports, the
-registers and the function seen at them are given in the interface
-document (doc/interface.rst), which this document does not repeat.
+registers and the function seen at them are given in the unit's
+interface document, which this document does not repeat.
 
 A row flows from the register banks into the tiles, up to the top,
 back down over the spine and out to the banks. In compress each tile

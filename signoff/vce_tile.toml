@@ -84,7 +84,8 @@ input_ns  = [0.0, 0.10]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 10
 
-# The top's 500 ps scan budget plus its wiring to the farthest tile column.
+# The top's 200 ps scan budget plus up to 500 ps of wiring to the farthest
+# tile column.
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
