@@ -31,7 +31,8 @@
     "seconds": null,
     "plusargs": ["+test=compress", "+test=expand", "+test=back_to_back", "+test=write_stall",
                  "+test=lane_skew", "+test=core_reset", "+test=csr_reset", "+test=axi",
-                 "+test=virus_compress", "+test=virus_expand", "+test=source_pause"]
+                 "+test=virus_compress", "+test=virus_expand", "+test=source_pause",
+                 "+test=group_stall"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/vce_model.sv",

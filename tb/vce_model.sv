@@ -34,7 +34,6 @@ package vce_model;
     logic [15:0] expect_be       [MODEL_LANES][MODEL_ROWS];
     logic [7:0]  expect_data     [MODEL_LANES][MODEL_ROWS][MODEL_LANE_BYTES];
     logic [3:0]  expect_read_row [MODEL_LANES][MODEL_ROWS][MODEL_LANE_BYTES];
-    bit          lane_has_bytes  [MODEL_LANES];
 
     int          active_bytes;
     int          bytes_before_last;
@@ -53,13 +52,9 @@ package vce_model;
       end
     endfunction
 
-    // Elements per lane and bytes per element
+    // Elements per lane
     function int lane_elements();
       return MODEL_LANE_BYTES >> sew;
-    endfunction
-
-    function int element_bytes();
-      return 1 << sew;
     endfunction
 
     // A byte of a row is active when its element's mask bit is set
@@ -85,7 +80,6 @@ package vce_model;
 
       mode = run_mode;
       for (int t = 0; t < MODEL_LANES; t++) begin
-        lane_has_bytes[t] = 1'b0;
         for (int r = 0; r < MODEL_ROWS; r++) begin
           expect_be[t][r] = 16'h0000;
           for (int i = 0; i < MODEL_LANE_BYTES; i++) begin
@@ -121,7 +115,6 @@ package vce_model;
 
             expect_be[lane][dest_row][slice_byte]       = 1'b1;
             expect_read_row[lane][dest_row][slice_byte] = 4'(r);
-            lane_has_bytes[lane]                        = 1'b1;
             packed_index++;
             if (r < rows - 1)
               bytes_before_last++;
@@ -131,19 +124,9 @@ package vce_model;
       active_bytes = packed_index;
     endfunction
 
-    // Row of an enabled-free compress write: the current row of the last row
+    // A compress write without enables names the current row of the last row
     function int final_empty_row();
       return bytes_before_last / MODEL_ROW_BYTES;
-    endfunction
-
-    // Last destination row that a lane writes with enables, or -1
-    function int lane_last_row(int lane);
-      int last;
-      last = -1;
-      for (int r = 0; r < MODEL_ROWS; r++)
-        if (expect_be[lane][r] != 16'h0000)
-          last = r;
-      return last;
     endfunction
 
     // Last destination row of the micro-op in any lane

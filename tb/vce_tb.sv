@@ -1,8 +1,8 @@
-`timescale 1ns / 1ps
-
 // ============================================================================
 // vce_tb.sv: self-checking testbench of the compress/expand unit
 // ============================================================================
+
+`timescale 1ns / 1ps
 
 module vce_tb;
   import vce_pkg::*;
@@ -204,6 +204,7 @@ module vce_tb;
   logic [1:0]  op_pause_streams [MAX_OPS];
   int          op_data_delay    [MAX_OPS];
   int          op_mask_delay    [MAX_OPS];
+  bit          op_uop_first     [MAX_OPS];
   int          op_last_write    [MAX_OPS];
 
   int          lane_row         [MAX_OPS][LANES];
@@ -502,6 +503,16 @@ module vce_tb;
     return uop;
   endfunction
 
+  // Random width and row count; one random call per statement keeps the
+  // stimulus of a seed the same in every simulator
+  function automatic vce_uop random_uop(string label, int min_rows, int max_rows);
+    int sew;
+    int rows;
+    sew  = random_range(0, 3);
+    rows = random_range(min_rows, max_rows);
+    return mixed_uop(label, sew, rows);
+  endfunction
+
   // Exactly the given number of active elements, spread over the group
   function automatic void fill_count(vce_uop uop, int count);
     int slots [$];
@@ -525,8 +536,13 @@ module vce_tb;
   // One active element per row, at a random place
   function automatic void fill_single(vce_uop uop);
     clear_rows(uop);
-    for (int r = 0; r < uop.rows; r++)
-      uop.set_element(r, random_range(0, LANES - 1), random_range(0, uop.lane_elements() - 1), 1'b1);
+    for (int r = 0; r < uop.rows; r++) begin
+      int lane;
+      int element;
+      lane    = random_range(0, LANES - 1);
+      element = random_range(0, uop.lane_elements() - 1);
+      uop.set_element(r, lane, element, 1'b1);
+    end
   endfunction
 
   function automatic int push_uop(vce_uop uop, bit mode);
@@ -556,6 +572,7 @@ module vce_tb;
     op_pause_streams[id]  = 2'b00;
     op_data_delay[id]     = 0;
     op_mask_delay[id]     = 0;
+    op_uop_first[id]      = full_rate && total_rows == chain_start;
     op_last_write[id]     = -1;
     for (int t = 0; t < LANES; t++) begin
       lane_row[id][t]      = -1;
@@ -669,7 +686,7 @@ module vce_tb;
   endfunction
 
   // ==========================================================================
-  // Cycle step: sampling and resets
+  // Sampling and resets
   // ==========================================================================
   function automatic void sample_outputs();
     s_rd_data_ready = rd_data_ready;
@@ -815,7 +832,7 @@ module vce_tb;
   endfunction
 
   // ==========================================================================
-  // Cycle step: register port
+  // Register port
   // ==========================================================================
   function automatic void axi_monitor();
     bit exempt;
@@ -987,7 +1004,7 @@ module vce_tb;
   endfunction
 
   // ==========================================================================
-  // Cycle step: latency bookkeeping
+  // Latency bookkeeping
   // ==========================================================================
   // A row can start once every beat of it is in, its micro-op was accepted
   // a cycle earlier and the row before it has started, and never while the
@@ -1040,7 +1057,7 @@ module vce_tb;
   endfunction
 
   // ==========================================================================
-  // Cycle step: write port
+  // Write port
   // ==========================================================================
   function automatic void check_write(int t);
     int          k;
@@ -1146,8 +1163,11 @@ module vce_tb;
     update_hold_window();
 
     // Bank readiness, none before the first reset has acted
-    for (int t = 0; t < LANES; t++)
-      ready[t] = traffic_enabled && (random_ready ? chance(ready_pct[t]) : 1'b1);
+    for (int t = 0; t < LANES; t++) begin
+      ready[t] = 1'b0;
+      if (traffic_enabled)
+        ready[t] = random_ready ? chance(ready_pct[t]) : 1'b1;
+    end
 
     // wr_ready falls when a marked group reaches its last row
     for (int t = 0; t < LANES; t++)
@@ -1195,7 +1215,7 @@ module vce_tb;
   endfunction
 
   // ==========================================================================
-  // Cycle step: completion
+  // Completion
   // ==========================================================================
   function automatic void done_step();
     done_pulse[cycle] = s_uop_done && traffic_enabled;
@@ -1230,7 +1250,7 @@ module vce_tb;
   endfunction
 
   // ==========================================================================
-  // Cycle step: micro-op port
+  // Micro-op port
   // ==========================================================================
   function automatic void uop_step();
     if (!uop_offer && traffic_enabled && !uop_hold_off && next_uop < plan.size()) begin
@@ -1280,7 +1300,7 @@ module vce_tb;
   endfunction
 
   // ==========================================================================
-  // Cycle step: read port
+  // Read port
   // ==========================================================================
   function automatic bit beat_allowed(int t, int stream, int g);
     int k;
@@ -1288,13 +1308,14 @@ module vce_tb;
     k = row_op[g];
     r = row_index[g];
 
-    // At full rate the first micro-op after a reset is accepted before its
-    // beats, so that no row waits for its micro-op and every later row
-    // starts in the cycle after its read.
-    if (full_rate && row_base[k] == chain_start && (op_accept[k] < 0 || cycle <= op_accept[k]))
+    // A micro-op that starts a stream of groups is accepted before its beats
+    // are offered, so that no row waits for its micro-op and every later
+    // row starts in the cycle after its read. At full rate this is the
+    // first micro-op after a reset.
+    if (op_uop_first[k] && (op_accept[k] < 0 || cycle <= op_accept[k]))
       return 1'b0;
 
-    // Paused row: this stream waits after its previous beat
+    // A paused row waits after the stream's previous beat
     if (op_pause_row[k] == r && r > 0 && op_pause_lanes[k][t] && op_pause_streams[k][stream]) begin
       int previous;
       previous = (stream == DATA_STREAM) ? data_taken[t][g - 1] : mask_taken[t][g - 1];
@@ -1367,13 +1388,14 @@ module vce_tb;
           rd_data[128 * t + 8 * i +: 8] = plan[row_op[g]].source[row_index[g]][LANE_BYTES * t + i];
       end
       else
-        rd_data[128 * t +: 128] = {random32(), random32(), random32(), random32()};
+        for (int w = 0; w < 4; w++)
+          rd_data[128 * t + 32 * w +: 32] = random32();
       if (mask_offer[t])
         rd_mask[16 * t +: 16] = plan[row_op[mask_next[t]]].mask[row_index[mask_next[t]]][t];
       else
         rd_mask[16 * t +: 16] = 16'(random32());
 
-      // Source beat of the gap figure: the mask beat in expand
+      // The gap figure counts mask beats in expand and data beats in compress
       relevant_mask = mask_next[t] < total_rows && op_mode_want[row_op[mask_next[t]]] == EXPAND;
       if (relevant_mask) begin
         gap_offer = gap_offer && mask_offer[t];
@@ -1389,7 +1411,7 @@ module vce_tb;
     end
     all_offered[cycle] = all_offer;
 
-    // Full rate: every offered beat is taken in the cycle it is offered
+    // At full rate every offered beat is taken in the cycle it is offered
     if (full_rate && all_offer && cycle >= strict_from && !all_taken && !core_disturbed(cycle))
       fail(-1, 0, data_next[0], $sformatf("beats offered on every lane and not all taken (data ready %02h, mask ready %02h)",
                                           s_rd_data_ready, s_rd_mask_ready));
@@ -1412,7 +1434,7 @@ module vce_tb;
   endfunction
 
   // ==========================================================================
-  // Cycle step: reset windows
+  // Reset windows
   // ==========================================================================
   function automatic void window_checks();
     if (core_refusing(cycle)) begin
@@ -1511,12 +1533,6 @@ module vce_tb;
       @(posedge core_clk);
   endtask
 
-  task automatic wait_csr_edge();
-    @(posedge core_clk);
-    while (!csr_clk)
-      @(posedge core_clk);
-  endtask
-
   task automatic core_reset(int length);
     core_reset_left = length;
     while (core_rst_n || core_low < 0 || cycle < core_low + 5)
@@ -1543,7 +1559,7 @@ module vce_tb;
   endfunction
 
   // ==========================================================================
-  // Final checks: registers
+  // Final checks of the registers
   // ==========================================================================
   int ops_sum   [MAX_CYCLES];
   int row_latest [MAX_ROWS];
@@ -1564,18 +1580,21 @@ module vce_tb;
     return value;
   endfunction
 
-  // Prefix sums of the events that each counter counts. A row counts once
-  // it starts, somewhere between its effective read and its latest start.
+  // Prefix sums of the events that each counter counts. A row counts in the
+  // cycle in which it starts: at the earliest the cycle after its first
+  // possible read, at the latest the first cycle after its effective read
+  // in which the pipeline cannot be held.
   function automatic void build_event_sums();
     void'(effective_read(total_rows - 1));
     for (int g = 0; g < total_rows; g++) begin
       row_latest[g] = -1;
       if (row_eff[g] < 0)
         continue;
-      row_latest[g] = row_eff[g] + 1 +
-                      held_cycles(row_eff[g], (row_eff[g] + 40 < cycle) ? row_eff[g] + 40 : cycle - 1);
-      if (verbose)
-        $display("row %0d read %0d starts %0d to %0d", g, row_read[g], row_early[g], row_latest[g]);
+      row_latest[g] = row_eff[g] + 1;
+      while (row_latest[g] < cycle && hold_window[row_latest[g]])
+        row_latest[g]++;
+      if (g > 0 && row_latest[g - 1] >= row_latest[g])
+        row_latest[g] = row_latest[g - 1] + 1;
     end
     ops_sum[0]    = 0;
     holds_low[0]  = 0;
@@ -1600,7 +1619,7 @@ module vce_tb;
     return count;
   endfunction
 
-  // Counter history: core resets and writes, in order, with the value each sets
+  // Counter history of core resets and writes, in order, with the value each sets
   int          set_edge  [3][$];
   int          set_from  [3][$];
   longint      set_value [3][$];
@@ -1828,6 +1847,9 @@ module vce_tb;
         longint high;
         bit     known;
         counter_range(counter_index(axi_log[i].addr), at, low, high, known);
+        if (verbose)
+          $display("counter 0x%02h read %0d at edge %0d, range %0d to %0d, known %0d",
+                   axi_log[i].addr, value, at, 32'(low), 32'(high), known);
         if (known) begin
           logic [31:0] span;
           logic [31:0] offset;
@@ -1859,13 +1881,15 @@ module vce_tb;
   endfunction
 
   // ==========================================================================
-  // Final checks: groups and figures
+  // Final checks of groups and figures
   // ==========================================================================
   function automatic void check_groups();
     int worst;
     int clean;
-    worst = 0;
-    clean = 0;
+    int measured;
+    worst    = 0;
+    clean    = 0;
+    measured = 0;
     void'(effective_read(total_rows - 1));
     for (int k = 0; k < plan.size(); k++) begin
       int  first_row;
@@ -1882,7 +1906,9 @@ module vce_tb;
       last      = op_last_write[k];
       length    = last - first + 1;
 
-      // Clean group: offered at full rate, never held, never waiting for its micro-op
+      // A clean group is offered at full rate, never held and never waits for
+      // its micro-op. A full-rate run meets the condition throughout, so
+      // there every group counts.
       ok = first_row >= chain_start && first_row < eff_upto;
       for (int c = first; ok && c <= last_read; c++)
         if (!all_offered[c])
@@ -1896,15 +1922,16 @@ module vce_tb;
         $display("group uop %0d accept %0d first %0d read %0d eff %0d last read %0d last write %0d clean %0d held %0d",
                  k, op_accept[k], first, row_read[first_row], row_eff[first_row], last_read, last, ok,
                  held_cycles(first - HOLD_REACH - 3, last));
-      if (!ok)
+      if (!ok && !full_rate)
         continue;
-      clean++;
+      clean += int'(ok);
+      measured++;
       if (length > worst)
         worst = length;
       if (length > GROUP_LIMIT)
         fail(k, 0, 0, $sformatf("16-row group took %0d cycles from first read to last write", length));
     end
-    $display("clean 16-row groups %0d, worst %0d cycles", clean, worst);
+    $display("16-row groups measured %0d, clean %0d, worst %0d cycles", measured, clean, worst);
     if (full_rate) begin
       $display("FIGURE group_cycles %0d", worst);
       $display("FIGURE beat_gaps %0d", beat_gaps);
@@ -1967,7 +1994,7 @@ module vce_tb;
   // First row with lanes 0 to 6 full and lane 7 full or empty
   function automatic vce_uop first_row_uop(int sew, bit lane7);
     vce_uop uop;
-    uop = density_uop($sformatf("DR-1 SEW %0d lane 7 %s", 8 << sew, lane7 ? "active" : "inactive"),
+    uop = density_uop($sformatf("DR-1 SEW %0d lane 7 %s", 8 << sew, lane7 ? "full" : "empty"),
                       sew, random_range(1, 3), 50);
     for (int t = 0; t < LANES - 1; t++)
       fill_lane(uop, 0, t, 1'b1);
@@ -2028,6 +2055,14 @@ module vce_tb;
     return $sformatf("SEW %0d", 8 << sew);
   endfunction
 
+  function automatic string mode_name(bit mode);
+    string name;
+    name = "compress";
+    if (mode == EXPAND)
+      name = "expand";
+    return name;
+  endfunction
+
   function automatic void scripted_case(string name, int errors_before);
     if (errors == errors_before)
       $display("case %s: passed", name);
@@ -2063,7 +2098,7 @@ module vce_tb;
   endtask
 
   // ==========================================================================
-  // Test: compress
+  // Test compress
   // ==========================================================================
   task automatic test_compress();
     vce_uop uop;
@@ -2094,7 +2129,7 @@ module vce_tb;
     uop = new_uop("DR-5 650 bytes", 0, 8);
     fill_count(uop, 650);
     void'(push_uop(uop, COMPRESS));
-    void'(push_uop(mixed_uop("DR-5 follower", random_range(0, 3), random_range(1, 16)), COMPRESS));
+    void'(push_uop(random_uop("DR-5 follower", 1, 16), COMPRESS));
     close_case();
 
     // DR-5 micro-ops under 16 bytes
@@ -2119,7 +2154,7 @@ module vce_tb;
   endtask
 
   // ==========================================================================
-  // Test: expand
+  // Test expand
   // ==========================================================================
   task automatic test_expand();
     vce_uop uop;
@@ -2153,7 +2188,7 @@ module vce_tb;
   endtask
 
   // ==========================================================================
-  // Test: back_to_back
+  // Test back_to_back
   // ==========================================================================
   task automatic test_back_to_back();
     int  order      [$];
@@ -2208,7 +2243,7 @@ module vce_tb;
     void'(open_case("every (mode, SEW) pair back to back"));
     void'(push_uop(mixed_uop("lead-in", 0, ROWS_MAX), COMPRESS));
     foreach (order[i])
-      void'(push_uop(mixed_uop($sformatf("%s %s", (order[i] / 4 == 1) ? "expand" : "compress", sew_name(order[i] % 4)),
+      void'(push_uop(mixed_uop($sformatf("%s %s", mode_name(1'(order[i] / 4)), sew_name(order[i] % 4)),
                                order[i] % 4, random_range(4, 10)), 1'(order[i] / 4)));
     close_case();
 
@@ -2222,7 +2257,7 @@ module vce_tb;
     void'(open_case("micro-ops of 1 to 3 rows back to back"));
     void'(push_uop(mixed_uop("short lead-in", random_range(0, 3), 8), COMPRESS));
     repeat (12)
-      void'(push_uop(mixed_uop("short", random_range(0, 3), random_range(1, 3)), COMPRESS));
+      void'(push_uop(random_uop("short", 1, 3), COMPRESS));
     close_case();
 
     // DR-7 CTRL written twice while a micro-op runs
@@ -2239,10 +2274,11 @@ module vce_tb;
   endtask
 
   // ==========================================================================
-  // Test: write_stall
+  // Test write_stall
   // ==========================================================================
   task automatic test_write_stall();
-    int k;
+    vce_uop uop;
+    int     k;
     random_ready   = 1'b1;
     stall_last_min = 1;
     stall_last_max = 6;
@@ -2251,17 +2287,21 @@ module vce_tb;
 
     void'(open_case("random wr_ready per lane, both modes, wr_ready falling at group ends"));
     repeat (24) begin
-      k = push_uop(mixed_uop("stall mix", random_range(0, 3), random_range(1, 16)), 1'(random_range(0, 1)));
+      uop = random_uop("stall mix", 1, 16);
+      k   = push_uop(uop, 1'(random_range(0, 1)));
       if (chance(40))
         stall_at_end(k, random_range(0, 1));
     end
     close_case();
     wait_settled();
 
-    // R2-1 without back-pressure
+    // R2-1 without back-pressure, once no hold can remain
     random_ready = 1'b0;
+    wait_cycles(HOLD_REACH + 4);
     void'(open_case("R2-1 element 0 then full rows, five groups, wr_ready high"));
-    repeat (5)
+    k = push_uop(one_then_full_uop("R2-1 ready high"), COMPRESS);
+    op_uop_first[k] = 1'b1;
+    repeat (4)
       void'(push_uop(one_then_full_uop("R2-1 ready high"), COMPRESS));
     close_case();
     wait_settled();
@@ -2285,7 +2325,7 @@ module vce_tb;
   endtask
 
   // ==========================================================================
-  // Test: group_stall
+  // Test group_stall
   // ==========================================================================
   task automatic test_group_stall();
     int k;
@@ -2319,7 +2359,7 @@ module vce_tb;
   endtask
 
   // ==========================================================================
-  // Test: lane_skew
+  // Test lane_skew
   // ==========================================================================
   task automatic test_lane_skew();
     int k;
@@ -2350,13 +2390,16 @@ module vce_tb;
       valid_pct[t][MASK_STREAM] = random_range(40, 95);
     end
     void'(open_case("independent random valids on every lane and stream, both modes"));
-    repeat (28)
-      void'(push_uop(mixed_uop("skew", random_range(0, 3), random_range(1, 16)), 1'(random_range(0, 1))));
+    repeat (28) begin
+      vce_uop uop;
+      uop = random_uop("skew", 1, 16);
+      void'(push_uop(uop, 1'(random_range(0, 1))));
+    end
     close_case();
   endtask
 
   // ==========================================================================
-  // Test: source_pause
+  // Test source_pause
   // ==========================================================================
   task automatic test_source_pause();
     vce_uop uop;
@@ -2399,7 +2442,7 @@ module vce_tb;
   endtask
 
   // ==========================================================================
-  // Test: core_reset
+  // Test core_reset
   // ==========================================================================
   // Reads during the reset see counters and STATUS at 0 and CTRL kept, and a
   // counter write is lost.
@@ -2417,7 +2460,6 @@ module vce_tb;
 
   task automatic test_core_reset();
     int errors_at_start;
-    int k;
 
     // Mid-traffic
     errors_at_start = errors;
@@ -2463,14 +2505,14 @@ module vce_tb;
     stall_all_left = 30;
     wait_cycles(8);
     core_reset(10);
-    k = push_uop(after_reset_uop("after reset with a held carry"), COMPRESS);
+    void'(push_uop(after_reset_uop("after reset with a held carry"), COMPRESS));
     wait_settled();
     wait_axi_idle();
     scripted_case("DR-8 DR-19 core reset during a hold with a carry pending", errors_at_start);
   endtask
 
   // ==========================================================================
-  // Test: csr_reset
+  // Test csr_reset
   // ==========================================================================
   task automatic test_csr_reset();
     int errors_at_start;
@@ -2503,7 +2545,7 @@ module vce_tb;
   endtask
 
   // ==========================================================================
-  // Test: axi
+  // Test axi
   // ==========================================================================
   task automatic test_axi();
     logic [7:0] counters [$];
@@ -2559,7 +2601,7 @@ module vce_tb;
       axi_read_wait(counters[i], "every byte written with ones");
     end
 
-    // Other offsets: SLVERR, read 0, nothing changes
+    // Other offsets get SLVERR, read 0 and change nothing
     bad = '{8'h14, 8'h18, 8'h20, 8'h40, 8'h7C, 8'h80, 8'hFC, 8'h01, 8'h02, 8'h03, 8'h05, 8'h0A, 8'h0F, 8'h11};
     foreach (bad[i]) begin
       void'(axi_read(bad[i], i == 0 ? "other offsets read 0 with SLVERR" : ""));
@@ -2596,8 +2638,11 @@ module vce_tb;
     axi_write_wait(REG_ROWS, 32'hFFFF_FFF0, 4'hF);
     axi_write_wait(REG_HOLDS, 32'hFFFF_FFFC, 4'hF);
     first = push_uop(density_uop("counting", random_range(0, 3), ROWS_MAX, 50), COMPRESS);
-    repeat (9)
-      void'(push_uop(density_uop("counting", random_range(0, 3), random_range(2, 16), 50), COMPRESS));
+    repeat (14) begin
+      int sew;
+      sew = random_range(0, 3);
+      void'(push_uop(density_uop("counting", sew, random_range(2, 16), 50), COMPRESS));
+    end
     wait_accepted(first);
     wait_cycles(8);
     repeat (4) begin
@@ -2605,19 +2650,23 @@ module vce_tb;
       void'(axi_read(REG_ROWS, "ROWS read while it counts"));
       wait_cycles(random_range(6, 14));
     end
-    void'(axi_read(REG_STATUS, "STATUS.BUSY while micro-ops run"));
-    stall_all_left = 14;
-    void'(axi_read(REG_STATUS, "STATUS.HOLD during a write stall", 0, 0, cycle + 8));
-    wait_axi_idle();
     void'(axi_write(REG_OPS, 32'h0000_0100, 4'hF));
     void'(axi_write(REG_ROWS, 32'h0000_2000, 4'hF));
     wait_cycles(random_range(8, 12));
-    repeat (4) begin
+    repeat (3) begin
       void'(axi_read(REG_OPS, "OPS written while it counts"));
       void'(axi_read(REG_ROWS, "ROWS written while it counts"));
-      void'(axi_read(REG_HOLDS, "HOLDS read after a stall"));
       wait_cycles(random_range(6, 14));
     end
+    void'(axi_read(REG_STATUS, "STATUS.BUSY while micro-ops run"));
+    wait_axi_idle();
+
+    // A stall while HOLDS is near its wrap
+    stall_all_left = 14;
+    void'(axi_read(REG_STATUS, "STATUS.HOLD during a write stall", 0, 0, cycle + 8));
+    wait_axi_idle();
+    wait_cycles(20);
+    void'(axi_read(REG_HOLDS, "HOLDS counts the held cycles"));
     wait_settled();
     wait_axi_idle();
 
@@ -2646,13 +2695,13 @@ module vce_tb;
   endtask
 
   // ==========================================================================
-  // Test: virus_compress and virus_expand
+  // Tests virus_compress and virus_expand
   // ==========================================================================
   task automatic test_virus(bit mode);
     int first;
     int last;
     full_rate = 1'b1;
-    void'(open_case($sformatf("power virus, %s, 16-row groups at SEW 8, 50%% masks", mode ? "expand" : "compress")));
+    void'(open_case($sformatf("power virus, %s, 16-row groups at SEW 8, 50%% masks", mode_name(mode))));
     for (int g = 0; g < 26; g++) begin
       last = push_uop(density_uop("virus", 0, ROWS_MAX, 50), mode);
       if (g == 2)
