@@ -87,8 +87,10 @@ The format is given in the table below.
      - reserved
      - Must be zero. The unit ignores them
 
-``uop_done`` is high for one cycle for each micro-op, in order, once
-every lane has completed the write that carries ``wr_last`` for it.
+``uop_done`` is high for one cycle for each micro-op, in order, two
+cycles after the last lane completes the write that carries ``wr_last``
+for it, or in the cycle after the previous micro-op's ``uop_done``,
+whichever is later.
 
 3. Ports of the unit
 ====================
@@ -299,14 +301,20 @@ micro-op in that lane.
 --------------------------
 
 A byte's read cycle is the latest cycle in which any lane completed the
-handshake of its row's data or mask beat. In expand the row is the
+handshake of its row's data or mask beat, or the cycle after the row's
+micro-op is accepted, whichever is later. In expand the row is the
 destination row, and its data beat is the packed source row of the same
 index. Counted from the read cycle to the cycle of the byte's write
 handshake, both included, every byte takes at most 10 cycles while
 ``wr_ready`` is high. A byte that is written directly takes 9 cycles,
 and one that waits in the carry-over register (compress, and any write
-that meets another write due in the same cycle) takes 10. Write
-back-pressure adds its stall cycles.
+that meets another write due in the same cycle) takes 10.
+
+A write stall in any lane holds the whole unit. The hold starts in the
+second cycle after the stall is first seen and lasts until the stalled
+lane's write port and staging queue have drained, which is at most
+``STAGE_DEPTH`` + 1 cycles after ``wr_ready`` returns. A byte whose way
+from read to write meets such a hold is delayed by the hold's cycles.
 
 With every lane offering its data and mask beats in every cycle and
 ``wr_ready`` high, the unit takes one beat of each stream in every
