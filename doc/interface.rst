@@ -368,8 +368,8 @@ and ``wr_be`` is zero. The csr domain goes on running. It reads the
 counters as 0 and STATUS as 0, and a counter write is lost. CTRL keeps
 its value.
 
-A csr reset alone returns CTRL to its reset value, so micro-ops accepted
-from then on run in compress. The core domain goes on running, and
+A csr reset alone returns CTRL to its reset value at the refusal edge at
+the latest, so micro-ops accepted from then on run in compress. The core domain goes on running, and
 micro-ops already accepted keep their mode. While the csr domain is in
 reset, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
 ``s_axil_bvalid`` and ``s_axil_rvalid`` are low. A response that was
@@ -440,8 +440,8 @@ csr_rst_n.
 --------------
 
 The slave takes a write address and write data separately, each while
-its ready is high, and performs the write at the edge at which it holds
-both. ``s_axil_bvalid`` rises in the next cycle and stays high until
+its ready is high, and performs the write at the edge that takes the later of the
+two. ``s_axil_bvalid`` rises in the next cycle and stays high until
 ``s_axil_bready``. No new write address or data is taken while a write
 response is pending. A read address is taken while ``s_axil_arready``
 is high, the register is sampled at that edge, and ``s_axil_rvalid``
