@@ -1,0 +1,101 @@
+=====================================================
+Ammannia-VCE vector compress/expand unit: verification
+=====================================================
+
+1. Bench
+========
+
+The bench (``vce_tb``) drives the unit at its ports and checks every
+write against a reference model written from the interface document.
+The model gives, for each micro-op and lane, the bytes that must be
+written and the source row that each byte comes from. Because the split
+of bytes into writes depends on timing, the scoreboard checks the writes
+by content and by the write rules of the interface (section 3.3): the
+union of the writes equals the model's bytes, no byte is enabled twice,
+``wr_row`` never decreases, ``wr_last`` ends every lane's writes of a
+micro-op, and expand writes every row once. Every run checks the
+latency of every byte (interface, section 3.4) and ``uop_done``. A
+watchdog ends a run that stops making progress.
+
+The runs are given in the table below. Runs in which every lane offers
+both beats in every cycle and ``wr_ready`` stays high print
+``FIGURE group_cycles`` and ``FIGURE beat_gaps`` and assert their bounds
+(27 and 0).
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - Traffic
+     - Design review items
+   * - ``compress``
+     - Every SEW, all-zero, all-one and random masks, groups of 1 to 16 rows
+     - DR-1, DR-4, DR-5, DR-20
+   * - ``expand``
+     - Every SEW, the same masks
+     - DR-2, DR-16, DR-17
+   * - ``back_to_back``
+     - Every pair of mode and SEW with no idle cycle, a CTRL write in the middle of a micro-op
+     - DR-7, R2-2, R2-3
+   * - ``write_stall``
+     - Random ``wr_ready`` per lane, stalls at a group's last row
+     - DR-3, R2-1
+   * - ``group_stall``
+     - Back-to-back groups with one active element in row 1, stalls at the last row
+     - DR-3, R2-1, R2-4
+   * - ``lane_skew``
+     - Independent random valids on every stream of every lane, both modes
+     - DR-6, R2-5
+   * - ``source_pause``
+     - Banks withholding a row while a carry is pending, streams ahead of each other
+     - R2-5, R2-6
+   * - ``core_reset``
+     - Core reset alone in mid-traffic, during a hold and with a pending carry, then an access in the first cycle allowed
+     - DR-8, DR-18, DR-19
+   * - ``csr_reset``
+     - Register reset alone in mid-traffic, then a register access in the first cycle allowed
+     - DR-18
+   * - ``axi``
+     - Register map, SLVERR, WSTRB, counters against the bench's own counts, requests that meet on one register, test_clk toggling
+     -
+   * - ``virus_compress``, ``virus_expand``
+     - Power virus: random data and a fresh 50% mask every row in all lanes, 16-row groups back to back, full rate
+     - DR-16
+
+``make depths`` builds the bench with ``STAGE_DEPTH`` at 2, 3 and 8 and
+runs ``write_stall`` and ``group_stall`` at each depth. All six pass.
+
+2. Results
+==========
+
+At commit 10b327b all twelve runs pass, seeds 1 to 40 included. The
+figures are ``group_cycles`` 25 (compress) and 24 (expand),
+``beat_gaps`` 0, and a worst byte latency of 10 cycles. The sign-off
+command's coverage check found 100% of lines (489) and branches (194)
+reached. Its mutant check caught 28 of 30 mutants drawn over all modules
+and 20 of 20 in control logic, against bars of 26 and 14.
+
+3. Known weaknesses
+===================
+
+The items below are open in the verification and are not covered by
+another test.
+
+- Mutant 4 (``vce_tile_write.sv``, ``carry_take_next``) survives. It
+  changes a term that applies only when a pending carry is written alone
+  while the row has a next part, which rule 2 of the specification's
+  section 2.5 rules out, so no port shows it. No proof was run.
+- Mutant 26 (``vce_tile_pack.sv``, the compaction select of byte 14)
+  survives. It adds a byte into packed slot 11 beyond the tile's count,
+  which no port shows. No proof was run.
+- Coverage counts procedural lines and branches only, so the
+  continuous assignments of the data path are not measured.
+- Write-stall latency is checked against a window (interface, section
+  3.4), and the HOLDS counter only as a range, because the queue drain
+  is not visible at the ports.
+- The RTL's assertions are not held off before the first reset, so an
+  RTL run from a random start stops on them. The bench runs start from
+  zero.
+- Removing the queue term from the tile's hold request was not detected
+  by a scratch run of the tile at depths 2 and 4.
