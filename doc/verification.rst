@@ -42,7 +42,7 @@ both beats in every cycle and ``wr_ready`` stays high print
      - Random ``wr_ready`` per lane, stalls at a group's last row
      - DR-3, R2-1
    * - ``group_stall``
-     - Back-to-back groups with one active element in row 1, stalls at the last row
+     - Back-to-back groups with one active element in row 1, stalls at the last row, then two short stalls of one lane at full rate with 24 spacings
      - DR-3, R2-1, R2-4
    * - ``lane_skew``
      - Independent random valids on every stream of every lane, both modes
@@ -93,9 +93,17 @@ another test.
   continuous assignments of the data path are not measured.
 - Write-stall latency is checked against a window (interface, section
   3.4), and the HOLDS counter only as a range, because the queue drain
-  is not visible at the ports.
+  is not visible at the ports in general. The window ends
+  ``STAGE_DEPTH`` + 5 cycles after a stall, 3 cycles later than the
+  interface's bound. Only at full rate, after the scripted stalls of
+  ``group_stall``, does the bench check that the stalled lane's write
+  port drains within ``STAGE_DEPTH`` + 2 cycles after ``wr_ready``
+  returns.
 - The RTL's assertions are not held off before the first reset, so an
   RTL run from a random start stops on them. The bench runs start from
   zero.
-- Removing the queue term from the tile's hold request was not detected
-  by a scratch run of the tile at depths 2 and 4.
+- Removing the queue term from the tile's hold request loses no data
+  and adds no latency in any traffic that was tried, including random
+  single-lane stalls of 1 to 4 cycles at depth 2. The hold then ends
+  before the drain that the interface (section 3.4) requires, and only
+  the drain check of ``group_stall`` detects it, at depths 2, 3 and 8.

@@ -135,9 +135,28 @@ module vce_tile
     .row_mask    (row_mask)
   );
 
+  // Checks wait until the reset has been held for five cycles, because a
+  // random power-up state can pass through the four reset registers first
+  // and breaks these invariants until a real reset has acted. Nothing reads
+  // the counter but the checks, so synthesis leaves it out.
+  logic [2:0] reset_cycles = '0;
+  logic       checks_on    = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (local_rst_n)
+      reset_cycles <= '0;
+    else if (reset_cycles != 3'd5)
+      reset_cycles <= reset_cycles + 3'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 3'd5)
+      checks_on <= 1'b1;
+  end
+
   // The row on the spine is the one that left stage 2 three cycles ago
   always_ff @(posedge clk) begin
-    if (local_rst_n && !hold)
+    if (checks_on && local_rst_n && !hold)
       assert (row_valid == spine_valid);
   end
 

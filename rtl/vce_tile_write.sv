@@ -108,9 +108,28 @@ module vce_tile_write
     carry_last <= carry_take_current ? current_last : next_last;
   end
 
+  // Checks wait until the reset has been held for five cycles, because a
+  // random power-up state can pass through the four reset registers first
+  // and breaks these invariants until a real reset has acted. Nothing reads
+  // the counter but the checks, so synthesis leaves it out.
+  logic [2:0] reset_cycles = '0;
+  logic       checks_on    = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      reset_cycles <= '0;
+    else if (reset_cycles != 3'd5)
+      reset_cycles <= reset_cycles + 3'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 3'd5)
+      checks_on <= 1'b1;
+  end
+
   // A part taken into the carry starts its row at byte 0, so it has no next part
   always_ff @(posedge clk) begin
-    if (rst_n && !hold && carry_take_current)
+    if (checks_on && rst_n && !hold && carry_take_current)
       assert (!next_any);
   end
 
@@ -156,7 +175,7 @@ module vce_tile_write
 
   // The hold stops the pipeline before a third slice can arrive
   always_ff @(posedge clk) begin
-    if (rst_n && stage_push && !stage_pop)
+    if (checks_on && rst_n && stage_push && !stage_pop)
       assert (stage_count != STAGE_BITS'(STAGE_DEPTH));
   end
 

@@ -36,6 +36,28 @@ module vce_top_sequencer
   localparam int PENDING_WIDTH = 5;
 
   // --------------------------------------------------------------------------
+  // Check enable
+  // --------------------------------------------------------------------------
+  // Checks wait until the reset has been held for five cycles, because a
+  // random power-up state can pass through the four reset registers first
+  // and breaks these invariants until a real reset has acted. Nothing reads
+  // the counter but the checks, so synthesis leaves it out.
+  logic [2:0] reset_cycles = '0;
+  logic       checks_on    = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      reset_cycles <= '0;
+    else if (reset_cycles != 3'd5)
+      reset_cycles <= reset_cycles + 3'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 3'd5)
+      checks_on <= 1'b1;
+  end
+
+  // --------------------------------------------------------------------------
   // Micro-op queue
   // --------------------------------------------------------------------------
   // Four entries let one-row micro-ops follow each other at one row a cycle,
@@ -165,7 +187,7 @@ module vce_top_sequencer
         lane_pending[t] <= lane_pending[t] + PENDING_WIDTH'(last_write[t]) - PENDING_WIDTH'(all_finished);
     end
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(last_write[t] && lane_pending[t] == '1));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !(last_write[t] && lane_pending[t] == '1));
   end
 
   assign all_finished = &lane_finished;
@@ -185,8 +207,8 @@ module vce_top_sequencer
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(row_take && occupancy == '0));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(all_finished && outstanding == '0));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !all_finished && outstanding == '1));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !(row_take && occupancy == '0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !(all_finished && outstanding == '0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !(push && !all_finished && outstanding == '1));
 
 endmodule

@@ -37,6 +37,28 @@ module vce_top_start
   localparam int MASK_WIDTH = $clog2(MASK_DEPTH + 1);
 
   // --------------------------------------------------------------------------
+  // Check enable
+  // --------------------------------------------------------------------------
+  // Checks wait until the reset has been held for five cycles, because a
+  // random power-up state can pass through the four reset registers first
+  // and breaks these invariants until a real reset has acted. Nothing reads
+  // the counter but the checks, so synthesis leaves it out.
+  logic [2:0] reset_cycles = '0;
+  logic       checks_on    = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      reset_cycles <= '0;
+    else if (reset_cycles != 3'd5)
+      reset_cycles <= reset_cycles + 3'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 3'd5)
+      checks_on <= 1'b1;
+  end
+
+  // --------------------------------------------------------------------------
   // Queued beats per lane
   // --------------------------------------------------------------------------
   // The counts hold the beats in each tile's queues that no started row has
@@ -88,8 +110,8 @@ module vce_top_start
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) data_queued[t] <= DATA_WIDTH'(SOURCE_DEPTH));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) mask_queued[t] <= MASK_WIDTH'(MASK_DEPTH));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) data_queued[t] <= DATA_WIDTH'(SOURCE_DEPTH));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) mask_queued[t] <= MASK_WIDTH'(MASK_DEPTH));
   end
 
   // --------------------------------------------------------------------------

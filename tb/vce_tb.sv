@@ -18,6 +18,7 @@ module vce_tb;
   localparam int LATENCY      = 10;
   localparam int GROUP_LIMIT  = 27;
   localparam int HOLD_REACH   = STAGE_DEPTH + 3;
+  localparam int STALL_GROUPS = 40;
   localparam int IDLE_LIMIT   = 300;
   localparam int REPORT_LIMIT = 40;
   localparam int NEVER        = 1 << 30;
@@ -248,6 +249,8 @@ module vce_tb;
   bit          random_ready;
   int          ready_pct        [LANES];
   int          stall_all_left;
+  bit          lane_ready_plan  [LANES][$];
+  int          drain_due        [LANES];
   int          stall_last_min;
   int          stall_last_max;
   bit          traffic_enabled;
@@ -747,12 +750,14 @@ module vce_tb;
         settle_case(k);
       end
     for (int t = 0; t < LANES; t++) begin
-      lane_ops[t]      = {};
-      data_next[t]     = total_rows;
-      mask_next[t]     = total_rows;
-      data_offer[t]    = 1'b0;
-      mask_offer[t]    = 1'b0;
-      lane_stalled[t]  = 1'b0;
+      lane_ops[t]        = {};
+      data_next[t]       = total_rows;
+      mask_next[t]       = total_rows;
+      data_offer[t]      = 1'b0;
+      mask_offer[t]      = 1'b0;
+      lane_stalled[t]    = 1'b0;
+      lane_ready_plan[t] = {};
+      drain_due[t]       = NEVER;
     end
     done_order         = {};
     next_uop           = plan.size();
@@ -1185,6 +1190,14 @@ module vce_tb;
       stall_all_left--;
     end
 
+    // Scripted wr_ready, one bit a cycle, then a drain check on the lane
+    for (int t = 0; t < LANES; t++)
+      if (lane_ready_plan[t].size() > 0) begin
+        ready[t] = ready[t] && lane_ready_plan[t].pop_front();
+        if (lane_ready_plan[t].size() == 0)
+          drain_due[t] = cycle + STAGE_DEPTH + 3;
+      end
+
     stall = 1'b0;
     for (int t = 0; t < LANES; t++) begin
       logic [148:0] payload;
@@ -1209,6 +1222,22 @@ module vce_tb;
       stall              = stall || lane_stalled[t];
     end
     any_stall[cycle] = stall;
+
+    // Drain after a scripted stall
+    // Scripts run at full rate, where the lane's write port can go empty only
+    // in the hold after a stall. The hold lasts until the port and its
+    // staging queue have drained, at most STAGE_DEPTH + 1 cycles after
+    // wr_ready returns, and no write reaches the port in the cycle after it.
+    for (int t = 0; t < LANES; t++)
+      if (drain_due[t] != NEVER) begin
+        if (!s_wr_valid[t])
+          drain_due[t] = NEVER;
+        else if (cycle >= drain_due[t]) begin
+          fail(-1, t, 0, $sformatf("write port not empty %0d cycles after wr_ready returned",
+                                   STAGE_DEPTH + 2));
+          drain_due[t] = NEVER;
+        end
+      end
     if (verbose)
       $display("cycle %0d wr_valid %02h wr_ready %02h stall %0d window %0d data ready %02h mask ready %02h",
                cycle, s_wr_valid, wr_ready, stall, hold_window[cycle], s_rd_data_ready, s_rd_mask_ready);
@@ -2356,6 +2385,60 @@ module vce_tb;
       stall_at_end(k, 0);
     end
     close_case();
+    wait_settled();
+    random_ready = 1'b0;
+    wait_cycles(HOLD_REACH + 4);
+    double_stall();
+  endtask
+
+  // Two short stalls of one lane at full rate
+  // A hold that ends before the staging queue drains leaves entries in it
+  // while the pipeline runs, and the second stall then finds it occupied.
+  // Each spacing moves on to the next lane.
+  task automatic double_stall();
+    int errors_at_start;
+    int first;
+    int pattern;
+    int lane;
+    int stalls_before;
+
+    errors_at_start = errors;
+    pattern         = 0;
+
+    // SEW 8, all-active 16-row groups back to back
+    first = push_uop(density_uop("double stall", 0, ROWS_MAX, 100), COMPRESS);
+    repeat (STALL_GROUPS - 1)
+      void'(push_uop(density_uop("double stall", 0, ROWS_MAX, 100), COMPRESS));
+    wait_row_read(first, 2);
+    wait_cycles(LATENCY);
+
+    // Stall of one or two cycles, wr_ready high for 1 to 6 cycles, stall again
+    for (int length = 1; length <= 2; length++)
+      for (int gap = 1; gap <= 6; gap++)
+        for (int second = 1; second <= 2; second++) begin
+          lane          = pattern % LANES;
+          stalls_before = lane_stall_sum[lane][cycle - 1];
+          repeat (length)
+            lane_ready_plan[lane].push_back(1'b0);
+          repeat (gap)
+            lane_ready_plan[lane].push_back(1'b1);
+          repeat (second)
+            lane_ready_plan[lane].push_back(1'b0);
+          while (lane_ready_plan[lane].size() > 0)
+            @(posedge core_clk);
+          wait_cycles(STAGE_DEPTH + 6);
+          if (lane_stall_sum[lane][cycle - 1] == stalls_before)
+            fail(-1, lane, 0, $sformatf("double stall %0d-%0d-%0d met no write", length, gap, second));
+          pattern++;
+        end
+
+    // The last group must still be in flight, or the later spacings ran
+    // without full-rate traffic
+    if (row_read[total_rows - 1] >= 0)
+      fail(-1, 0, 0, "double stall spacings outlasted their traffic");
+    wait_settled();
+    scripted_case($sformatf("two short stalls of one lane at full rate, %0d spacings", pattern),
+                  errors_at_start);
   endtask
 
   // ==========================================================================
@@ -2833,6 +2916,7 @@ module vce_tb;
       data_offer[t]   = 1'b0;
       mask_offer[t]   = 1'b0;
       lane_stalled[t] = 1'b0;
+      drain_due[t]    = NEVER;
       ready_pct[t]    = 100;
       valid_pct[t][0] = 100;
       valid_pct[t][1] = 100;
