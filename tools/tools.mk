@@ -26,6 +26,9 @@ layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(1) WORK_HOME=$(2) FLOW_DIR=$(FLOW_DIR) TOOLS_DIR=$(TOOLS_DIR) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(3)
 
+# Hooks of the top's layout that hold laypnr's own commands
+TOP_LAYOUT_TOOL_VARS := PRE_GLOBAL_ROUTE_TCL=$(TOOLS_DIR)/layout_noise.tcl
+
 # $(call pnr_script,SCRIPT,LOG) runs one script in a session of its own
 pnr_script = $(PNR_EXE) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
 
@@ -38,3 +41,4 @@ include $(TOOLS_DIR)/equiv.mk
 # Simulation (Poppy, with Verilator's command line)
 # ------------------------------------------------------------------------------
 SIM_VERILATE := poppy verilate
+include $(TOOLS_DIR)/sim.mk
