@@ -1,5 +1,5 @@
 # ==============================================================================
-# flow.mk: synthesis, floorplan and placement by level
+# flow.mk: synthesis to GDS by level
 # ==============================================================================
 
 FLOW_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -8,10 +8,13 @@ FLOW_BUILD := $(abspath $(BUILD))/flow
 STAMP      := $(FLOW_DIR)/scripts/stamp.sh
 IMAGE_DIR  := $(ROOT_DIR)/doc/images
 
-.PHONY: synth floorplan place views pictures FORCE
+.PHONY: synth floorplan place cts route final views pictures FORCE
 synth:     synth-tile synth-top
 floorplan: floorplan-tile floorplan-top
 place:     place-tile place-top
+cts:       cts-tile cts-top
+route:     route-tile route-top
+final:     final-tile final-top
 views:     views-tile
 pictures:  picture-tile picture-top $(IMAGE_DIR)/vce_top_small.png
 
@@ -49,6 +52,14 @@ TILE_SDC     := $(ROOT_DIR)/constraints/vce_tile.func.sdc
 TOP_SDC      := $(ROOT_DIR)/constraints/vce_top.func.sdc
 HELPER_SDC   := /opt/signoff/sdc.tcl
 
+# The layout works on a copy of the functional constraints with scan_en left
+# free, so that repair after the clock tree also pads the shift paths for
+# hold. Exactly one line must go.
+# $(call flow_sdc,SOURCE,TARGET)
+flow_sdc = grep -v '^set_case_analysis 0 \[get_ports scan_en\]' $(1) > $(2); \
+  test $$(( $$(wc -l < $(1)) - $$(wc -l < $(2)) )) -eq 1 \
+  || (echo "flow_sdc: no single scan_en case line in $(1)"; false)
+
 # ==============================================================================
 # vce_tile
 # ==============================================================================
@@ -58,12 +69,16 @@ TILE_RESULTS := $(TILE)/orfs/results/asap7/vce_tile/base
 TILE_REPORTS := $(TILE)/orfs/reports/asap7/vce_tile/base
 TILE_NETLIST := $(TILE)/synth/vce_tile.v
 
-.PHONY: synth-tile floorplan-tile place-tile views-tile picture-tile
+.PHONY: synth-tile floorplan-tile place-tile cts-tile grt-tile route-tile final-tile views-tile picture-tile
 synth-tile:     $(TILE)/synth.done
 floorplan-tile: $(TILE)/floorplan.done
 place-tile:     $(TILE)/place.done
+cts-tile:       $(TILE)/cts.done
+grt-tile:       $(TILE)/grt.done
+route-tile:     $(TILE)/route.done
+final-tile:     $(TILE)/final.done
 views-tile:     $(TILE)/views.done
-picture-tile:   $(IMAGE_DIR)/vce_tile_place.png
+picture-tile:   $(IMAGE_DIR)/vce_tile_place.png $(IMAGE_DIR)/vce_tile_route.png
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -94,7 +109,7 @@ $(TILE)/floorplan.done: $(TILE)/floorplan.sig
 	@echo "vce_tile: floorplan, scan swap and power grid"
 	@mkdir -p $(TILE_RESULTS)
 	@cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
-	@cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+	@$(call flow_sdc,$(TILE_SDC),$(TILE_RESULTS)/1_2_yosys.sdc)
 	@$(call layout,$(TILE_CONFIG),$(TILE)/orfs,do-1_synth do-floorplan) > $(TILE)/floorplan.log 2>&1 \
 	  || (tail -30 $(TILE)/floorplan.log; false)
 	@touch $@
@@ -116,23 +131,85 @@ $(TILE)/place.done: $(TILE)/place.sig
 	@touch $@
 
 # ------------------------------------------------------------------------------
-# Abstract and timing views
+# Clock tree and repair at both corners
+# ------------------------------------------------------------------------------
+$(TILE)/cts.sig: $(TILE)/place.done FORCE
+	@$(STAMP) $@ $(TILE_RESULTS)/3_place.odb $(TILE_CONFIG) \
+	  $(FLOW_DIR)/scripts/cts_wires.tcl $(FLOW_DIR)/scripts/cts_repair.tcl \
+	  $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/stage_report.tcl \
+	  value="$(PNR_EXE) $(DONT_USE_CELLS)"
+
+$(TILE)/cts.done: $(TILE)/cts.sig
+	@echo "vce_tile: clock tree and repair"
+	@$(call layout,$(TILE_CONFIG),$(TILE)/orfs,do-cts) > $(TILE)/cts.log 2>&1 \
+	  || (tail -30 $(TILE)/cts.log; false)
+	@cat $(TILE_REPORTS)/4_cts_summary.rpt
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Global route and repair
+# ------------------------------------------------------------------------------
+$(TILE)/grt.sig: $(TILE)/cts.done FORCE
+	@$(STAMP) $@ $(TILE_RESULTS)/4_cts.odb $(TILE_CONFIG) \
+	  $(FLOW_DIR)/scripts/grt_repair.tcl $(FLOW_DIR)/scripts/stage_report.tcl \
+	  value="$(PNR_EXE) $(DONT_USE_CELLS)"
+
+$(TILE)/grt.done: $(TILE)/grt.sig
+	@echo "vce_tile: global route and repair"
+	@$(call layout,$(TILE_CONFIG),$(TILE)/orfs,do-grt) > $(TILE)/grt.log 2>&1 \
+	  || (tail -30 $(TILE)/grt.log; false)
+	@cat $(TILE_REPORTS)/5_grt_summary.rpt
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Detailed route and filler cells
+# ------------------------------------------------------------------------------
+$(TILE)/route.sig: $(TILE)/grt.done FORCE
+	@$(STAMP) $@ $(TILE_RESULTS)/5_1_grt.odb $(TILE_CONFIG) $(FLOW_DIR)/scripts/route_finish.tcl value="$(PNR_EXE)"
+
+$(TILE)/route.done: $(TILE)/route.sig
+	@echo "vce_tile: detailed route and filler cells"
+	@$(call layout,$(TILE_CONFIG),$(TILE)/orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) \
+	  > $(TILE)/route.log 2>&1 || (tail -30 $(TILE)/route.log; false)
+	@grep -h -E '^Route finish' $(TILE)/orfs/logs/asap7/vce_tile/base/5_2_route.log
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Final database, DEF and GDS
+# ------------------------------------------------------------------------------
+$(TILE)/final.sig: $(TILE)/route.done FORCE
+	@$(STAMP) $@ $(TILE_RESULTS)/5_route.odb $(TILE_CONFIG) \
+	  $(FLOW_DIR)/scripts/final_report.tcl $(FLOW_DIR)/scripts/stage_report.tcl \
+	  $(FLOW_DIR)/scripts/clock_report.tcl value="$(PNR_EXE)"
+
+$(TILE)/final.done: $(TILE)/final.sig
+	@echo "vce_tile: final database, DEF and GDS"
+	@$(call layout,$(TILE_CONFIG),$(TILE)/orfs,do-finish do-gds) > $(TILE)/final.log 2>&1 \
+	  || (tail -30 $(TILE)/final.log; false)
+	@cat $(TILE_REPORTS)/6_final_summary.rpt
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Abstract and timing views of the routed tile
 # ------------------------------------------------------------------------------
 TILE_VIEWS := $(TILE)/views
 
-$(TILE)/views.sig: $(TILE)/place.done FORCE
-	@$(STAMP) $@ $(TILE_RESULTS)/3_place.odb $(TILE_SDC) $(FLOW_DIR)/scripts/tile_views.tcl
+$(TILE)/views.sig: $(TILE)/final.done FORCE
+	@$(STAMP) $@ $(TILE_RESULTS)/6_final.odb $(TILE_SDC) $(FLOW_DIR)/scripts/tile_views.tcl
 
 # One session per corner, from constraints without set_driving_cell, which
-# would otherwise be counted into every arc of the model.
+# would otherwise be counted into every arc of the model. scan_en is left free
+# as in the layout, so that the models keep the scan arcs for shift mode.
 $(TILE)/views.done: $(TILE)/views.sig
 	@echo "vce_tile: abstract and timing views"
 	@mkdir -p $(TILE_VIEWS)
-	@grep -v '^ *set_driving_cell' $(TILE_SDC) > $(TILE_VIEWS)/vce_tile.views.sdc
+	@$(call flow_sdc,$(TILE_SDC),$(TILE_VIEWS)/vce_tile.flow.sdc)
+	@grep -v '^ *set_driving_cell' $(TILE_VIEWS)/vce_tile.flow.sdc > $(TILE_VIEWS)/vce_tile.views.sdc
 	@$(foreach corner,SS FF TT,\
 	  VIEW_CORNER=$(corner) VIEW_LIBS="$(call corner_libs,$(corner))" VIEW_DIR=$(TILE_VIEWS) \
-	  VIEW_DB=$(TILE_RESULTS)/3_place.odb VIEW_SDC=$(TILE_VIEWS)/vce_tile.views.sdc KIT_DIR=$(KIT_DIR) \
+	  VIEW_DB=$(TILE_RESULTS)/6_final.odb VIEW_SDC=$(TILE_VIEWS)/vce_tile.views.sdc KIT_DIR=$(KIT_DIR) \
 	  $(call pnr_script,$(FLOW_DIR)/scripts/tile_views.tcl,$(TILE_VIEWS)/views_$(corner).log) &&) true
+	@grep -h '^view ' $(TILE_VIEWS)/views_*.log
 	@touch $@
 
 # ------------------------------------------------------------------------------
@@ -144,6 +221,13 @@ $(IMAGE_DIR)/vce_tile_place.png: $(TILE)/place.done
 	@PICTURE_DEF=$(TILE_RESULTS)/3_place.def PICTURE_FILE=$@ PICTURE_WIDTH=1200 KIT_DIR=$(KIT_DIR) \
 	  PICTURE_LEFS="" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl > $(TILE)/picture.log 2>&1
+
+$(IMAGE_DIR)/vce_tile_route.png: $(TILE)/final.done
+	@mkdir -p $(IMAGE_DIR)
+	@echo "vce_tile: routed picture"
+	@PICTURE_DEF=$(TILE_RESULTS)/6_final.def PICTURE_FILE=$@ PICTURE_WIDTH=1200 KIT_DIR=$(KIT_DIR) \
+	  PICTURE_LEFS="" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl > $(TILE)/picture_route.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Landing check: the tile through global placement
@@ -170,11 +254,15 @@ TOP_RESULTS := $(TOP)/orfs/results/asap7/vce_top/base
 TOP_REPORTS := $(TOP)/orfs/reports/asap7/vce_top/base
 TOP_NETLIST := $(TOP)/synth/vce_top.v
 
-.PHONY: synth-top floorplan-top place-top picture-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top picture-top
 synth-top:     $(TOP)/synth.done
 floorplan-top: $(TOP)/floorplan.done
 place-top:     $(TOP)/place.done
-picture-top:   $(IMAGE_DIR)/vce_top_place.png
+cts-top:       $(TOP)/cts.done
+grt-top:       $(TOP)/grt.done
+route-top:     $(TOP)/route.done
+final-top:     $(TOP)/final.done
+picture-top:   $(IMAGE_DIR)/vce_top_place.png $(IMAGE_DIR)/vce_top_route.png
 
 # ------------------------------------------------------------------------------
 # Synthesis, with the tile as a black box of its RTL ports
@@ -196,7 +284,8 @@ $(TOP)/synth.done: $(TOP)/synth.sig
 # ------------------------------------------------------------------------------
 # Floorplan, tiles, scan swap and power grid
 # ------------------------------------------------------------------------------
-TOP_LAYOUT_VARS := TILE_VIEW_DIR=$(TILE_VIEWS)
+TOP_LAYOUT_VARS := TILE_VIEW_DIR=$(TILE_VIEWS) TILE_REPORT_DIR=$(TILE_REPORTS) \
+                   TILE_GDS=$(TILE_RESULTS)/6_final.gds $(TOP_LAYOUT_TOOL_VARS)
 
 $(TOP)/floorplan.sig: $(TOP)/synth.done $(TILE)/views.done FORCE
 	@$(STAMP) $@ $(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TILE_VIEWS)/vce_tile.lef \
@@ -208,7 +297,7 @@ $(TOP)/floorplan.done: $(TOP)/floorplan.sig
 	@echo "vce_top: floorplan, tiles, scan swap and power grid"
 	@mkdir -p $(TOP_RESULTS)
 	@cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
-	@cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	@$(call flow_sdc,$(TOP_SDC),$(TOP_RESULTS)/1_2_yosys.sdc)
 	@$(call layout,$(TOP_CONFIG),$(TOP)/orfs,$(TOP_LAYOUT_VARS) do-1_synth do-floorplan) \
 	  > $(TOP)/floorplan.log 2>&1 || (tail -30 $(TOP)/floorplan.log; false)
 	@touch $@
@@ -230,6 +319,69 @@ $(TOP)/place.done: $(TOP)/place.sig
 	@touch $@
 
 # ------------------------------------------------------------------------------
+# Fishbone clock tree, balance and repair at both corners
+# ------------------------------------------------------------------------------
+$(TOP)/cts.sig: $(TOP)/place.done FORCE
+	@$(STAMP) $@ $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TILE_REPORTS)/6_final_clock.rpt \
+	  $(FLOW_DIR)/vce_top/clock_trunk.tcl $(FLOW_DIR)/vce_top/clock_balance.tcl \
+	  $(FLOW_DIR)/vce_top/clock_repair.tcl $(FLOW_DIR)/scripts/cts_repair.tcl \
+	  $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/stage_report.tcl \
+	  value="$(PNR_EXE) $(DONT_USE_CELLS)"
+
+$(TOP)/cts.done: $(TOP)/cts.sig
+	@echo "vce_top: fishbone clock tree, balance and repair"
+	@$(call layout,$(TOP_CONFIG),$(TOP)/orfs,$(TOP_LAYOUT_VARS) do-cts) > $(TOP)/cts.log 2>&1 \
+	  || (tail -30 $(TOP)/cts.log; false)
+	@grep -h -E '^Clock (trunk|balance):' $(TOP)/orfs/logs/asap7/vce_top/base/4_1_cts.log
+	@cat $(TOP_REPORTS)/4_cts_summary.rpt $(TOP_REPORTS)/4_cts_clock.rpt
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Global route and repair
+# ------------------------------------------------------------------------------
+$(TOP)/grt.sig: $(TOP)/cts.done FORCE
+	@$(STAMP) $@ $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOOLS_DIR)/layout_noise.tcl \
+	  $(FLOW_DIR)/vce_top/grt_balance.tcl $(FLOW_DIR)/vce_top/clock_balance.tcl \
+	  $(FLOW_DIR)/scripts/grt_repair.tcl $(FLOW_DIR)/scripts/stage_report.tcl \
+	  value="$(PNR_EXE) $(DONT_USE_CELLS)"
+
+$(TOP)/grt.done: $(TOP)/grt.sig
+	@echo "vce_top: global route and repair"
+	@$(call layout,$(TOP_CONFIG),$(TOP)/orfs,$(TOP_LAYOUT_VARS) do-grt) > $(TOP)/grt.log 2>&1 \
+	  || (tail -30 $(TOP)/grt.log; false)
+	@grep -h -E 'GRT-9038' $(TOP)/orfs/logs/asap7/vce_top/base/5_1_grt.log | tail -1
+	@cat $(TOP_REPORTS)/5_grt_summary.rpt
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Detailed route and filler cells
+# ------------------------------------------------------------------------------
+$(TOP)/route.sig: $(TOP)/grt.done FORCE
+	@$(STAMP) $@ $(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG) $(FLOW_DIR)/scripts/route_finish.tcl value="$(PNR_EXE)"
+
+$(TOP)/route.done: $(TOP)/route.sig
+	@echo "vce_top: detailed route and filler cells"
+	@$(call layout,$(TOP_CONFIG),$(TOP)/orfs,$(TOP_LAYOUT_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) \
+	  > $(TOP)/route.log 2>&1 || (tail -30 $(TOP)/route.log; false)
+	@grep -h -E '^Route finish' $(TOP)/orfs/logs/asap7/vce_top/base/5_2_route.log
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Final database, DEF and GDS with the tiles merged
+# ------------------------------------------------------------------------------
+$(TOP)/final.sig: $(TOP)/route.done FORCE
+	@$(STAMP) $@ $(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) $(TILE_RESULTS)/6_final.gds \
+	  $(FLOW_DIR)/vce_top/layer_rc.tcl $(FLOW_DIR)/scripts/final_report.tcl \
+	  $(FLOW_DIR)/scripts/stage_report.tcl $(FLOW_DIR)/scripts/clock_report.tcl value="$(PNR_EXE)"
+
+$(TOP)/final.done: $(TOP)/final.sig
+	@echo "vce_top: final database, DEF and GDS"
+	@$(call layout,$(TOP_CONFIG),$(TOP)/orfs,$(TOP_LAYOUT_VARS) do-finish do-gds) > $(TOP)/final.log 2>&1 \
+	  || (tail -30 $(TOP)/final.log; false)
+	@cat $(TOP_REPORTS)/6_final_summary.rpt $(TOP_REPORTS)/6_final_clock.rpt
+	@touch $@
+
+# ------------------------------------------------------------------------------
 # Picture
 # ------------------------------------------------------------------------------
 $(IMAGE_DIR)/vce_top_place.png: $(TOP)/place.done
@@ -238,6 +390,13 @@ $(IMAGE_DIR)/vce_top_place.png: $(TOP)/place.done
 	@PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_FILE=$@ PICTURE_WIDTH=2400 KIT_DIR=$(KIT_DIR) \
 	  PICTURE_LEFS="$(TILE_VIEWS)/vce_tile.lef" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl > $(TOP)/picture.log 2>&1
+
+$(IMAGE_DIR)/vce_top_route.png: $(TOP)/final.done
+	@mkdir -p $(IMAGE_DIR)
+	@echo "vce_top: routed picture"
+	@PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_FILE=$@ PICTURE_WIDTH=2400 KIT_DIR=$(KIT_DIR) \
+	  PICTURE_LEFS="$(TILE_VIEWS)/vce_tile.lef" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl > $(TOP)/picture_route.log 2>&1
 
 # The README's picture is the same layout at a third of the width
 $(IMAGE_DIR)/vce_top_small.png: $(TOP)/place.done

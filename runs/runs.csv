@@ -27,3 +27,27 @@ top-route-2,vce_top,global route,-264.7,-74995.7,-,382,-,3512.6,32475,uncommitte
 flow-ci-1,vce_tile,global placement (check failed),-,-,-,-,-,-,-,uncommitted
 flow-ci-4,vce_tile,global placement,-,-,-,-,-,-,-,uncommitted
 flow-ci-5,vce_tile,global placement,-,-,-,-,-,-,-,uncommitted
+scan-shift-1,vce_top,scan shift on the first clock tree (failed),-,-,-,-,-,-,-,uncommitted
+own-checks-1-func-slow,unit,flat timing func slow,2.6,0.0,-19.0,-,-,-,244169,uncommitted
+own-checks-1-func-fast,unit,flat timing func fast,218.2,0.0,-15.5,-,-,-,244169,uncommitted
+own-checks-1-shift-slow,unit,flat timing shift slow,951.8,0.0,-19.7,-,-,-,244169,uncommitted
+own-checks-1-shift-fast,unit,flat timing shift fast,973.8,0.0,-14.6,-,-,-,244169,uncommitted
+own-checks-2-func-slow,unit,flat timing func slow,0.7,0.0,-20.0,-,-,-,255073,uncommitted
+own-checks-2-func-fast,unit,flat timing func fast,210.7,0.0,-4.1,-,-,-,255073,uncommitted
+own-checks-2-shift-slow,unit,flat timing shift slow,952.2,0.0,-20.5,-,-,-,255073,uncommitted
+own-checks-2-shift-fast,unit,flat timing shift fast,974.0,0.0,-4.3,-,-,-,255073,uncommitted
+own-checks-3-func-slow,unit,flat timing func slow,-23.1,-93.4,15.3,-,-,-,251421,uncommitted
+own-checks-3-func-fast,unit,flat timing func fast,177.4,0.0,5.3,-,-,-,251421,uncommitted
+own-checks-3-shift-slow,unit,flat timing shift slow,952.4,0.0,-2.2,-,-,-,251421,uncommitted
+own-checks-3-shift-fast,unit,flat timing shift fast,974.1,0.0,3.5,-,-,-,251421,uncommitted
+tile-route-1,vce_tile,sign-off (failed),0.0,0.0,5.1,0,0,4101.6,25171,uncommitted
+tile-route-2,vce_tile,sign-off (open),0.0,0.0,5.7,0,0,4127.2,25383,uncommitted
+top-route-2,vce_top,global route (pin access failed),-,-,-,-,-,-,-,uncommitted
+top-route-3,vce_top,global route,-84.7,-3649.3,4.5,390,-,-,52500,uncommitted
+top-route-4,vce_top,global route,0.0,0.0,8.0,390,-,-,46128,uncommitted
+top-route-5,vce_top,detailed route (pin access failed),-,-,-,390,-,-,46128,uncommitted
+top-route-6,vce_top,final,-6.5,-11.0,-12.8,161,6,-,52009,uncommitted
+top-route-7,vce_top,final,0.0,0.0,7.5,136,9,-,43322,uncommitted
+top-route-8,vce_top,final,0.0,0.0,2.6,124,9,-,47761,uncommitted
+tile-route-3,vce_tile,sign-off (pass),0.0,0.0,6.6,0,0,4156.1,25731,uncommitted
+top-route-9,vce_top,sign-off (failed),0.0,0.0,4.0,328,0,4760.2,43010,uncommitted

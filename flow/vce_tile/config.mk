@@ -11,6 +11,9 @@ export PLATFORM        = asap7
 # ------------------------------------------------------------------------------
 export ASAP7_USE_VT          = LVT SLVT
 export CORNER                = WC
+export CORNERS               = slow fast
+export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES)
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -34,9 +37,13 @@ export PDN_TCL = $(FLOW_DIR)/vce_tile/pdn.tcl
 # Pins
 # ------------------------------------------------------------------------------
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/vce_tile/pins.tcl
-export IO_PLACER_H          = M4 M6
+# The west pins keep to M4. The north row of the top is mirrored, and no
+# tile origin puts both M4 and M6 pins of a mirrored tile on the top's tracks.
+export IO_PLACER_H          = M4
 export IO_PLACER_V          = M3 M5
-export PLACE_PINS_ARGS      = -corner_avoidance 1.0
+# Pins stand three tracks apart, not two. At two, ten bank pins in 0.4 um
+# left more nets than M4 tracks just outside a mirrored tile's edge.
+export PLACE_PINS_ARGS      = -corner_avoidance 1.0 -min_distance 3 -min_distance_in_tracks
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -48,3 +55,28 @@ export SCAN_OUT_BUFFER        = BUFx2_ASAP7_75t_L
 export SCAN_END_EXCLUDE       = *_sync.first_stage*
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_repair.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The tree is built with the functional constraints but scan_en left free, so
+# that repair after the tree also pads the shift paths for hold.
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_wires.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SDC_FILE           = $(RESULTS_DIR)/1_2_yosys.sdc
+export CTS_ARGS               = -max_skew 30
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN  = 8
+
+# ------------------------------------------------------------------------------
+# Routing and finishing
+# ------------------------------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_finish.tcl
+export SKIP_REPORT_METRICS   = 1
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_report.tcl

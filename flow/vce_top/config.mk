@@ -11,8 +11,12 @@ export PLATFORM        = asap7
 # ------------------------------------------------------------------------------
 export ASAP7_USE_VT    = LVT SLVT
 export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(TILE_VIEW_DIR)/vce_tile_ss.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TILE_VIEW_DIR)/vce_tile_ff.lib
 export ADDITIONAL_LEFS = $(TILE_VIEW_DIR)/vce_tile.lef
 export ADDITIONAL_LIBS = $(TILE_VIEW_DIR)/vce_tile_ss.lib
+export ADDITIONAL_GDS  = $(TILE_GDS)
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -21,16 +25,21 @@ export TOP_CHANNEL         = 10
 export TOP_STRIP           = 60
 export TOP_BAND            = 2
 export TOP_MARGIN          = 1.08
+export TOP_EDGE_PIN_PITCH  = 0.144
+export TOP_WEST_PIN_PITCH  = 0.048
+export TOP_WEST_PIN_OFFSET = 0.012
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/vce_top/outline.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/vce_top/tiles.tcl
 
-# Rows stop one row short of the tiles' north and south edges, since a rail
-# on the edge would lie on the tiles' M1 and M2 obstruction, and the bands
-# keep seven of their eight rows. No placement halo is kept round the tiles,
-# or the channels and bands would lose their cells.
+# Rows stop two rows short of the tiles' north and south edges. A rail on the
+# edge would lie on the tiles' M1 and M2 obstruction, and with one row free
+# the port and hold buffers crowded the bank pins, where the router left end-
+# of-line knots on M4. The bands keep ten of their twelve rows. No placement
+# halo is kept round the tiles, or the channels and bands would lose their
+# cells.
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 0.27
+export MACRO_ROWS_HALO_Y = 0.54
 export MACRO_PLACE_HALO  = 0 0
 
 export MIN_ROUTING_LAYER     = M2
@@ -61,3 +70,41 @@ export SCAN_OUT_BUFFER        = BUFx2_ASAP7_75t_L
 export SCAN_END_EXCLUDE       = *_sync.first_stage*
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_repair.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The tree builder builds only the top's own registers' trees. The fishbone's
+# trunk and taps to the tiles follow, and are balanced against them.
+export PRE_CTS_TCL             = $(FLOW_DIR)/vce_top/clock_detach.tcl
+export POST_CTS_TCL            = $(FLOW_DIR)/vce_top/clock_repair.tcl
+export CLOCK_BLOCK_PIN         = clk
+export SKIP_CTS_REPAIR_TIMING  = 1
+export CTS_SDC_FILE            = $(RESULTS_DIR)/1_2_yosys.sdc
+export CTS_ARGS                = -max_skew 30 -no_gate_clones -apply_ndr none
+export CLOCK_TRUNK_CELL        = BUFx16f_ASAP7_75t_L
+export CLOCK_PAD_CELL          = BUFx4f_ASAP7_75t_L
+export CLOCK_PAD_LIMIT         = 24
+export CLOCK_BALANCE_TOLERANCE = 6
+export TILE_CLOCK_REPORT       = $(TILE_REPORT_DIR)/6_final_clock.rpt
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+export SETUP_SLACK_MARGIN  = 20
+export HOLD_SLACK_MARGIN   = 8
+
+# Setup repair on the global routes took out 10,700 buffers, hold buffers
+# among them, and hold repair then reached its cap with 3,200 ends open.
+export SKIP_BUFFER_REMOVAL = 1
+
+# ------------------------------------------------------------------------------
+# Routing and finishing
+# ------------------------------------------------------------------------------
+# report_checks -from never ends where an input selects the clock ahead of
+# the reference pin, as test_mode does here.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/vce_top/grt_balance.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_finish.tcl
+export SKIP_REPORT_METRICS   = 1
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/vce_top/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_report.tcl
