@@ -15,6 +15,7 @@ help:
 	@echo "make depths     bench runs at staging depths 2, 3 and 8"
 	@echo "make synth      synthesis of both levels"
 	@echo "make place      floorplan, scan and placement of both levels"
+	@echo "make own-checks scan shift, reset check, clocks and flat timing"
 	@echo "make ci         the checks that every landing runs"
 
 # ----------------------------------------------------------------------------
@@ -23,6 +24,7 @@ help:
 include tools/tools.mk
 include flow/flow.mk
 include ci.mk
+include scripts/scripts.mk
 
 # ----------------------------------------------------------------------------
 # Bench

@@ -51,3 +51,7 @@ top-route-7,vce_top,final,0.0,0.0,7.5,136,9,-,43322,uncommitted
 top-route-8,vce_top,final,0.0,0.0,2.6,124,9,-,47761,uncommitted
 tile-route-3,vce_tile,sign-off (pass),0.0,0.0,6.6,0,0,4156.1,25731,uncommitted
 top-route-9,vce_top,sign-off (failed),0.0,0.0,4.0,328,0,4760.2,43010,uncommitted
+own-checks-4-func-slow,unit,flat timing func slow,40.0,0.0,-12.3,-,-,-,248858,bfc6637
+own-checks-4-func-fast,unit,flat timing func fast,197.4,0.0,5.7,-,-,-,248858,bfc6637
+own-checks-4-shift-slow,unit,flat timing shift slow,953.9,0.0,-13.5,-,-,-,248858,bfc6637
+own-checks-4-shift-fast,unit,flat timing shift fast,974.6,0.0,0.4,-,-,-,248858,bfc6637

@@ -15,6 +15,29 @@ gds   = "build/flow/vce_top/orfs/results/asap7/vce_top/base/6_final.gds"
 [power]
 workload = "test=virus_compress"
 
+# Bumps on a 50 um array over the unit, alternating VDD and VSS, each fed on
+# the centre line of its own net's M9 strap under the bump.
+sources.VDD = [
+  ["M9",  26.880, 25.000], ["M9",  26.880, 125.000], ["M9",  76.880, 75.000],
+  ["M9",  76.880, 175.000], ["M9", 126.880, 25.000], ["M9", 126.880, 125.000],
+  ["M9", 176.880, 75.000], ["M9", 176.880, 175.000], ["M9", 226.880, 25.000],
+  ["M9", 226.880, 125.000], ["M9", 276.880, 75.000], ["M9", 276.880, 175.000],
+  ["M9", 326.880, 25.000], ["M9", 326.880, 125.000], ["M9", 376.880, 75.000],
+  ["M9", 376.880, 175.000], ["M9", 426.880, 25.000], ["M9", 426.880, 125.000],
+  ["M9", 476.880, 75.000], ["M9", 476.880, 175.000], ["M9", 526.880, 25.000],
+  ["M9", 526.880, 125.000], ["M9", 576.880, 75.000], ["M9", 576.880, 175.000],
+]
+sources.VSS = [
+  ["M9",  23.680, 75.000], ["M9",  23.680, 175.000], ["M9",  73.680, 25.000],
+  ["M9",  73.680, 125.000], ["M9", 123.680, 75.000], ["M9", 123.680, 175.000],
+  ["M9", 173.680, 25.000], ["M9", 173.680, 125.000], ["M9", 223.680, 75.000],
+  ["M9", 223.680, 175.000], ["M9", 273.680, 25.000], ["M9", 273.680, 125.000],
+  ["M9", 323.680, 75.000], ["M9", 323.680, 175.000], ["M9", 373.680, 25.000],
+  ["M9", 373.680, 125.000], ["M9", 423.680, 75.000], ["M9", 423.680, 175.000],
+  ["M9", 473.680, 25.000], ["M9", 473.680, 125.000], ["M9", 523.680, 75.000],
+  ["M9", 523.680, 175.000], ["M9", 573.680, 25.000], ["M9", 573.680, 125.000],
+]
+
 # ----------------------------------------------------------------------------
 # Lane tile
 # ----------------------------------------------------------------------------
@@ -161,12 +184,6 @@ from   = ["csr_rst_n"]
 modes  = ["func"]
 reason = "Asynchronous reset of the csr_clk domain, taken by its two-register synchronizer"
 
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "csr_rst_n"]
-modes  = ["shift"]
-reason = "While shifting, the synchronizers' first stages take their scan inputs and neither reset is sampled"
-
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -192,3 +209,8 @@ names  = ["uop_data[6]",  "uop_data[7]",  "uop_data[8]",  "uop_data[9]",  "uop_d
           "uop_data[54]", "uop_data[55]", "uop_data[56]", "uop_data[57]", "uop_data[58]", "uop_data[59]",
           "uop_data[60]", "uop_data[61]", "uop_data[62]", "uop_data[63]"]
 reason = "Bits 63 to 6 of a micro-op are reserved and ignored by the unit (interface, section 2.4)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "The register slave answers OKAY or SLVERR only (interface, section 5), so bit 0 of both responses is always 0"
