@@ -431,7 +431,7 @@ tile clock pins.
    * - core_clk port to each tile ``clk`` pin
      - 240 ps, pins within 10 ps of each other
    * - Inside a tile, ``clk`` pin to register
-     - 300 ps, within 30 ps (cap 350 ps)
+     - about 200 ps, within 30 ps (cap 350 ps)
    * - core_clk port to any core_clk register
      - 600 ps cap, all registers within 100 ps
    * - csr_clk port to any csr_clk register

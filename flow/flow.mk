@@ -398,11 +398,11 @@ $(IMAGE_DIR)/vce_top_route.png: $(TOP)/final.done
 	  PICTURE_LEFS="$(TILE_VIEWS)/vce_tile.lef" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl > $(TOP)/picture_route.log 2>&1
 
-# The README's picture is the same layout at a third of the width
-$(IMAGE_DIR)/vce_top_small.png: $(TOP)/place.done
+# The README's picture is the routed layout at a third of the width
+$(IMAGE_DIR)/vce_top_small.png: $(TOP)/final.done
 	@mkdir -p $(IMAGE_DIR)
 	@echo "vce_top: small picture"
-	@PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_FILE=$@ PICTURE_WIDTH=800 KIT_DIR=$(KIT_DIR) \
+	@PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_FILE=$@ PICTURE_WIDTH=800 KIT_DIR=$(KIT_DIR) \
 	  PICTURE_LEFS="$(TILE_VIEWS)/vce_tile.lef" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl > $(TOP)/picture_small.log 2>&1
 

@@ -10,56 +10,69 @@ micro-op sequencer and the AXI4-Lite registers. The specification is in
 [doc/specification.rst](doc/specification.rst) and the ports and
 registers in [doc/interface.rst](doc/interface.rst).
 
-![Placed unit: tiles 4 to 7 (mirrored) above the spine strip, tiles 0 to 3 below](doc/images/vce_top_small.png)
+![Routed unit: tiles 4 to 7 (mirrored) above the spine strip, tiles 0 to 3 below](doc/images/vce_top_small.png)
 
-**State: placed at both levels, not routed, not signed off.** No level
-has a SIGNOFF PASS yet.
+**State: the tile signs off (SIGNOFF PASS); the top is routed and meets
+timing alone, but its sign-off fails on three items, so the unit is not
+signed off.** The open items stand in `signoff/pending`.
 
 ## Targets and results
 
 The table gives each target of the specification with the measured
-figure and the run that made it. Bench figures come from the RTL at
-commit f8f3302, and layout figures from placement runs whose inputs
-equal commit 61ebc56 (tile-place-4, top-place-10 in [runs/](runs/)).
-Placement figures are at the slow corner with ideal clocks.
+figure and the run that made it (records in `runs/`). The sign-off
+figures come from the final databases built by the flow of commit
+bfc6637 (one comment of a clock-tree script changed after the tile's
+run), the RTL of commit 7e64b7a and the bench of 7e64b7a. Own checks
+(own-checks-4) ran on the same databases.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, tile (SS, 5% OCV, 30 ps) | slack >= 0 | +90.9 ps at placement | tile-place-4 |
-| core_clk setup, top (SS, 5% OCV, 30 ps) | slack >= 0 | +22.0 ps at placement | top-place-10 |
-| Hold at SS and FF, both modes | slack >= 0 | not run (no clock tree yet) | |
-| Group of 16 rows, first read to last write | <= 27 cycles | 25 | bench, all runs that print it |
+| core_clk setup, SS, 5% OCV, 30 ps | slack >= 0 | tile +81.2 ps, top +35.2 ps, flat +40.0 ps | tile and top sign-off, own-checks-4 |
+| Hold, SS and FF, both modes | slack >= 0 | tile +6.6 ps, top +4.0 ps; flat **-12.3 ps** (func) and **-13.5 ps** (shift), inside the top | sign-off, own-checks-4 |
+| Group of 16 rows, first read to last write | <= 27 cycles | 25 | bench |
 | Beat gaps at full rate | 0 | 0 | bench |
 | Byte latency, read to write | <= 10 cycles | 10 worst | bench, every run |
-| Insertion delay, tile / core_clk / csr_clk | 350 / 600 / 710 ps | not run | |
-| Skew, tile / unit | 80 / 100 ps | not run | |
-| SLVT share | <= 28% of cells | tile 0.9%, top 13.4%, unit 2.9% | tile-place-4, top-place-10 |
-| Tile utilization | 52% | 51.1% at floorplan, 54.0% placed | tile-place-4 |
-| Tile outline | 2.5:1 | 135.0 x 54.0 um | tile-place-4 |
-| Channels between tiles | <= 12 um | 10.04 um | top-place-10 |
-| Static IR drop per rail at 1.25x virus power | <= 3% (tile 0.625%, top 2.375%) | not run | |
-| Cells, tile (plan 26,000) | estimate | 18,305 synthesized, 20,534 placed | tile-place-4 |
-| Cells, top (plan 12,000) | estimate | 8,200 synthesized, 32,078 placed with port buffers | top-place-10 |
-| Cells, unit (plan about 220,000) | estimate | 196,350 placed | tile-place-4, top-place-10 |
-| Unit outline | | 582.3 x 174.7 um, strip 60.2 um | top-place-10 |
+| Insertion inside a tile | <= 350 ps | 219.8 ps (late, SS) | own-checks-4 |
+| Root to register, core_clk / csr_clk | <= 600 / 710 ps | 459 / 500 ps | top-route-8 |
+| Skew within a tile / across the unit | <= 80 / 100 ps | 10.9 / 39.6 ps | own-checks-4 |
+| SLVT share | <= 28% of cells | tile 0.8%, **top 28.6%**, unit 5.6% | own-checks-4 |
+| Tile utilization | 52% | 51.1% at floorplan, 60.7% final (hold buffers) | tile sign-off |
+| Channels between tiles | <= 12 um | 10.15 um | top-route-8 |
+| Static IR drop at 1.25x virus power | 0.625% tile, 2.375% top | tile 0.49% (0.39% at 1.0x); **top not measured** (sources off the straps) | tile and top sign-off |
+| Virus power (compress, TT) | | tile 9.84 mW, unit 102.1 mW; expand not measured | tile and top sign-off |
+| DRC, LVS | no marker beyond a stock block's | tile clean; **top 38,442 V6 spacing markers** | sign-off |
+| Cells, tile (plan 26,000) | estimate | 18,301 synthesized, 25,731 final | tile sign-off |
+| Cells, top (plan 12,000) | estimate | 8,192 synthesized, 43,010 final | top sign-off |
+| Cells, unit (plan about 220,000) | estimate | 248,858 final | own-checks-4 |
+| Outline | | tile 135.0 x 54.0 um; unit 582.8 x 178.2 um, strip 61.6 um | sign-off |
 
 The tile is smaller than planned at every staging depth (16,748 cells at
 depth 2 to 18,453 at depth 8), so `STAGE_DEPTH` is 8, the depth nearest
-the plan, and the planned sizes are corrected in the specification.
+the plan, and the planned sizes are corrected in the specification. The
+sign-off bench passed 12 runs, coverage reached 100% of lines and
+branches, and mutants were caught 28 of 30 and 20 of 20; the two
+survivors show at no port (doc/verification.rst).
 
 ## Closed and open
 
 Closed: specification, interface and design review; reference model and
-self-checking bench (eleven runs pass, and the depth runs at 2, 3 and 8);
-RTL of both levels; constraints of both modes; synthesis, floorplan,
-power grid, scan insertion and placement of both levels with placed
-timing met; the CI steps listed below.
+self-checking bench with coverage and mutants; RTL of both levels;
+constraints of both modes; synthesis, floorplan, power grid, scan,
+placement, clock trees and routing of both levels; the tile's sign-off;
+the scan shift through all 36 chains and the four-state reset check; the
+CI steps listed below.
 
-Open: clock trees, routing, GDS and the whole sign-off runs of both
-levels; hold; flat timing across the hierarchy; insertion and skew;
-the power virus's power and the IR maps; the scan-shift simulation and
-the four-state reset check on netlists; coverage and mutants in the
-sign-off command; the hand-off views; RTL freeze.
+Open:
+
+- Top sign-off: V6 via spacing in the top grid, IR drop not measured, a
+  buffer on `test_clk` (signoff/pending).
+- Flat hold inside the top (-12.3 ps) and the top's SLVT share (28.6%).
+- The tiles' clock pins differ by 21.1 ps at FF against the
+  specification's 10 ps.
+- The expand virus's power, the IR maps at 1.25 times virus power, the
+  review of the IR split.
+- `make signoff` for both levels, the hand-off views of both levels
+  (only the tile's LEF and Liberty are built), RTL freeze.
 
 ## Building and testing
 
@@ -77,7 +90,9 @@ targets:
 |---|---|
 | `make bench` | the bench runs on the RTL, as the sign-off command runs them |
 | `make depths` | the bench at staging depths 2, 3 and 8 |
-| `make synth`, `make place`, `make views`, `make pictures` | synthesis, placement, tile views and pictures of both levels |
+| `make synth`, `make place`, `make cts`, `make route`, `make final` | the layout stages of both levels |
+| `make views`, `make pictures` | the tile's LEF and Liberty, and the layout pictures |
+| `make own-checks`, `make own-faults` | scan shift, reset check, clocks and flat timing, and their planted faults |
 | `make check-floorplan` | the floorplan and scan check on both placed levels |
 
 Stages restart from the first one whose inputs changed in content.
