@@ -71,27 +71,27 @@ The findings of the first review are listed in the table below.
      - Tiles 0 and 4 have no channel for their west-edge pins
      - serious
      - A 10 um channel west of every tile
-     - Floorplan check script (channel widths, pin sides) on the placed top
+     - Floorplan check script on the placed top: channels 10.04 um, every pin side passes (top-place-10)
    * - DR-10
      - Top registers balanced to the tile clock pins lie about 300 ps ahead of the tile registers: skew, about 1,090 spine nets short of hold, pointer loop short of setup
      - serious
      - Top registers balanced to the mean arrival at tile registers; tile insertion 300 ps within 30; tile pins within 10 ps
-     - Flat timing across the hierarchy and the insertion and skew script (planned with the routed top)
+     - Flat timing and the clock script on the routed unit (own-checks-4): skew 39.6 ps across the unit, paths across tile edges meet setup and hold
    * - DR-11
      - A clock trunk to the middle of the strip misses the 240 ps share
      - serious
      - Fishbone from the west edge, one tap per tile column, near taps padded, tile ``clk`` at the west-edge end nearest the strip
-     - Insertion script on the routed top (planned)
+     - Routed top: root to register at most 459 ps (top-route-8); tile pins within 4.3 ps at SS but 21.1 ps at FF, open
    * - DR-12
      - A 45 um spine strip is full (about 1,155 usable tracks for about 1,200 wires)
      - serious
      - Strip planned at 60 to 65 um, set by the top's first global route
-     - Top global-route overflow report (planned)
+     - Top global route: 328 tracks over at a 61.56 um strip, cleared by detailed routing (top-route-8)
    * - DR-13
      - The top's port buffer and the spread of tile clock pins eat 31 to 41 ps of a 20 ps tightening at the bank ports
      - serious
      - The tile's SDC holds its bank ports to 495 ps in and out
-     - Top sign-off and flat timing at the bank ports (planned)
+     - Top sign-off setup +35.2 ps, and flat timing across tile edges (own-checks-4)
    * - DR-14
      - The tile area estimate omitted scan flops
      - minor
@@ -101,7 +101,7 @@ The findings of the first review are listed in the table below.
      - The IR split put the margin on the tile
      - minor
      - 1.9% for the top and 0.5% for each tile at 1.0 times virus power, revisited once virus power is measured
-     - IR maps of every level (planned)
+     - Tile sign-off IR drop 0.39% at 1.0x; the top's IR and the maps are open
    * - DR-16
      - At 50% density in expand about eight source beats a group are not needed, so counting source beats gives gaps
      - minor
@@ -121,7 +121,7 @@ The findings of the first review are listed in the table below.
      - Byte enables from data registers without reset are unknown after reset
      - minor
      - The write-port valid and byte enables are reset
-     - ``core_reset``, and the four-state simulation after reset (planned)
+     - ``core_reset``, and the four-state reset check on the RTL and the netlists (own-checks-4)
    * - DR-20
      - Latency counting was not defined
      - minor
