@@ -39,7 +39,7 @@ run), the RTL of commit 7e64b7a and the bench of 7e64b7a. Own checks
 | Tile utilization | 52% | 51.1% at floorplan, 60.7% final (hold buffers) | tile sign-off |
 | Channels between tiles | <= 12 um | 10.15 um | top-route-8 |
 | Static IR drop at 1.25x virus power | 0.625% tile, 2.375% top | tile 0.49% (0.39% at 1.0x); **top not measured** (sources off the straps) | tile and top sign-off |
-| Virus power (compress, TT) | | tile 9.84 mW, unit 102.1 mW; expand not measured | tile and top sign-off |
+| Virus power (TT) | | tile 9.84 mW compress, 9.72 mW expand; unit 102.1 mW compress | tile and top sign-off, tile-power-1 |
 | DRC, LVS | no marker beyond a stock block's | tile clean; **top 38,442 V6 spacing markers** | sign-off |
 | Cells, tile (plan 26,000) | estimate | 18,301 synthesized, 25,731 final | tile sign-off |
 | Cells, top (plan 12,000) | estimate | 8,192 synthesized, 43,010 final | top sign-off |
@@ -69,8 +69,9 @@ Open:
 - Flat hold inside the top (-12.3 ps) and the top's SLVT share (28.6%).
 - The tiles' clock pins differ by 21.1 ps at FF against the
   specification's 10 ps.
-- The expand virus's power, the IR maps at 1.25 times virus power, the
-  review of the IR split.
+- The IR maps at 1.25 times virus power, and the review of the IR split
+  on the top's figure. The expand virus was measured at the tile only
+  (1.2% below compress).
 - `make signoff` for both levels, the hand-off views of both levels
   (only the tile's LEF and Liberty are built), RTL freeze.
 
