@@ -248,3 +248,15 @@ flat-timing-fault: own-export-tile own-export-top
 	@! $(call flat_timing,func,slow,SS,$(FAULT_DIR)/flat_timing/vce_top.v,$(FAULT_DIR)/flat_timing)
 	@grep -E '^setup boundary .*FAIL.*-> u_tile_0/' $(FAULT_DIR)/flat_timing/func.slow.rpt \
 	  || { echo "$@: no failing setup path into u_tile_0"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# IR maps at 1.25 times virus power
+# ------------------------------------------------------------------------------
+# Drawn from the voltages of the sign-off command's IR check of the tile at
+# the typical corner (0.7 V); the limit is the tile's 0.5% share at 1.0x.
+.PHONY: ir-maps
+ir-maps:
+	@for net in VDD VSS; do \
+	  python3 $(ROOT_DIR)/scripts/ir_map.py $(BUILD)/signoff/vce_tile/ir/$$net.voltage.csv --net $$net \
+	    --supply 0.7 --limit 0.625 --pixel 0.25 --out $(ROOT_DIR)/doc/images/vce_tile_ir_$$net.png || exit 1; \
+	done
