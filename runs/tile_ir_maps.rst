@@ -14,6 +14,7 @@ no drop to red at the tile's limit of 0.625% (its 0.5% share at 1.0x).
    VSS  worst drop at 1.25x    2.757 mV   0.394%  limit  0.625%  within
 
 The maps are doc/images/vce_tile_ir_VDD.png and doc/images/vce_tile_ir_VSS.png.
-The worst VDD drop lies along the south rows, under the staging queue and
-write port, not under the network along the north edge. The top's map is not
+On VDD the highest drops lie along rows near the south edge at its east
+end; the rows under the network along the north edge stay lower. Which
+cells sit under those rows was not traced. The top's map is not
 drawn, because its IR check did not run (signoff/pending).

@@ -69,9 +69,9 @@ Open:
 - Flat hold inside the top (-12.3 ps) and the top's SLVT share (28.6%).
 - The tiles' clock pins differ by 21.1 ps at FF against the
   specification's 10 ps.
-- The IR maps at 1.25 times virus power, and the review of the IR split
-  on the top's figure. The expand virus was measured at the tile only
-  (1.2% below compress).
+- The top's IR map at 1.25 times virus power (the tile's maps are in
+  doc/images), and the review of the IR split on the top's figure. The
+  expand virus was measured at the tile only (1.2% below compress).
 - `make signoff` for both levels, the hand-off views of both levels
   (only the tile's LEF and Liberty are built), RTL freeze.
 
@@ -94,6 +94,7 @@ targets:
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the layout stages of both levels |
 | `make views`, `make pictures` | the tile's LEF and Liberty, and the layout pictures |
 | `make own-checks`, `make own-faults` | scan shift, reset check, clocks and flat timing, and their planted faults |
+| `make ir-maps` | the tile's IR maps at 1.25 times virus power, from its sign-off run |
 | `make check-floorplan` | the floorplan and scan check on both placed levels |
 
 Stages restart from the first one whose inputs changed in content.
