@@ -288,9 +288,9 @@ TOP_LAYOUT_VARS := TILE_VIEW_DIR=$(TILE_VIEWS) TILE_REPORT_DIR=$(TILE_REPORTS) \
                    TILE_GDS=$(TILE_RESULTS)/6_final.gds $(TOP_LAYOUT_TOOL_VARS)
 
 $(TOP)/floorplan.sig: $(TOP)/synth.done $(TILE)/views.done FORCE
-	@$(STAMP) $@ $(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TILE_VIEWS)/vce_tile.lef \
+	@$(STAMP) $@ $(TOP_NETLIST) $(TOP_SDC) $(FLOW_DIR)/vce_top/margins.sdc $(TOP_CONFIG) $(TILE_VIEWS)/vce_tile.lef \
 	  $(TILE_VIEWS)/vce_tile_ss.lib $(FLOW_DIR)/vce_top/geometry.tcl $(FLOW_DIR)/vce_top/outline.tcl \
-	  $(FLOW_DIR)/vce_top/tiles.tcl $(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/vce_top/pdn.tcl \
+	  $(FLOW_DIR)/vce_top/tiles.tcl $(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/vce_top/pdn.tcl $(FLOW_DIR)/vce_top/bumps.tcl \
 	  value="$(PNR_EXE) $(DONT_USE_CELLS)"
 
 $(TOP)/floorplan.done: $(TOP)/floorplan.sig
@@ -298,6 +298,7 @@ $(TOP)/floorplan.done: $(TOP)/floorplan.sig
 	@mkdir -p $(TOP_RESULTS)
 	@cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	@$(call flow_sdc,$(TOP_SDC),$(TOP_RESULTS)/1_2_yosys.sdc)
+	@cat $(FLOW_DIR)/vce_top/margins.sdc >> $(TOP_RESULTS)/1_2_yosys.sdc
 	@$(call layout,$(TOP_CONFIG),$(TOP)/orfs,$(TOP_LAYOUT_VARS) do-1_synth do-floorplan) \
 	  > $(TOP)/floorplan.log 2>&1 || (tail -30 $(TOP)/floorplan.log; false)
 	@touch $@
@@ -307,7 +308,7 @@ $(TOP)/floorplan.done: $(TOP)/floorplan.sig
 # ------------------------------------------------------------------------------
 $(TOP)/place.sig: $(TOP)/floorplan.done FORCE
 	@$(STAMP) $@ $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) \
-	  $(FLOW_DIR)/vce_top/pins.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl \
+	  $(FLOW_DIR)/vce_top/pins.tcl $(FLOW_DIR)/vce_top/place_repair.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl \
 	  $(FLOW_DIR)/scripts/place_repair.tcl $(FLOW_DIR)/scripts/place_report.tcl \
 	  value="$(PNR_EXE) $(DONT_USE_CELLS)"
 
@@ -319,7 +320,7 @@ $(TOP)/place.done: $(TOP)/place.sig
 	@touch $@
 
 # ------------------------------------------------------------------------------
-# Fishbone clock tree, balance and repair at both corners
+# Clock trunk and branches, balance and repair at both corners
 # ------------------------------------------------------------------------------
 $(TOP)/cts.sig: $(TOP)/place.done FORCE
 	@$(STAMP) $@ $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TILE_REPORTS)/6_final_clock.rpt \
@@ -329,7 +330,7 @@ $(TOP)/cts.sig: $(TOP)/place.done FORCE
 	  value="$(PNR_EXE) $(DONT_USE_CELLS)"
 
 $(TOP)/cts.done: $(TOP)/cts.sig
-	@echo "vce_top: fishbone clock tree, balance and repair"
+	@echo "vce_top: clock trunk and branches, balance and repair"
 	@$(call layout,$(TOP_CONFIG),$(TOP)/orfs,$(TOP_LAYOUT_VARS) do-cts) > $(TOP)/cts.log 2>&1 \
 	  || (tail -30 $(TOP)/cts.log; false)
 	@grep -h -E '^Clock (trunk|balance):' $(TOP)/orfs/logs/asap7/vce_top/base/4_1_cts.log
@@ -371,7 +372,7 @@ $(TOP)/route.done: $(TOP)/route.sig
 # ------------------------------------------------------------------------------
 $(TOP)/final.sig: $(TOP)/route.done FORCE
 	@$(STAMP) $@ $(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) $(TILE_RESULTS)/6_final.gds \
-	  $(FLOW_DIR)/vce_top/layer_rc.tcl $(FLOW_DIR)/scripts/final_report.tcl \
+	  $(FLOW_DIR)/vce_top/layer_rc.tcl $(FLOW_DIR)/vce_top/final_pre.tcl $(FLOW_DIR)/vce_top/vt_recover.tcl $(FLOW_DIR)/scripts/final_report.tcl \
 	  $(FLOW_DIR)/scripts/stage_report.tcl $(FLOW_DIR)/scripts/clock_report.tcl value="$(PNR_EXE)"
 
 $(TOP)/final.done: $(TOP)/final.sig

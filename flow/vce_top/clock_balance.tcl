@@ -57,17 +57,57 @@ foreach inst [$block getInsts] {
   }
 }
 # Pads are cells, which speed up from the slow corner to the fast one, while
-# the trunk's wires do not. The taps are matched at the slow corner, so near
-# taps come early at the fast one.
-set farthest 0.0
+# the trunk's wires do not, so a tap matched at the slow corner comes early
+# at the fast one. Each tap takes pads while they bring it nearer the
+# farthest tap at the worse of the two corners.
+set farthest {slow 0.0 fast 0.0}
+set far_tap ""
 dict for {tap pins} $columns {
-  set farthest [expr {max($farthest, [corner_arrival $pins slow])}]
+  if {[corner_arrival $pins slow] > [dict get $farthest slow]} {
+    set far_tap $tap
+    set farthest [dict create slow [corner_arrival $pins slow] fast [corner_arrival $pins fast]]
+  }
+}
+proc tap_error {pins farthest} {
+  set error 0.0
+  foreach corner {slow fast} {
+    set error [expr {max($error, abs([dict get $farthest $corner] - [corner_arrival $pins $corner]))}]
+  }
+  return $error
 }
 dict for {tap pins} $columns {
   set count 0
-  while {$::env(CLOCK_BALANCE_TAPS) && $farthest - [corner_arrival $pins slow] > $tolerance
-         && $count < $::env(CLOCK_PAD_LIMIT)} {
+
+  while {$::env(CLOCK_BALANCE_TAPS) && $tap ne $far_tap && $count < $::env(CLOCK_PAD_LIMIT)
+         && [tap_error $pins $farthest] > $tolerance} {
+    set before [tap_error $pins $farthest]
+
     pad $tap/A ${tap}_$count
+
+    if {[tap_error $pins $farthest] >= $before} {
+      # The pad made it no better: take it out again and stop
+      set pad_out  [[[$block findInst $tap] findITerm A] getNet]
+      set pad_inst NULL
+      foreach iterm [$pad_out getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set pad_inst [$iterm getInst]
+        }
+      }
+      if {$pad_inst eq "NULL" || ![string match clock_pad_* [$pad_inst getName]]} {
+        error "clock balance: no pad ahead of $tap"
+      }
+      set pad_in   [[$pad_inst findITerm A] getNet]
+      foreach iterm [$pad_out getITerms] {
+        if {[$iterm getInst] ne $pad_inst} {
+          $iterm disconnect
+          $iterm connect $pad_in
+        }
+      }
+      odb::dbInst_destroy $pad_inst
+      odb::dbNet_destroy $pad_out
+      estimate_parasitics -$::env(CLOCK_BALANCE_WIRES)
+      break
+    }
     incr count
   }
   puts [format "Clock balance: %-14s %d pads, tile pins at %6.1f ps slow, %6.1f ps fast" $tap $count \
@@ -98,7 +138,7 @@ dict for {tap pins} $columns {
 # The gap to the tiles' registers is taken at both corners, since the pads
 # and the trees scale unlike from slow to fast, and a gap that stays at the
 # fast corner costs hold buffers. core_clk registers that come later than
-# the tiles' delay the fishbone in their place. csr_clk registers can only
+# the tiles' delay the tiles' trunk in their place. csr_clk registers can only
 # be delayed.
 proc gap {tile_pins tile_insertion pins} {
   set total 0.0

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # The builder would balance the tiles' clock pins into the registers' tree.
-# They come off the net here and go onto the fishbone's taps once the
+# They come off the net here and go onto the trunk's taps once the
 # registers' trees are built.
 set block [ord::get_db_block]
 set detached 0
@@ -20,7 +20,7 @@ puts "Clock detach: $detached tile clock pins"
 # ------------------------------------------------------------------------------
 # Each clock port feeds one input of its multiplexer gate. A fixed buffer
 # behind the gate keeps the builder from buffering ahead of it, which cost
-# about 120 ps, and becomes the source of the fishbone and of the registers'
+# about 120 ps, and becomes the source of the tiles' trunk and of the registers'
 # tree.
 proc mux_output_net {port} {
   foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {

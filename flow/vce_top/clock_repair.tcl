@@ -1,5 +1,5 @@
 # ==============================================================================
-# clock_repair.tcl: vce_top fishbone and balance, then repair
+# clock_repair.tcl: vce_top trunk, branches and balance, then repair
 # ==============================================================================
 
 source $::env(FLOW_DIR)/vce_top/clock_trunk.tcl

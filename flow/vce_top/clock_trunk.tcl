@@ -1,5 +1,5 @@
 # ==============================================================================
-# clock_trunk.tcl: core_clk fishbone along the spine strip
+# clock_trunk.tcl: core_clk trunk and branches along the spine strip
 # ==============================================================================
 
 # This runs once the registers' trees are built, so that the root ahead of
@@ -60,10 +60,9 @@ set column_edges [lsort -integer [dict keys $columns]]
 # ------------------------------------------------------------------------------
 # Root, trunk and one tap per column
 # ------------------------------------------------------------------------------
-# The root stands beside the source buffer at the west edge and also serves as
-# the trunk buffer of the first column. The trunk runs east along the middle
-# of the strip, with a buffer and a tap for every further column in the
-# channel west of it, halfway between its south and north tiles' clock pins.
+# The root stands beside the source buffer at the west edge. Each column's tap
+# stands in the channel west of it, halfway between its south and north
+# tiles' clock pins.
 set loads {}
 foreach iterm [$core_net getITerms] {
   if {[$iterm isInputSignal]} {
@@ -82,26 +81,51 @@ set root [new_buffer clock_root [expr {$core_x + 1.0}] [expr {double($source_y) 
 [$root findITerm A] connect $core_net
 set root_net [drive $root clock_root_out]
 
-set previous_net $root_net
-set column 0
+# From the root the trunk runs east along the middle of the strip to the
+# point halfway between the second and third columns, where it splits into a
+# west and an east branch. Each branch ends halfway between its two columns
+# and drives their two taps. Every tap thus sees the same cells and the same
+# lengths of wire, at every corner. A fishbone with its near taps padded by
+# cells left the tile pins 4.3 ps apart at SS but 21.1 ps at FF, because the
+# far taps' wire does not speed up with the pads; the farthest tap's way is
+# no longer here (the root to each tap runs about as far as it did to the
+# fishbone's last column).
+if {[llength $column_edges] != 4} {
+  error "clock trunk: [llength $column_edges] tile columns, the tree is drawn for 4"
+}
+set tap_x {}
 foreach edge $column_edges {
-  set x [expr {double($edge) / $dbu - $::env(TOP_CHANNEL) / 2.0}]
-  if {$column > 0} {
-    set trunk [new_buffer clock_trunk_$column $x $strip_middle]
-    [$trunk findITerm A] connect $previous_net
-    set previous_net [drive $trunk clock_trunk_${column}_out]
-  }
+  lappend tap_x [expr {double($edge) / $dbu - $::env(TOP_CHANNEL) / 2.0 + 2.0}]
+}
+set branch_x [list [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2.0}] \
+                   [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2.0}]]
+set split_x  [expr {([lindex $branch_x 0] + [lindex $branch_x 1]) / 2.0}]
+set root_x   [expr {$core_x + 1.0}]
 
-  set tap [new_buffer clock_tap_$column [expr {$x + 2.0}] $strip_middle]
-  [$tap findITerm A] connect $previous_net
-  set tap_net [drive $tap clock_tap_${column}_out]
-  foreach iterm [dict get $columns $edge] {
-    $iterm connect $tap_net
+set trunk [new_buffer clock_trunk_1 [expr {($root_x + $split_x) / 2.0}] $strip_middle]
+[$trunk findITerm A] connect $root_net
+set trunk_net [drive $trunk clock_trunk_1_out]
+
+foreach side {0 1} {
+  set split [new_buffer clock_split_$side $split_x $strip_middle]
+  [$split findITerm A] connect $trunk_net
+  set split_net [drive $split clock_split_${side}_out]
+
+  set branch [new_buffer clock_branch_$side [lindex $branch_x $side] $strip_middle]
+  [$branch findITerm A] connect $split_net
+  set branch_net [drive $branch clock_branch_${side}_out]
+
+  foreach column [list [expr {2 * $side}] [expr {2 * $side + 1}]] {
+    set tap [new_buffer clock_tap_$column [lindex $tap_x $column] $strip_middle]
+    [$tap findITerm A] connect $branch_net
+    set tap_net [drive $tap clock_tap_${column}_out]
+    foreach iterm [dict get $columns [lindex $column_edges $column]] {
+      $iterm connect $tap_net
+    }
   }
-  incr column
 }
 
-# The top's own registers hang on a root of their own beside the fishbone's,
+# The top's own registers hang on a root of their own beside the trunk's,
 # so that either can be delayed to the other.
 set register_root [new_buffer clock_register_root [expr {$core_x + 3.0}] [expr {double($source_y) / $dbu}]]
 [$register_root findITerm A] connect $core_net
@@ -128,7 +152,7 @@ foreach iterm $csr_loads {
 # about 45 ps off the way to the far column at the slow corner.
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net [$block getNets] {
-  if {[regexp {^clock_(root|trunk_\d+)_out$} [$net getName]]} {
+  if {[regexp {^clock_(root|trunk|split|branch)_\d+_out$|^clock_root_out$} [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }

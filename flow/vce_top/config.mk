@@ -50,6 +50,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Power grid
 # ------------------------------------------------------------------------------
 export PDN_TCL    = $(FLOW_DIR)/vce_top/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/vce_top/bumps.tcl
 export BUMP_PITCH = 50
 
 # ------------------------------------------------------------------------------
@@ -69,13 +70,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_OUT_BUFFER        = BUFx2_ASAP7_75t_L
 export SCAN_END_EXCLUDE       = *_sync.first_stage*
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_repair.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/vce_top/place_repair.tcl
+export TEST_CLOCK_BUFFER      = BUFx4f_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-# The tree builder builds only the top's own registers' trees. The fishbone's
-# trunk and taps to the tiles follow, and are balanced against them.
+# The tree builder builds only the top's own registers' trees. The tiles'
+# trunk, branches and taps follow, and are balanced against them.
 export PRE_CTS_TCL             = $(FLOW_DIR)/vce_top/clock_detach.tcl
 export POST_CTS_TCL            = $(FLOW_DIR)/vce_top/clock_repair.tcl
 export CLOCK_BLOCK_PIN         = clk
@@ -92,7 +94,7 @@ export TILE_CLOCK_REPORT       = $(TILE_REPORT_DIR)/6_final_clock.rpt
 # Repair
 # ------------------------------------------------------------------------------
 export SETUP_SLACK_MARGIN  = 20
-export HOLD_SLACK_MARGIN   = 8
+export HOLD_SLACK_MARGIN   = 25
 
 # Setup repair on the global routes took out 10,700 buffers, hold buffers
 # among them, and hold repair then reached its cap with 3,200 ends open.
@@ -106,5 +108,7 @@ export SKIP_BUFFER_REMOVAL = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/vce_top/grt_balance.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_finish.tcl
 export SKIP_REPORT_METRICS   = 1
-export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/vce_top/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/vce_top/final_pre.tcl
+export VT_RECOVER_SLACK      = 80
+export VT_RECOVER_MARGIN     = 25
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_report.tcl

@@ -25,7 +25,10 @@ add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch $::env(BUM
   -offset [expr {$::env(BUMP_PITCH) / 2.0 - 2.4}]
 
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The stacks from the rails to the M7 straps get a cut pitch of their own:
+# with the default arrays their V6 cuts stood 34 nm apart, under the kit's
+# 45 nm spacing.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -37,29 +40,4 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells vce_tile
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
-# ------------------------------------------------------------------------------
-# Bump array
-# ------------------------------------------------------------------------------
-# Bumps alternate VDD and VSS on a square array. Each is recorded at the
-# centre of its own net's M9 strap, where the drop analysis feeds the grid.
-set block  [ord::get_db_block]
-set dbu    [$block getDbUnitsPerMicron]
-set die    [$block getDieArea]
-set pitch  $::env(BUMP_PITCH)
-set width  [expr {double([$die dx]) / $dbu}]
-set height [expr {double([$die dy]) / $dbu}]
-
-set bumps [open $::env(REPORTS_DIR)/bumps.tsv w]
-puts $bumps "net\tlayer\tx_um\ty_um"
-for {set column 0} {($column + 0.5) * $pitch < $width} {incr column} {
-  for {set row 0} {($row + 0.5) * $pitch < $height} {incr row} {
-    set x [expr {($column + 0.5) * $pitch}]
-    set y [expr {($row + 0.5) * $pitch}]
-    if {($column + $row) % 2 == 0} {
-      puts $bumps [format "VDD\tM9\t%.3f\t%.3f" [expr {$x - 1.6}] $y]
-    } else {
-      puts $bumps [format "VSS\tM9\t%.3f\t%.3f" [expr {$x + 1.6}] $y]
-    }
-  }
-}
-close $bumps
+# The bump list is written once the grid is built (bumps.tcl).
