@@ -16,6 +16,8 @@ help:
 	@echo "make synth      synthesis of both levels"
 	@echo "make place      floorplan, scan and placement of both levels"
 	@echo "make own-checks scan shift, reset check, clocks and flat timing"
+	@echo "make signoff    both levels to GDS, the sign-off command on each, own checks"
+	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 	@echo "make ci         the checks that every landing runs"
 
 # ----------------------------------------------------------------------------
@@ -25,6 +27,7 @@ include tools/tools.mk
 include flow/flow.mk
 include ci.mk
 include scripts/scripts.mk
+include handoff.mk
 
 # ----------------------------------------------------------------------------
 # Bench

@@ -8,6 +8,9 @@ FLOW_BUILD := $(abspath $(BUILD))/flow
 STAMP      := $(FLOW_DIR)/scripts/stamp.sh
 IMAGE_DIR  := $(ROOT_DIR)/doc/images
 
+# $(call lc,TEXT) in lower case
+lc = $(shell echo $(1) | tr A-Z a-z)
+
 .PHONY: synth floorplan place cts route final views pictures FORCE
 synth:     synth-tile synth-top
 floorplan: floorplan-tile floorplan-top
@@ -15,7 +18,7 @@ place:     place-tile place-top
 cts:       cts-tile cts-top
 route:     route-tile route-top
 final:     final-tile final-top
-views:     views-tile
+views:     views-tile views-top
 pictures:  picture-tile picture-top $(IMAGE_DIR)/vce_top_small.png
 
 # ------------------------------------------------------------------------------
@@ -254,7 +257,7 @@ TOP_RESULTS := $(TOP)/orfs/results/asap7/vce_top/base
 TOP_REPORTS := $(TOP)/orfs/reports/asap7/vce_top/base
 TOP_NETLIST := $(TOP)/synth/vce_top.v
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top picture-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top views-top picture-top
 synth-top:     $(TOP)/synth.done
 floorplan-top: $(TOP)/floorplan.done
 place-top:     $(TOP)/place.done
@@ -262,6 +265,7 @@ cts-top:       $(TOP)/cts.done
 grt-top:       $(TOP)/grt.done
 route-top:     $(TOP)/route.done
 final-top:     $(TOP)/final.done
+views-top:     $(TOP)/views.done
 picture-top:   $(IMAGE_DIR)/vce_top_place.png $(IMAGE_DIR)/vce_top_route.png
 
 # ------------------------------------------------------------------------------
@@ -406,6 +410,30 @@ $(IMAGE_DIR)/vce_top_small.png: $(TOP)/final.done
 	@PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_FILE=$@ PICTURE_WIDTH=800 KIT_DIR=$(KIT_DIR) \
 	  PICTURE_LEFS="$(TILE_VIEWS)/vce_tile.lef" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl > $(TOP)/picture_small.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Abstract and timing views of the routed unit
+# ------------------------------------------------------------------------------
+TOP_VIEWS := $(TOP)/views
+
+$(TOP)/views.sig: $(TOP)/final.done $(TILE)/views.done FORCE
+	@$(STAMP) $@ $(TOP_RESULTS)/6_final.odb $(TOP_SDC) $(FLOW_DIR)/scripts/top_views.tcl \
+	  $(FLOW_DIR)/vce_top/layer_rc.tcl $(TILE_VIEWS)/vce_tile.lef $(wildcard $(TILE_VIEWS)/vce_tile_*.lib)
+
+# As for the tile: one session per corner, each with the tiles' view of that
+# corner, from the constraints without set_driving_cell.
+$(TOP)/views.done: $(TOP)/views.sig
+	@echo "vce_top: abstract and timing views"
+	@mkdir -p $(TOP_VIEWS)
+	@$(call flow_sdc,$(TOP_SDC),$(TOP_VIEWS)/vce_top.flow.sdc)
+	@grep -v '^ *set_driving_cell' $(TOP_VIEWS)/vce_top.flow.sdc > $(TOP_VIEWS)/vce_top.views.sdc
+	@$(foreach corner,SS FF TT,\
+	  VIEW_CORNER=$(corner) VIEW_LIBS="$(call corner_libs,$(corner)) $(TILE_VIEWS)/vce_tile_$(call lc,$(corner)).lib" \
+	  VIEW_MACRO_LEF=$(TILE_VIEWS)/vce_tile.lef VIEW_LAYER_RC=$(FLOW_DIR)/vce_top/layer_rc.tcl VIEW_DIR=$(TOP_VIEWS) \
+	  VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SDC=$(TOP_VIEWS)/vce_top.views.sdc KIT_DIR=$(KIT_DIR) \
+	  $(call pnr_script,$(FLOW_DIR)/scripts/top_views.tcl,$(TOP_VIEWS)/views_$(corner).log) &&) true
+	@grep -h '^view ' $(TOP_VIEWS)/views_*.log
+	@touch $@
 
 # ------------------------------------------------------------------------------
 # First global route, which sets the strip's width

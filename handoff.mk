@@ -1,0 +1,48 @@
+# ==============================================================================
+# handoff.mk: whole sign-off of both levels, and the views handed to the chip
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# Each level is built to GDS from the committed files, the sign-off command
+# runs whole on the tile and then on the top (whose levels check reads the
+# tile's report of the same GDS), and the project's own checks follow. Every
+# step runs; the target fails if any of them failed. SIGNOFF_ARGS may add
+# --record or --release.
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff
+signoff: views-tile final-top
+	@failed=0; \
+	signoff run signoff/vce_tile.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=1; \
+	signoff run signoff/vce_top.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=1; \
+	$(MAKE) --no-print-directory own-checks || failed=1; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# For each level: GDS, abstract LEF, Liberty at SS, TT and FF, the routed
+# netlist, the extracted parasitics (one set of rules serves every corner)
+# and the constraints of both modes (which source the sign-off command's
+# SDC helper where it is installed), with a list of checksums.
+HANDOFF := $(abspath $(BUILD))/handoff
+
+# $(call handoff_level,LEVEL,RESULTS,VIEWS)
+define handoff_level
+	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+	@cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	@cp $(2)/6_final.v   $(HANDOFF)/$(1)/$(1).v
+	@cp $(3)/$(1).lef    $(HANDOFF)/$(1)/$(1).lef
+	@$(foreach corner,ss tt ff,cp $(3)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).lib &&) true
+	@cp $(3)/$(1)_SS.spef $(HANDOFF)/$(1)/$(1).spef
+	@$(foreach mode,func shift,cp $(ROOT_DIR)/constraints/$(1).$(mode).sdc $(HANDOFF)/$(1)/ &&) true
+	@cd $(HANDOFF)/$(1) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
+	@echo "$(1): $$(ls $(HANDOFF)/$(1) | tr '\n' ' ')"
+endef
+
+.PHONY: handoff
+handoff: views-tile views-top
+	$(call handoff_level,vce_tile,$(TILE_RESULTS),$(TILE_VIEWS))
+	$(call handoff_level,vce_top,$(TOP_RESULTS),$(TOP_VIEWS))
