@@ -429,7 +429,7 @@ tile clock pins.
    * - Segment
      - Budget
    * - core_clk port to each tile ``clk`` pin
-     - 240 ps, pins within 10 ps of each other
+     - 240 ps planned, 260 ps built; pins within 10 ps of each other
    * - Inside a tile, ``clk`` pin to register
      - about 200 ps, within 30 ps (cap 350 ps)
    * - core_clk port to any core_clk register
@@ -439,8 +439,21 @@ tile clock pins.
    * - Skew
      - 80 ps within a tile, 100 ps across the unit
 
-The top's tree is a fishbone rooted at the west edge, with one tap per
-tile column and the near taps padded to match the farthest. csr_clk
+The top's tree is rooted at the west edge and has one tap per tile
+column. The plan was a fishbone along the strip with the near taps
+padded by buffers to match the farthest. Padding cells speed up from
+the slow corner to the fast one while the far taps' trunk wire does
+not, and the routed fishbone put the tile pins 4.3 ps apart at SS but
+21.1 ps apart at FF (top-route-9). The trunk therefore runs from the root along the
+middle of the strip to a split halfway between the second and third
+columns, and from there a west and an east branch each drive the taps
+of their two columns from the point halfway between them. Every tap
+sees the same cells and the same lengths of wire, and the root-to-tap
+path is about as long as the fishbone's path to its last column. The
+routed tree reaches the tile pins at 255 to 260 ps at SS, 15 to 20 ps
+over the plan's 240 ps, and within 4.3 ps at SS and 3.2 ps at FF of
+each other (top-route-12, own-checks-5); the port-to-register caps of
+the table still hold. csr_clk
 reaches only the top's registers.
 
 The core reset is synchronized and registered once in the top, and that
@@ -488,3 +501,14 @@ the two is the power workload. The densest cells and the clock buffers
 gather under the network along each tile's north edge, so the grid is
 refined there with added straps and vias, and leaf clock buffers are
 spread within the insertion budget.
+
+9. RTL freeze
+=============
+
+The RTL of both levels is frozen at commit 7e64b7a, the last commit that
+changed ``rtl/``, and the freeze is declared with this section. The
+layout runs of the first full pass called for no RTL change: their
+misses were closed in the layout flow. Coverage in the sign-off
+command's bench stood at 100% of lines and branches at the freeze. A
+later change to ``rtl/`` needs a reason from a report, a review finding
+or a failing test, named in its commit.

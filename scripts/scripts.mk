@@ -252,11 +252,14 @@ flat-timing-fault: own-export-tile own-export-top
 # ------------------------------------------------------------------------------
 # IR maps at 1.25 times virus power
 # ------------------------------------------------------------------------------
-# Drawn from the voltages of the sign-off command's IR check of the tile at
-# the typical corner (0.7 V); the limit is the tile's 0.5% share at 1.0x.
+# Drawn from the voltages of the sign-off command's IR check of each level at
+# the typical corner (0.7 V). The limits are each level's share at 1.0x times
+# 1.25: 0.5% for the tile, 1.9% for the top.
 .PHONY: ir-maps
 ir-maps:
 	@for net in VDD VSS; do \
 	  python3 $(ROOT_DIR)/scripts/ir_map.py $(BUILD)/signoff/vce_tile/ir/$$net.voltage.csv --net $$net \
 	    --supply 0.7 --limit 0.625 --pixel 0.25 --out $(ROOT_DIR)/doc/images/vce_tile_ir_$$net.png || exit 1; \
+	  python3 $(ROOT_DIR)/scripts/ir_map.py $(BUILD)/signoff/vce_top/ir/$$net.voltage.csv --net $$net \
+	    --supply 0.7 --limit 2.375 --pixel 1.0 --out $(ROOT_DIR)/doc/images/vce_top_ir_$$net.png || exit 1; \
 	done

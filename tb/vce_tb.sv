@@ -2502,6 +2502,12 @@ module vce_tb;
     k = push_uop(mixed_uop("pause expand", random_range(0, 3), 5), EXPAND);
     pause_row(k, 2, 20, 8'hFF, 2'b11);
     close_case();
+    // The window is primed once, by the group's first row, and a gap right
+    // after that row must not prime it again
+    void'(open_case("expand with row 1 withheld 20 cycles"));
+    k = push_uop(mixed_uop("pause expand row 1", random_range(0, 3), 5), EXPAND);
+    pause_row(k, 1, 20, 8'hFF, 2'b11);
+    close_case();
 
     // One stream runs ahead of the other
     void'(open_case("compress, data stream ahead of the mask stream"));
@@ -2522,6 +2528,41 @@ module vce_tb;
     k = push_uop(mixed_uop("mask ahead expand", random_range(0, 3), 12), EXPAND);
     op_data_delay[k] = 3;
     close_case();
+    wait_settled();
+    unread_source_released();
+  endtask
+
+  // R2-2: the source rows that an expand micro-op leaves unread are released
+  // when the next micro-op's first row starts (specification 2.6), so the
+  // micro-op after that finds the lane's whole data queue of SOURCE_DEPTH
+  // (18) entries free. A 16-row compress group whose data stream runs 20
+  // cycles ahead of its masks must then have its 16 data beats taken in 16
+  // cycles in every lane, since a queue falls full only when the other
+  // stream lags by more than the queue holds (interface 3.2).
+  task automatic unread_source_released();
+    int     errors_at_start;
+    int     k;
+    int     base;
+    vce_uop uop;
+
+    errors_at_start = errors;
+    uop = new_uop("R2-2 one active element", 0, ROWS_MAX);
+    fill_row_count(uop, 0, 1);
+    void'(push_uop(uop, EXPAND));
+    void'(push_uop(mixed_uop("R2-2 compress after", random_range(0, 3), 2), COMPRESS));
+    k = push_uop(density_uop("R2-2 data ahead", random_range(0, 3), ROWS_MAX, 50), COMPRESS);
+    op_mask_delay[k] = 20;
+    wait_settled();
+
+    base = row_base[k];
+    for (int t = 0; t < LANES; t++)
+      for (int r = 1; r < ROWS_MAX; r++)
+        if (data_taken[t][base] < 0 || data_taken[t][base + r] != data_taken[t][base] + r) begin
+          fail(k, t, r, $sformatf("data beat of row %0d taken at cycle %0d, %0d cycles after row 0's",
+                                  r, data_taken[t][base + r], data_taken[t][base + r] - data_taken[t][base]));
+          break;
+        end
+    scripted_case("R2-2 unread source rows of an expand group released at the next micro-op", errors_at_start);
   endtask
 
   // ==========================================================================
