@@ -11,10 +11,10 @@ FLOORPLAN     := KIT_DIR=$(KIT_DIR) openroad -no_init -no_splash -exit $(ROOT_DI
 ci: ci-bench flow-ci equiv-tile equiv-tile-fault ci-early-tile ci-early-top ci-floorplan ci-floorplan-fault
 
 # ----------------------------------------------------------------------------
-# Bench on the RTL
+# Bench on the RTL, with mutants and, since the RTL freeze, coverage
 # ----------------------------------------------------------------------------
 ci-bench:
-	signoff run signoff/vce_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/bench
+	signoff run signoff/vce_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_DIR)/bench
 
 # ----------------------------------------------------------------------------
 # Tile after global placement

@@ -12,8 +12,19 @@
 # --record or --release.
 SIGNOFF_ARGS ?=
 
+# The top's configuration must feed the bumps where the grid step put them.
+BUMP_LIST := $(TOP_REPORTS)/bumps.tsv
+
+.PHONY: check-bumps
+check-bumps: final-top
+	@python3 $(ROOT_DIR)/scripts/bump_sources.py $(BUMP_LIST) > $(abspath $(BUILD))/bump_sources.toml
+	@python3 -c 'import sys; want = open(sys.argv[1]).read(); have = open(sys.argv[2]).read(); \
+	  sys.exit(0 if want in have else "check-bumps: power.sources of " + sys.argv[2] + " differ from the grid step'"'"'s bump list")' \
+	  $(abspath $(BUILD))/bump_sources.toml $(ROOT_DIR)/signoff/vce_top.toml
+	@echo "check-bumps: power.sources match the bump list"
+
 .PHONY: signoff
-signoff: views-tile final-top
+signoff: views-tile final-top check-bumps
 	@failed=0; \
 	signoff run signoff/vce_tile.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=1; \
 	signoff run signoff/vce_top.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=1; \

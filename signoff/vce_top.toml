@@ -15,27 +15,30 @@ gds   = "build/flow/vce_top/orfs/results/asap7/vce_top/base/6_final.gds"
 [power]
 workload = "test=virus_compress"
 
-# Bumps on a 50 um array over the unit, alternating VDD and VSS, each fed on
-# the centre line of its own net's M9 strap under the bump.
+# Bumps on a 50 um array over the unit, alternating VDD and VSS, each fed at
+# one point: the centre line of the M9 strap of its own net nearest the
+# bump's centre. The lines below are generated: scripts/bump_sources.py
+# prints them from the bump list that the top's grid step writes
+# (build/flow/vce_top/orfs/reports/asap7/vce_top/base/bumps.tsv).
 sources.VDD = [
-  ["M9",  26.880, 25.000], ["M9",  26.880, 125.000], ["M9",  76.880, 75.000],
-  ["M9",  76.880, 175.000], ["M9", 126.880, 25.000], ["M9", 126.880, 125.000],
-  ["M9", 176.880, 75.000], ["M9", 176.880, 175.000], ["M9", 226.880, 25.000],
-  ["M9", 226.880, 125.000], ["M9", 276.880, 75.000], ["M9", 276.880, 175.000],
-  ["M9", 326.880, 25.000], ["M9", 326.880, 125.000], ["M9", 376.880, 75.000],
-  ["M9", 376.880, 175.000], ["M9", 426.880, 25.000], ["M9", 426.880, 125.000],
-  ["M9", 476.880, 75.000], ["M9", 476.880, 175.000], ["M9", 526.880, 25.000],
-  ["M9", 526.880, 125.000], ["M9", 576.880, 75.000], ["M9", 576.880, 175.000],
+  ["M9",  23.080,  25.000], ["M9",  23.080, 125.000], ["M9",  77.080,  75.000],
+  ["M9",  77.080, 175.000], ["M9", 125.080,  25.000], ["M9", 125.080, 125.000],
+  ["M9", 173.080,  75.000], ["M9", 173.080, 175.000], ["M9", 227.080,  25.000],
+  ["M9", 227.080, 125.000], ["M9", 275.080,  75.000], ["M9", 275.080, 175.000],
+  ["M9", 323.080,  25.000], ["M9", 323.080, 125.000], ["M9", 377.080,  75.000],
+  ["M9", 377.080, 175.000], ["M9", 425.080,  25.000], ["M9", 425.080, 125.000],
+  ["M9", 473.080,  75.000], ["M9", 473.080, 175.000], ["M9", 527.080,  25.000],
+  ["M9", 527.080, 125.000], ["M9", 575.080,  75.000], ["M9", 575.080, 175.000],
 ]
 sources.VSS = [
-  ["M9",  23.680, 75.000], ["M9",  23.680, 175.000], ["M9",  73.680, 25.000],
-  ["M9",  73.680, 125.000], ["M9", 123.680, 75.000], ["M9", 123.680, 175.000],
-  ["M9", 173.680, 25.000], ["M9", 173.680, 125.000], ["M9", 223.680, 75.000],
-  ["M9", 223.680, 175.000], ["M9", 273.680, 25.000], ["M9", 273.680, 125.000],
-  ["M9", 323.680, 75.000], ["M9", 323.680, 175.000], ["M9", 373.680, 25.000],
-  ["M9", 373.680, 125.000], ["M9", 423.680, 75.000], ["M9", 423.680, 175.000],
-  ["M9", 473.680, 25.000], ["M9", 473.680, 125.000], ["M9", 523.680, 75.000],
-  ["M9", 523.680, 175.000], ["M9", 573.680, 25.000], ["M9", 573.680, 125.000],
+  ["M9",  26.080,  75.000], ["M9",  26.080, 175.000], ["M9",  74.080,  25.000],
+  ["M9",  74.080, 125.000], ["M9", 122.080,  75.000], ["M9", 122.080, 175.000],
+  ["M9", 176.080,  25.000], ["M9", 176.080, 125.000], ["M9", 224.080,  75.000],
+  ["M9", 224.080, 175.000], ["M9", 272.080,  25.000], ["M9", 272.080, 125.000],
+  ["M9", 326.080,  75.000], ["M9", 326.080, 175.000], ["M9", 374.080,  25.000],
+  ["M9", 374.080, 125.000], ["M9", 422.080,  75.000], ["M9", 422.080, 175.000],
+  ["M9", 476.080,  25.000], ["M9", 476.080, 125.000], ["M9", 524.080,  75.000],
+  ["M9", 524.080, 175.000], ["M9", 572.080,  25.000], ["M9", 572.080, 125.000],
 ]
 
 # ----------------------------------------------------------------------------

@@ -5,9 +5,9 @@
 # ------------------------------------------------------------------------------
 # Bump array
 # ------------------------------------------------------------------------------
-# Bumps alternate VDD and VSS on a square array. Each is recorded at the
-# centre line of the nearest M9 strap of its own net, where the drop analysis
-# feeds the grid. The straps are read back from the grid as built, since the
+# Bumps alternate VDD and VSS on a square array. Each is recorded at one
+# point, on the centre line of the M9 strap of its own net nearest the bump's
+# centre, where the drop analysis feeds the grid. The straps are read back from the grid as built, since the
 # builder decides which net of each pair comes first.
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]

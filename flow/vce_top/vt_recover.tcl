@@ -8,9 +8,11 @@
 # outputs keep more than VT_RECOVER_SLACK of setup slack at both corners is
 # swapped for its LVT twin, which has the same outline and pins, so no wire
 # moves. Swapped cells whose outputs then fall under VT_RECOVER_MARGIN go
-# back, until no swapped cell stands on a path under the margin. An LVT cell
-# is slower, so hold slack can only grow off the clock network; the worst
-# hold slack is compared before and after all the same.
+# back, until no swapped cell stands on a path under the margin. The run
+# stops if the worst setup slack then lies under the margin and more than
+# 0.5 ps under what it was. An LVT cell is slower, so hold slack can only
+# grow off the clock network; the worst hold slack is compared before and
+# after all the same.
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -113,7 +115,7 @@ for {set round 1} {$round <= 20} {incr round} {
 
 set setup_after [worst_slack -max]
 set hold_after  [worst_slack -min]
-if {$setup_after < min($setup_before, $margin) || $hold_after < min($hold_before, 0.0)} {
+if {($setup_after < $margin && $setup_after < $setup_before - 0.5) || $hold_after < min($hold_before, 0.0)} {
   foreach cell $swapped {
     replace_cell $cell [twin $cell L SL]
   }
