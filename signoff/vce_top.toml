@@ -13,7 +13,12 @@ def   = "build/flow/vce_top/orfs/results/asap7/vce_top/base/6_final.def"
 gds   = "build/flow/vce_top/orfs/results/asap7/vce_top/base/6_final.gds"
 
 [power]
-workload = "test=virus_compress"
+# The worse virus at this level: the top's own cells draw 27.3 mW under the
+# expand virus and 25.0 mW under compress (top-power-1), so the unit draws
+# 105.1 mW under expand against 103.8 mW, with each tile at its own virus.
+# The tiles count here with their own run's power (compress, the worse
+# virus for a tile).
+workload = "test=virus_expand"
 
 # Bumps on a 50 um array over the unit, alternating VDD and VSS, each fed at
 # one point: the centre line of the M9 strap of its own net nearest the
