@@ -71,27 +71,27 @@ The findings of the first review are listed in the table below.
      - Tiles 0 and 4 have no channel for their west-edge pins
      - serious
      - A 10 um channel west of every tile
-     - Floorplan check script on the placed top: channels 10.04 um, every pin side passes (top-place-10)
+     - Floorplan check script on the placed top: channels 10.04 um, every pin side passes (top-place-10); routed unit 10.15 um (top-route-16)
    * - DR-10
      - Top registers balanced to the tile clock pins lie about 300 ps ahead of the tile registers: skew, about 1,090 spine nets short of hold, pointer loop short of setup
      - serious
      - Top registers balanced to the mean arrival at tile registers; tile insertion 300 ps within 30; tile pins within 10 ps
-     - Flat timing and the clock script on the routed unit (own-checks-4): skew 39.6 ps across the unit, paths across tile edges meet setup and hold
+     - Flat timing and the clock script on the routed unit (own-checks-6): skew 33.2 ps across the unit, tile pins within 4.2 ps (SS) and 3.3 ps (FF, top-route-16), paths across tile edges meet setup (+34.6 ps) and hold (+20.4 ps); the tile's own insertion is 195 ps, not the 300 ps of the fix, and the top's registers are balanced to that
    * - DR-11
      - A clock trunk to the middle of the strip misses the 240 ps share
      - serious
-     - Fishbone from the west edge, one tap per tile column, near taps padded, tile ``clk`` at the west-edge end nearest the strip
-     - Routed top: root to register at most 459 ps (top-route-8); tile pins within 4.3 ps at SS but 21.1 ps at FF, open
+     - Fishbone from the west edge, one tap per tile column, near taps padded, tile ``clk`` at the west-edge end nearest the strip. Built instead: a trunk from the west edge to a split mid-strip and two branches to the taps, since the padded fishbone left the pins 21.1 ps apart at FF (specification, section 6)
+     - Routed top (top-route-16, own-checks-6): root to register at most 497 ps on core_clk and 524 ps on csr_clk; tile pins at 255 to 259 ps, 15 to 19 ps over the 240 ps share, within 4.2 ps (SS) and 3.3 ps (FF)
    * - DR-12
      - A 45 um spine strip is full (about 1,155 usable tracks for about 1,200 wires)
      - serious
      - Strip planned at 60 to 65 um, set by the top's first global route
-     - Top global route: 328 tracks over at a 61.56 um strip, cleared by detailed routing (top-route-8)
+     - Top global route: 328 tracks over at a 61.56 um strip, cleared by detailed routing (top-route-8); 260 tracks over, cleared likewise (top-route-12, the strip unchanged since)
    * - DR-13
      - The top's port buffer and the spread of tile clock pins eat 31 to 41 ps of a 20 ps tightening at the bank ports
      - serious
      - The tile's SDC holds its bank ports to 495 ps in and out
-     - Top sign-off setup +35.2 ps, and flat timing across tile edges (own-checks-4)
+     - Flat timing across tile edges (own-checks-6): setup +34.6 ps, hold +20.4 ps; the top's own sign-off figure is in the README
    * - DR-14
      - The tile area estimate omitted scan flops
      - minor
@@ -101,7 +101,7 @@ The findings of the first review are listed in the table below.
      - The IR split put the margin on the tile
      - minor
      - 1.9% for the top and 0.5% for each tile at 1.0 times virus power, revisited once virus power is measured
-     - Tile sign-off IR drop 0.39% at 1.0x; the top's IR and the maps are open
+     - Reviewed on the measured figures (specification, section 8): at 1.0x the tile drops 0.39% (VDD) and 0.32% (VSS), the top 1.35% and 1.57% (top-ir-4); both levels are under their shares and the split stands. Maps at 1.25x in doc/images
    * - DR-16
      - At 50% density in expand about eight source beats a group are not needed, so counting source beats gives gaps
      - minor

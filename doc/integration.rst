@@ -99,5 +99,33 @@ is reported in the README with the power virus it was measured at.
 
 The hand-off views of both levels are GDS, LEF, Liberty for the slow,
 typical and fast corners, the netlist, SPEF and the SDC of each mode.
-They are built from the routed databases, and the README gives which of
-them exist at its commit.
+``make handoff`` builds them from the routed databases into
+``build/handoff/vce_tile`` and ``build/handoff/vce_top``, each with a
+``SHA256SUMS`` list:
+
+.. list-table:: Hand-off files of one level (``vce_top`` shown)
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Contents
+   * - ``vce_top.gds``
+     - Layout, the tiles merged in
+   * - ``vce_top.lef``
+     - Abstract: outline, pins and obstructions
+   * - ``vce_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing models, each written in a session with that corner alone and
+       from constraints without ``set_driving_cell``, so that no driver is
+       counted into the arcs
+   * - ``vce_top.v``
+     - Routed netlist, physical-only cells left out
+   * - ``vce_top.spef``
+     - Parasitics extracted from the routed wires; one set of extraction
+       rules serves every corner
+   * - ``vce_top.func.sdc``, ``vce_top.shift.sdc``
+     - The unit's constraints of each mode. They source the sign-off
+       command's SDC helper (``at_mean_arrival``) from its installed place,
+       which the integrator needs too.
+
+The unit's timing models carry the scan ports with ``scan_en`` left free,
+as in the layout, so that they serve both modes.

@@ -48,8 +48,8 @@ both beats in every cycle and ``wr_ready`` stays high print
      - Independent random valids on every stream of every lane, both modes
      - DR-6, R2-5
    * - ``source_pause``
-     - Banks withholding a row while a carry is pending, streams ahead of each other
-     - R2-5, R2-6
+     - Banks withholding a row while a carry is pending, or right after an expand group's first row; streams ahead of each other; a compress group whose data run 20 cycles ahead of its masks after an expand group that left 15 source rows unread, which must take its 16 data beats in 16 cycles
+     - R2-2, R2-5, R2-6
    * - ``core_reset``
      - Core reset alone in mid-traffic, during a hold and with a pending carry, then an access in the first cycle allowed
      - DR-8, DR-18, DR-19
@@ -82,13 +82,29 @@ and 20 of 20 in control logic, against bars of 26 and 14.
 The items below are open in the verification and are not covered by
 another test.
 
-- Mutant 4 (``vce_tile_write.sv``, ``carry_take_next``) survives. It
-  changes a term that applies only when a pending carry is written alone
-  while the row has a next part, which rule 2 of the specification's
-  section 2.5 rules out, so no port shows it. No proof was run.
-- Mutant 26 (``vce_tile_pack.sv``, the compaction select of byte 14)
-  survives. It adds a byte into packed slot 11 beyond the tile's count,
-  which no port shows. No proof was run.
+- The sign-off command's mutant draw changed with its version. In the
+  tile's sign-off run at commit a27713e three mutants survived the
+  bench of that commit:
+
+  - Survivor 30 (``vce_tile_read.sv``, ``start_compress`` stuck at 0)
+    never releases the source rows that an expand group leaves unread.
+    The new ``source_pause`` case (unread source rows released at the
+    next micro-op) fails on it and passes on the RTL at seeds 1, 2, 3,
+    7, 11, 19, 23, 31 and 40; the next sign-off run gives the count.
+  - Survivor 95 (``vce_tile_write.sv``, ``~carry_alone`` stuck at 1 in
+    ``carry_take_next``) changes a term that applies only when a pending
+    carry is written alone while the row has a next part, which rule 2
+    of the specification's section 2.5 rules out, so no port shows it.
+    No proof was run.
+  - Survivor 96 (``vce_tile_pack.sv``, ``stage3_valid`` stuck at 1)
+    repeats the compress load of a row already loaded and, in expand,
+    the window's prime while the group's first row stays in stage 3. A
+    copy of the RTL with that register held at 1 (and the row-valid
+    assertion taken out) passed every bench run, including a new case
+    that withholds the row after an expand group's first row for 20
+    cycles. Why the repeated prime leaves no mark at the ports was not
+    worked out, and no proof was run.
+
 - Coverage counts procedural lines and branches only, so the
   continuous assignments of the data path are not measured.
 - Write-stall latency is checked against a window (interface, section

@@ -30,5 +30,36 @@ The results are given in the table below, at the typical corner.
      - 4.88
      - 0.392%
 
-Compress is the worse by 1.2%, so it stays the power workload of both
-levels. The top was measured with the compress virus only.
+Compress is the worse by 1.2%, so it stays the power workload of the
+tile.
+
+top-power-1: the top under both viruses
+=======================================
+
+The sign-off command's power check ran alone on the final top of
+top-route-16 (flow of commit 8a4db16), once with the compress virus (in
+the IR run top-ir-4) and once with a copy of the top's configuration whose
+only change was the expand virus. The tiles count in both with their own
+run's power (9.841 mW each, compress). The top's own cells are the sum of
+the other instances in the check's ``power/instances.tsv``.
+
+.. list-table:: Top power by virus (TT)
+   :header-rows: 1
+
+   * - Virus
+     - Top's own cells (mW)
+     - As the check counts it, tiles at 9.841 mW (mW)
+     - Unit, each tile at its own virus (mW)
+   * - compress
+     - 25.04
+     - 103.76
+     - 103.8
+   * - expand
+     - 27.29
+     - 106.01
+     - 105.1
+
+In expand the top also moves the source window and its register every
+row, so its own cells draw 9% more. Expand is the worse virus for the
+top and for the unit, by 1.2%, and is the top's power workload from
+commit 3bdde76 on; the tile's stays compress.

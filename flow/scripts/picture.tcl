@@ -12,10 +12,18 @@ read_def $::env(PICTURE_DEF)
 
 # The straps are taken out of this copy because they would hide the cells,
 # and a session without a window cannot switch layers off.
+# The supply pins go too: the top's M9 straps are all pins.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
   foreach wire [$net getSWires] {
     odb::dbSWire_destroy $wire
+  }
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+    }
   }
 }
 
