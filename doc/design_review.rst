@@ -101,7 +101,7 @@ The findings of the first review are listed in the table below.
      - The IR split put the margin on the tile
      - minor
      - 1.9% for the top and 0.5% for each tile at 1.0 times virus power, revisited once virus power is measured
-     - Reviewed on the measured figures (specification, section 8): at 1.0x the tile drops 0.39% (VDD) and 0.32% (VSS), the top 1.35% and 1.57% (top-ir-4); both levels are under their shares and the split stands. Maps at 1.25x in doc/images
+     - Reviewed on the measured figures (specification, section 8): at 1.0x the tile drops 0.39% (VDD) and 0.32% (VSS), the top 1.40% and 1.59% (top sign-off, expand virus); both levels are under their shares and the split stands. Maps at 1.25x in doc/images
    * - DR-16
      - At 50% density in expand about eight source beats a group are not needed, so counting source beats gives gaps
      - minor

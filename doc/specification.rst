@@ -510,11 +510,12 @@ virus power is 2.4% at 1.0 times. It is split as 1.9% for the top
 (bumps to tile pins) and 0.5% for each tile (its pins to its cells).
 The split was to be reviewed once the virus power was measured, with the
 total unchanged. At 1.0 times the compress virus the tile drops 0.39%
-(VDD) and 0.32% (VSS) at 9.84 mW (tile sign-off), and the top 1.35%
-(VDD) and 1.57% (VSS) at 103.8 mW for the unit (top-ir-4). The sums,
-1.74% and 1.89%, are under the 2.4% total, and each level is under its
-share, the tile by 0.11 points and the top by 0.33 points at the worse
-rail, so the split stands.
+(VDD) and 0.32% (VSS) at 9.84 mW (tile sign-off), and the top 1.40%
+(VDD) and 1.59% (VSS) under the expand virus, at 106.0 mW for the unit as
+the check counts it (top sign-off). The sums, 1.79% and 1.91%, are under
+the 2.4% total, and each level is under its share, the tile by 0.11
+points and the top by 0.31 points at the worse rail, so the split
+stands.
 
 The power virus streams random data with a fresh 50% mask every beat
 through all lanes, once in compress and once in expand. The worse of

@@ -69,12 +69,17 @@ runs ``write_stall`` and ``group_stall`` at each depth. All six pass.
 2. Results
 ==========
 
-At commit 10b327b all twelve runs pass, seeds 1 to 40 included. The
-figures are ``group_cycles`` 25 (compress) and 24 (expand),
-``beat_gaps`` 0, and a worst byte latency of 10 cycles. The sign-off
-command's coverage check found 100% of lines (489) and branches (194)
-reached. Its mutant check caught 28 of 30 mutants drawn over all modules
-and 20 of 20 in control logic, against bars of 26 and 14.
+At commit 3bdde76 every run passes in the top's whole sign-off run
+(16 bench items). The figures are ``group_cycles`` 25 (compress) and 24
+(expand), ``beat_gaps`` 0, and a worst byte latency of 10 cycles. The
+sign-off command's coverage check found 100% of lines and branches
+reached, in the tile's run (257 lines, 97 branches) and in the top's.
+Mutants: the tile's run of commit 3e66c57 caught 30 of 30 over all of
+the tile (one more proved equivalent) and 18 of 20 in control logic,
+against bars of 85% and 70%; the top's run of commit 3bdde76 caught 28
+of 30 over the whole unit and 20 of 20 in control logic, with the two
+survivors given below. Earlier, at commit 10b327b, all twelve runs
+passed seeds 1 to 40.
 
 3. Known weaknesses
 ===================
@@ -82,28 +87,36 @@ and 20 of 20 in control logic, against bars of 26 and 14.
 The items below are open in the verification and are not covered by
 another test.
 
-- The sign-off command's mutant draw changed with its version. In the
-  tile's sign-off run at commit a27713e three mutants survived the
-  bench of that commit:
+- Mutants survive in both levels' draws of the sign-off command. The
+  top's draw (mutants over the whole unit, run at commit 3bdde76) left
+  two, the same two as in its earlier runs; the tile's draw (the tile
+  alone, first run at commit a27713e) left three, of which the bench of
+  commit 3e66c57 catches one:
 
-  - Survivor 30 (``vce_tile_read.sv``, ``start_compress`` stuck at 0)
-    never releases the source rows that an expand group leaves unread.
-    The new ``source_pause`` case (unread source rows released at the
-    next micro-op) fails on it and passes on the RTL at seeds 1, 2, 3,
-    7, 11, 19, 23, 31 and 40; the next sign-off run gives the count.
-  - Survivor 95 (``vce_tile_write.sv``, ``~carry_alone`` stuck at 1 in
-    ``carry_take_next``) changes a term that applies only when a pending
-    carry is written alone while the row has a next part, which rule 2
-    of the specification's section 2.5 rules out, so no port shows it.
-    No proof was run.
-  - Survivor 96 (``vce_tile_pack.sv``, ``stage3_valid`` stuck at 1)
-    repeats the compress load of a row already loaded and, in expand,
-    the window's prime while the group's first row stays in stage 3. A
-    copy of the RTL with that register held at 1 (and the row-valid
-    assertion taken out) passed every bench run, including a new case
-    that withholds the row after an expand group's first row for 20
-    cycles. Why the repeated prime leaves no mark at the ports was not
-    worked out, and no proof was run.
+  - Top's mutant 4 and tile's mutant 95 (``vce_tile_write.sv``,
+    ``~carry_alone`` in ``carry_take_next``, the first stuck at 0 and the
+    second at 1) survive. The term applies only when a pending carry is
+    written alone while the row has a next part, which rule 2 of the
+    specification's section 2.5 rules out, so no port shows it. No proof
+    was run.
+  - Top's mutant 26 (``vce_tile_pack.sv``, ``stage3_prefix`` of byte 14
+    in the compaction select) survives. It adds a byte into packed slot
+    11 beyond the tile's count, which no port shows. No proof was run.
+  - Tile's mutant 96 (``vce_tile_pack.sv``, ``stage3_valid`` stuck at 1)
+    survives. It repeats the compress load of a row already loaded and,
+    in expand, the window's prime while the group's first row stays in
+    stage 3. A copy of the RTL with that register held at 1 (and the
+    row-valid assertion taken out) passed every bench run, including a
+    new case that withholds the row after an expand group's first row
+    for 20 cycles. Why the repeated prime leaves no mark at the ports
+    was not worked out, and no proof was run.
+  - Tile's mutant 30 (``vce_tile_read.sv``, ``start_compress`` stuck at
+    0) never released the source rows that an expand group leaves
+    unread, and survived the bench of commit a27713e. The new
+    ``source_pause`` case (unread source rows released at the next
+    micro-op) fails on it and passes on the RTL at seeds 1, 2, 3, 7, 11,
+    19, 23, 31 and 40, and the tile's sign-off run of commit 3e66c57
+    caught it.
 
 - Coverage counts procedural lines and branches only, so the
   continuous assignments of the data path are not measured.

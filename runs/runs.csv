@@ -55,7 +55,7 @@ own-checks-4-func-slow,unit,flat timing func slow,40.0,0.0,-12.3,-,-,-,248858,bf
 own-checks-4-func-fast,unit,flat timing func fast,197.4,0.0,5.7,-,-,-,248858,bfc6637
 own-checks-4-shift-slow,unit,flat timing shift slow,953.9,0.0,-13.5,-,-,-,248858,bfc6637
 own-checks-4-shift-fast,unit,flat timing shift fast,974.6,0.0,0.4,-,-,-,248858,bfc6637
-tile-route-4,vce_tile,final (rebuilt from an empty build folder),0.0,0.0,6.6,0,0,4156.1,25731,a27713e
+tile-route-4,vce_tile,final (rebuilt from an empty build folder),0.0,0.0,6.6,8,0,4156.1,25731,a27713e
 top-route-10,vce_top,final (fishbone with two buffers a column; dropped),0.0,0.0,2.2,-,0,-,47871,uncommitted
 top-route-11,vce_top,final (split trunk; hold margin 8 ps),0.0,0.0,-9.7,-,0,4661.3,41452,uncommitted
 top-route-12,vce_top,final (split trunk; hold margin 25 ps),0.0,0.0,3.4,260,0,5042.3,45793,a27713e
@@ -66,7 +66,7 @@ own-checks-5-shift-fast,unit,flat timing shift fast,974.3,0.0,2.5,-,-,-,251641,a
 top-route-13,vce_top,final (M8 and M9 meshes),0.0,0.0,9.3,-,0,-,-,uncommitted
 top-route-14,vce_top,final (M7 at half pitch over the tiles; dropped),0.0,0.0,3.5,-,0,-,53881,uncommitted
 top-route-15,vce_top,final (M7 macro grid over the tiles; bands cut off),0.0,0.0,4.8,-,0,-,47896,uncommitted
-top-route-16,vce_top,final (meshes and an M7 pair over each tile column),0.0,0.0,4.8,-,0,-,50008,8a4db16
+top-route-16,vce_top,final (meshes and an M7 pair over each tile column),0.0,0.0,4.8,1346,0,5430.4,50008,8a4db16
 own-checks-6-func-slow,unit,flat timing func slow,34.6,0.0,25.0,-,-,-,255848,8a4db16
 own-checks-6-func-fast,unit,flat timing func fast,183.5,0.0,7.8,-,-,-,255848,8a4db16
 own-checks-6-shift-slow,unit,flat timing shift slow,952.3,0.0,2.9,-,-,-,255848,8a4db16
@@ -76,3 +76,6 @@ top-ir-2,vce_top,power and IR alone (VDD 2.07%),-,-,-,-,-,-,-,uncommitted
 top-ir-3,vce_top,power and IR alone (VDD 19.1%),-,-,-,-,-,-,-,uncommitted
 top-ir-4,vce_top,power and IR alone (VDD 1.35% VSS 1.57%),-,-,-,-,-,-,-,8a4db16
 top-power-1,vce_top,power alone under the expand virus (106.01 mW),-,-,-,-,-,-,-,8a4db16
+top-ir-5,vce_top,IR maps at 1.25x from the whole sign-off run (VDD 1.744% VSS 1.985%),-,-,-,-,-,-,-,3bdde76
+tile-signoff-2,vce_tile,sign-off (pass; tile-route-4),0.0,0.0,6.6,8,0,4156.1,25731,3e66c57
+top-signoff-2,vce_top,sign-off (pass; top-route-16),0.0,0.0,6.6,1346,0,5430.4,50000,3bdde76

@@ -296,3 +296,83 @@ top-route-16, flow of commit 8a4db16. Every check passed.
 The unit's worst hold, +1.0 ps in shift at the fast corner, is on the
 AXI4-Lite read data outputs, whose budget counts from the mean csr_clk
 arrival.
+
+7. Whole sign-off runs (tile-signoff-2, top-signoff-2)
+======================================================
+
+Both levels signed off, one whole run at a time, with ``--record``:
+
+- tile-signoff-2: ``signoff run signoff/vce_tile.toml`` at commit 3e66c57
+  on the layout of tile-route-4. SIGNOFF PASS, 26 checks passed. An
+  earlier whole run at commit a27713e was stopped during its timing audit
+  once the mutant check had shown the survivor that the bench of 3e66c57
+  catches, and is not counted.
+- top-signoff-2: ``signoff run signoff/vce_top.toml`` at commit 3bdde76
+  on the layout of top-route-16, with the expand virus as the workload.
+  SIGNOFF PASS, 29 checks passed, in 67 minutes. An earlier whole run at
+  commit 8a4db16 with the compress virus was stopped after ten minutes,
+  when top-power-1 showed expand to be the worse virus.
+
+.. code-block:: text
+
+   SIGNOFF PASS vce_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS vce_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   drop/VDD: 1.395 % (at most 1.9), 9.76 mV at clkbuf_7_0__f__03814_ (348.03, 1.35)
+   drop/VSS: 1.5879 % (at most 1.9), 11.1 mV at u_tile_1 (223.884, 31.05)
+   total: 106 mW on the run test=virus_expand, mode func, corner TT
+   setup/func/SS: 0.030766 ns (at least 0), wr_ready[1] to u_tile_1/wr_ready
+   hold/shift/SS: 0.006565 ns (at least 0), s_axil_rready to u_csr.s_axil_rvalid$_DFF_P_/D
+   deck: ran 258 rules; markers in .../signoff/vce_top/drc/violations.txt
+   mutants all: 93.333 % (at least 85), 28 of 30 caught
+   lines: 100 % (at least 90), 529 of 529 covered
+   branches: 100 % (at least 90), 214 of 214 covered
+
+.. list-table:: Worst slack of each level, mode and corner (ps, sign-off)
+   :header-rows: 1
+
+   * - Level and mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - vce_tile, func
+     - +81.2
+     - +139.9
+     - +158.3
+     - +25.2
+     - +12.9
+     - +6.6
+   * - vce_tile, shift
+     - +4,255.7
+     - +4,461.3
+     - +4,574.7
+     - +25.2
+     - +12.9
+     - +6.6
+   * - vce_top, func
+     - +30.8
+     - +135.7
+     - +181.2
+     - +39.7
+     - +20.9
+     - +8.6
+   * - vce_top, shift
+     - +952.4
+     - +965.1
+     - +974.1
+     - +6.6
+     - +17.8
+     - +7.1
+
+The top's deck run counted 288,831 markers in rules that stock blocks
+break too (the tile's: 16,060), which the command does not judge, and
+none in any other rule. Counted over the deck's window reports (where
+windows overlap a marker counts twice), most lie in the rules that a via
+be as wide as the metal above it (V7.M8.AUX.2 the most, then V5.M6,
+V6.M7, V2.M3 and V4.M5). Global routing of top-route-16 ended
+with 1,346 tracks over on 1,288 gcell edges (top-route-12: 260), and
+detailed routing with none: the M8 mesh's vias to the M7 straps take M7
+tracks. The tile's global routing ended with 8 tracks over, and its
+detailed routing with none.
