@@ -297,6 +297,21 @@ The unit's worst hold, +1.0 ps in shift at the fast corner, is on the
 AXI4-Lite read data outputs, whose budget counts from the mean csr_clk
 arrival.
 
+``make own-faults`` ran on the same databases after top-signoff-2, and
+each planted fault failed its check for the planted reason:
+
+.. code-block:: text
+
+   chain  1  length    -1  expected  1451  inverts 1  bits  256  mismatches  256  FAIL
+   s_axil_bvalid    checked  57  unknown  24  not refusing   0  first fault after core edge   9  FAIL
+   skew within the tile                  349.0  limit   80.0  FAIL
+   setup boundary  slack   -616.3 ps  FAIL u_spine.g_half[0].valid$_DFFE_PP_/QN -> u_tile_0/u_network.g_stage6_chunk[5].u_chunk_gate.u_icg/ENA
+
+The new ``make check-bumps`` was seen to fail with one source point of the
+top's configuration moved by 0.1 um ("power.sources ... differ from the
+grid step's bump list"), and ``scripts/bump_sources.py`` on a bump list
+with a short line ("line 2 does not parse").
+
 7. Whole sign-off runs (tile-signoff-2, top-signoff-2)
 ======================================================
 
