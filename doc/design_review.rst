@@ -121,7 +121,7 @@ The findings of the first review are listed in the table below.
      - Byte enables from data registers without reset are unknown after reset
      - minor
      - The write-port valid and byte enables are reset
-     - ``core_reset``, and the four-state reset check on the RTL and the netlists (own-checks-4)
+     - ``core_reset``, and the four-state reset check on the RTL and the netlists (own-checks-4, and own-checks-6 on the signed-off layouts)
    * - DR-20
      - Latency counting was not defined
      - minor

@@ -362,8 +362,10 @@ The plan gave 26,000 cells per tile and 12,000 in the top, or about
 below, so no staging depth comes near the plan. ``STAGE_DEPTH`` is 8,
 the depth nearest it, and the tile's planned size is corrected to
 18,500 cells at synthesis. The top synthesizes to 8,200 cells. Placed
-with scan flops, port buffers and repair, the unit holds about 196,000
-cells. The runs that measured these counts are recorded in runs/.
+with scan flops, port buffers and repair, the unit held about 196,000
+cells; routed, with the clock trees and hold repair, it holds 255,848
+(25,731 a tile and 50,000 in the top, own-checks-6). The runs that
+measured these counts are recorded in runs/.
 
 .. list-table:: Tile cells by staging depth (first synthesis)
    :header-rows: 1
