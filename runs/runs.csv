@@ -79,3 +79,4 @@ top-power-1,vce_top,power alone under the expand virus (106.01 mW),-,-,-,-,-,-,-
 top-ir-5,vce_top,IR maps at 1.25x from the whole sign-off run (VDD 1.744% VSS 1.985%),-,-,-,-,-,-,-,3bdde76
 tile-signoff-2,vce_tile,sign-off (pass; tile-route-4),0.0,0.0,6.6,8,0,4156.1,25731,3e66c57
 top-signoff-2,vce_top,sign-off (pass; top-route-16),0.0,0.0,6.6,1346,0,5430.4,50000,3bdde76
+make-signoff-1,unit,make signoff on a clean clone (both levels SIGNOFF PASS; own checks pass),0.0,0.0,6.6,-,0,-,255848,5b2c243

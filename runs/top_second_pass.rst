@@ -391,3 +391,24 @@ with 1,346 tracks over on 1,288 gcell edges (top-route-12: 260), and
 detailed routing with none: the M8 mesh's vias to the M7 straps take M7
 tracks. The tile's global routing ended with 8 tracks over, and its
 detailed routing with none.
+
+8. make signoff on a clean clone (make-signoff-1)
+=================================================
+
+``make signoff`` ran on a fresh clone of commit 5b2c243 with an empty build
+folder and an empty HOME, 8 threads, in 101 min 26 s. The flow rebuilt
+both levels to final DEFs identical (same checksums) to those of
+tile-route-4 and top-route-16, the bump list check passed, both whole
+sign-off runs passed, and so did the project's own checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS vce_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS vce_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   scan shift: 36 chains, 0 failed, 1723 cycles at 100 MHz
+   clock check vce_top: 0 misses
+   flat timing shift fast: 0 misses
+
+The lock check is not applicable in such a clone, which stands apart from
+the folder of locked limits; in the working checkout it passed in both
+runs of section 7.

@@ -15,7 +15,9 @@ registers in [doc/interface.rst](doc/interface.rst).
 **State: both levels sign off (SIGNOFF PASS): the tile at commit
 3e66c57 and the top at commit 3bdde76, on layouts that the flow of commit
 8a4db16 builds. The project's own checks pass on the same layouts. The
-RTL is frozen at commit 7e64b7a.** `signoff/pending` is empty.
+RTL is frozen at commit 7e64b7a.** `signoff/pending` is empty. `make
+signoff` on a clean clone of commit 5b2c243 rebuilt both levels to the
+same layouts and passed whole (make-signoff-1, 101 minutes).
 
 ## Targets and results
 
