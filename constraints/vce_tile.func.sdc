@@ -77,8 +77,8 @@ set_input_delay {*}$core_reference -max 100 [get_ports tile_id]
 # ----------------------------------------------------------------------------
 # core_clk: scan ports (west edge)
 # ----------------------------------------------------------------------------
-# The top budgets its scan ports at 500 ps, and its wiring to the farthest
-# tile column takes up to 200 ps more.
+# The top budgets its scan ports at 200 ps, and its wiring to the farthest
+# tile column takes up to 500 ps more.
 set_input_delay  {*}$core_reference -min   0 [get_ports scan_in]
 set_input_delay  {*}$core_reference -max 700 [get_ports scan_in]
 set_output_delay {*}$core_reference -min   0 [get_ports scan_out]

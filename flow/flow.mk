@@ -138,7 +138,8 @@ $(TILE)/place.done: $(TILE)/place.sig
 # ------------------------------------------------------------------------------
 $(TILE)/cts.sig: $(TILE)/place.done FORCE
 	@$(STAMP) $@ $(TILE_RESULTS)/3_place.odb $(TILE_CONFIG) \
-	  $(FLOW_DIR)/scripts/cts_wires.tcl $(FLOW_DIR)/scripts/cts_repair.tcl \
+	  $(FLOW_DIR)/scripts/cts_wires.tcl $(FLOW_DIR)/vce_tile/clock_repair.tcl \
+	  $(FLOW_DIR)/scripts/scan_order.tcl $(FLOW_DIR)/scripts/cts_repair.tcl \
 	  $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/stage_report.tcl \
 	  value="$(PNR_EXE) $(DONT_USE_CELLS)"
 

@@ -12,9 +12,16 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Setup and hold at both corners
 # ------------------------------------------------------------------------------
+# Hold repair pads only the ends that miss the margin, as on the global routes.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing_helper -setup -skip_vt_swap
-repair_timing_helper -hold
+if {[info exists ::env(HOLD_CELLS)]} {
+  unset_dont_use $::env(HOLD_CELLS)
+}
+repair_timing_helper -hold -hold_missed_only
+if {[info exists ::env(HOLD_CELLS)]} {
+  set_dont_use $::env(HOLD_CELLS)
+}
 detailed_placement
 estimate_parasitics -placement
 

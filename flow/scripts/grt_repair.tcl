@@ -1,12 +1,30 @@
 # ==============================================================================
-# grt_repair.tcl: hold repair past the flow's cap, then figures
+# grt_repair.tcl: repair on the global routes, then figures
 # ==============================================================================
 
-# The flow's hold repair on the global routes stops at a fifth more buffers,
-# which at the top left csr_clk to core_clk paths open. This round may add
-# up to half again.
+# The flow's own repair at this stage is skipped (SKIP_INCREMENTAL_REPAIR):
+# its hold repair pads every end that meets hold narrowly, for the repair's
+# own allowance for coupling, which the hold margin already covers. At the
+# top that took 4,957 buffers where 174 ends missed. Here hold repair pads
+# only the ends that miss the margin, and may add up to half again the
+# buffers past the repair's usual cap, which at the top left csr_clk to
+# core_clk paths open.
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 50
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+if {[info exists ::env(HOLD_CELLS)]} {
+  unset_dont_use $::env(HOLD_CELLS)
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only -max_buffer_percent 50
+if {[info exists ::env(HOLD_CELLS)]} {
+  set_dont_use $::env(HOLD_CELLS)
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt

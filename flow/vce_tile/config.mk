@@ -62,7 +62,7 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_repair.tcl
 # The tree is built with the functional constraints but scan_en left free, so
 # that repair after the tree also pads the shift paths for hold.
 export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_wires.tcl
-export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_repair.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/vce_tile/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SDC_FILE           = $(RESULTS_DIR)/1_2_yosys.sdc
 export CTS_ARGS               = -max_skew 30
@@ -73,10 +73,16 @@ export CTS_ARGS               = -max_skew 30
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN  = 8
 
+# The kit's delay cells are barred by the stock list, whose pattern *xp*
+# takes out the thinnest cells for congestion. Hold repair may use them:
+# HB1xp67 is slower than a BUFx2 in 80% of its area.
+export HOLD_CELLS         = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
 # ------------------------------------------------------------------------------
 # Routing and finishing
 # ------------------------------------------------------------------------------
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_repair.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_finish.tcl
-export SKIP_REPORT_METRICS   = 1
-export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_report.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/scripts/grt_repair.tcl
+export POST_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/scripts/route_finish.tcl
+export SKIP_REPORT_METRICS     = 1
+export POST_FINAL_REPORT_TCL   = $(FLOW_DIR)/scripts/final_report.tcl
