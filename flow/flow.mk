@@ -258,13 +258,14 @@ TOP_RESULTS := $(TOP)/orfs/results/asap7/vce_top/base
 TOP_REPORTS := $(TOP)/orfs/reports/asap7/vce_top/base
 TOP_NETLIST := $(TOP)/synth/vce_top.v
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top views-top picture-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top eco-top final-top views-top picture-top
 synth-top:     $(TOP)/synth.done
 floorplan-top: $(TOP)/floorplan.done
 place-top:     $(TOP)/place.done
 cts-top:       $(TOP)/cts.done
 grt-top:       $(TOP)/grt.done
 route-top:     $(TOP)/route.done
+eco-top:       $(TOP)/eco.done
 final-top:     $(TOP)/final.done
 views-top:     $(TOP)/views.done
 picture-top:   $(IMAGE_DIR)/vce_top_place.png $(IMAGE_DIR)/vce_top_route.png
@@ -329,7 +330,7 @@ $(TOP)/place.done: $(TOP)/place.sig
 # ------------------------------------------------------------------------------
 $(TOP)/cts.sig: $(TOP)/place.done FORCE
 	@$(STAMP) $@ $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TILE_REPORTS)/6_final_clock.rpt \
-	  $(FLOW_DIR)/vce_top/clock_trunk.tcl $(FLOW_DIR)/vce_top/clock_balance.tcl \
+	  $(FLOW_DIR)/vce_top/clock_trunk.tcl $(FLOW_DIR)/vce_top/clock_balance.tcl $(FLOW_DIR)/vce_top/clock_arrival.tcl \
 	  $(FLOW_DIR)/vce_top/clock_repair.tcl $(FLOW_DIR)/scripts/cts_repair.tcl \
 	  $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/stage_report.tcl \
 	  value="$(PNR_EXE) $(DONT_USE_CELLS)"
@@ -347,7 +348,7 @@ $(TOP)/cts.done: $(TOP)/cts.sig
 # ------------------------------------------------------------------------------
 $(TOP)/grt.sig: $(TOP)/cts.done FORCE
 	@$(STAMP) $@ $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOOLS_DIR)/layout_noise.tcl \
-	  $(FLOW_DIR)/vce_top/grt_balance.tcl $(FLOW_DIR)/vce_top/clock_balance.tcl \
+	  $(FLOW_DIR)/vce_top/grt_balance.tcl $(FLOW_DIR)/vce_top/clock_balance.tcl $(FLOW_DIR)/vce_top/clock_arrival.tcl \
 	  $(FLOW_DIR)/scripts/grt_repair.tcl $(FLOW_DIR)/scripts/stage_report.tcl \
 	  value="$(PNR_EXE) $(DONT_USE_CELLS)"
 
@@ -370,12 +371,27 @@ $(TOP)/route.done: $(TOP)/route.sig
 	@$(call layout,$(TOP_CONFIG),$(TOP)/orfs,$(TOP_LAYOUT_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) \
 	  > $(TOP)/route.log 2>&1 || (tail -30 $(TOP)/route.log; false)
 	@grep -h -E '^Route finish' $(TOP)/orfs/logs/asap7/vce_top/base/5_2_route.log
+	@cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Clock balance and hold repair on the extracted layout
+# ------------------------------------------------------------------------------
+$(TOP)/eco.sig: $(TOP)/route.done FORCE
+	@$(STAMP) $@ $(TOP_RESULTS)/5_route_pre_eco.odb $(TOP_CONFIG) $(TILE_REPORTS)/6_final_clock.rpt \
+	  $(FLOW_DIR)/vce_top/eco.tcl $(FLOW_DIR)/vce_top/clock_arrival.tcl value="$(PNR_EXE) $(DONT_USE_CELLS)"
+
+$(TOP)/eco.done: $(TOP)/eco.sig
+	@echo "vce_top: clock balance and hold on the extracted layout"
+	@$(call layout,$(TOP_CONFIG),$(TOP)/orfs,$(TOP_LAYOUT_VARS) RUN_SCRIPT=$(FLOW_DIR)/vce_top/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco run) > $(TOP)/eco.log 2>&1 || (tail -30 $(TOP)/eco.log; false)
+	@grep -h -E '^ECO' $(TOP)/eco.log
 	@touch $@
 
 # ------------------------------------------------------------------------------
 # Final database, DEF and GDS with the tiles merged
 # ------------------------------------------------------------------------------
-$(TOP)/final.sig: $(TOP)/route.done FORCE
+$(TOP)/final.sig: $(TOP)/eco.done FORCE
 	@$(STAMP) $@ $(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) $(TILE_RESULTS)/6_final.gds \
 	  $(FLOW_DIR)/vce_top/layer_rc.tcl $(FLOW_DIR)/vce_top/final_pre.tcl $(FLOW_DIR)/vce_top/vt_recover.tcl $(FLOW_DIR)/scripts/final_report.tcl \
 	  $(FLOW_DIR)/scripts/stage_report.tcl $(FLOW_DIR)/scripts/clock_report.tcl value="$(PNR_EXE)"

@@ -93,8 +93,13 @@ export TILE_CLOCK_REPORT       = $(TILE_REPORT_DIR)/6_final_clock.rpt
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+# The hold margin is the difference that the routed and extracted layout
+# showed against the global routes once the register roots were balanced
+# again (5.4 ps at the fast corner). The delay cells serve hold repair as in
+# the tile.
 export SETUP_SLACK_MARGIN  = 20
-export HOLD_SLACK_MARGIN   = 25
+export HOLD_SLACK_MARGIN   = 5
+export HOLD_CELLS          = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # Setup repair on the global routes took out 10,700 buffers, hold buffers
 # among them, and hold repair then reached its cap with 3,200 ends open.
@@ -105,9 +110,24 @@ export SKIP_BUFFER_REMOVAL = 1
 # ------------------------------------------------------------------------------
 # report_checks -from never ends where an input selects the clock ahead of
 # the reference pin, as test_mode does here.
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/vce_top/grt_balance.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_finish.tcl
-export SKIP_REPORT_METRICS   = 1
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/vce_top/grt_balance.tcl
+export POST_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/scripts/route_finish.tcl
+export SKIP_REPORT_METRICS     = 1
+
+# ------------------------------------------------------------------------------
+# Clock balance and hold on the extracted layout
+# ------------------------------------------------------------------------------
+# The register roots take pads of the smallest buffer until they meet the
+# tiles' registers on extracted wires; setup and hold are then repaired on
+# the same wires.
+export ECO_PAD_CELL        = BUFx2_ASAP7_75t_L
+export ECO_SETUP_MARGIN    = 5
+export ECO_HOLD_MARGIN     = 5
+
+# ------------------------------------------------------------------------------
+# Final database
+# ------------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/vce_top/final_pre.tcl
 export VT_RECOVER_SLACK      = 80
 export VT_RECOVER_MARGIN     = 25
