@@ -61,6 +61,11 @@ global_route -start_incremental
 
 foreach {clock root} {core_clk clock_register_root csr_clk clock_csr_root} {
   set pins  [registers_of [get_clocks $clock]]
+  foreach corner {slow fast} {
+    puts [format "ECO routed  %-8s %-4s registers at %6.1f ps, tiles' registers at %6.1f ps" \
+            $clock $corner [corner_arrival $pins $corner] \
+            [expr {[corner_arrival $tile_pins $corner] + [dict get $insertion $corner]}]]
+  }
   set count 0
   while {$count < $::env(CLOCK_PAD_LIMIT)} {
     set gap [gap $tile_pins $insertion $pins]
