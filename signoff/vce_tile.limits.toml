@@ -43,3 +43,9 @@ output_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 against = "mean"
+
+# Outline at RTL freeze: 135.0 x 54.0 um, the 2.5:1 tile at 52% utilization
+# of the synthesized cell area with scan flops
+[[goal]]
+figure = "die_area_um2"
+max = 7300

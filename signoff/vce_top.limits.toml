@@ -79,3 +79,9 @@ max = 27
 [[goal]]
 figure = "bench_max_beat_gaps"
 max = 0
+
+# Outline at RTL freeze: 582.768 x 178.2 um, eight tiles at 52% utilization,
+# 10.152 um channels and a 61.56 um spine strip
+[[goal]]
+figure = "die_area_um2"
+max = 103900
