@@ -25,6 +25,7 @@ help:
 # ----------------------------------------------------------------------------
 include tools/tools.mk
 include flow/flow.mk
+include flow/pictures.mk
 include ci.mk
 include scripts/scripts.mk
 include handoff.mk

@@ -19,7 +19,7 @@ cts:       cts-tile cts-top
 route:     route-tile route-top
 final:     final-tile final-top
 views:     views-tile views-top
-pictures:  picture-tile picture-top $(IMAGE_DIR)/vce_top_small.png
+pictures:  picture-tile picture-top $(IMAGE_DIR)/vce_top_small.png pictures-units
 
 # ------------------------------------------------------------------------------
 # Kit
