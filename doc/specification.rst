@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Ammannia-VCE vector compress/expand unit: specification
-=====================================================
+=======================================================
 
 1. Design
 =========
@@ -134,10 +134,10 @@ counting the handshakes of the same cycle and leaving out the beats
 that the registered start holds. In the aligned case this adds no
 cycle. The queues absorb a lane or stream that runs ahead.
 
-The handshakes arrive late in the cycle from ports up to 290 um away,
-so they reach only the start decision and their own lane's count. The
-counts and the sequencer move with the registered start, and the row
-offered for the next start is chosen from registers alone. The start
+The handshakes arrive late in the cycle from ports up to 290 um away
+(top-place-9), so they reach only the start decision and their own
+lane's count. The counts and the sequencer move with the registered
+start, and the row offered for the next start is chosen from registers alone. The start
 register, and the spine's offsets, counts and row fields, are kept in
 two copies, one for the west tiles (0, 1, 4, 5) and one for the east
 tiles, to shorten the wires to the far tiles.
@@ -358,16 +358,17 @@ from the top's placed paths.
 ========
 
 The plan gave 26,000 cells per tile and 12,000 in the top, or about
-220,000 placed. The first synthesis gave the tile counts in the table
-below, so no staging depth comes near the plan. ``STAGE_DEPTH`` is 8,
-the depth nearest it, and the tile's planned size is corrected to
-18,500 cells at synthesis. The top synthesizes to 8,200 cells. Placed
+220,000 placed. The first synthesis (tile-synth-1) gave the tile counts
+in the table below, so no staging depth comes near the plan.
+``STAGE_DEPTH`` is 8, the depth nearest it, and the tile's planned size
+is corrected to 18,500 cells at synthesis (18,305 in tile-signoff-2).
+The top synthesizes to 8,200 cells (8,192 in top-signoff-2). Placed
 with scan flops, port buffers and repair, the unit held about 196,000
-cells; routed, with the clock trees and hold repair, it holds 255,848
-(25,731 a tile and 50,000 in the top, own-checks-6). The runs that
-measured these counts are recorded in runs/.
+cells (tile-place-4, top-place-10). Routed, with the clock trees and
+hold repair, it holds 255,848 (25,731 a tile and 50,000 in the top,
+own-checks-6).
 
-.. list-table:: Tile cells by staging depth (first synthesis)
+.. list-table:: Tile cells by staging depth (tile-synth-1)
    :header-rows: 1
 
    * - STAGE_DEPTH
@@ -386,31 +387,131 @@ measured these counts are recorded in runs/.
      - 18,453
 
 Each staging entry adds about 290 cells. The data queue (18 entries of
-128 bits) is the largest register array of the tile, and the network
-takes about a quarter of its cells.
+128 bits, 2,304 of the tile's 5,804 registers in tile-route-4) is the
+largest register array of the tile.
 
 5. Floorplan
 ============
 
+5.1 Tile
+--------
+
 A tile is a 2.5:1 rectangle at 52% utilization, its area taken from the
-synthesized cell area with scan flops. This gives a tile of 135.0 x 54.0
-um and a unit of 582.3 x 174.7 um with a 60.2 um strip. Spine and up ports are on the
-north long edge, bank ports on the south long edge, and clock, test and
-control on the west edge, with ``clk`` at the end of the west edge
-nearest the spine strip. Inside the tile the read path runs south to
-north and the write path north to south. The network sits along the
-north edge and the staging queue along the south edge. Tiles route
-signals on M1 to M6.
+synthesized cell area with scan flops. This gives a die of 135.0 x 54.0
+um with a core 1.08 um inside it, at 51.1% utilization after the
+floorplan (tile-place-4). Spine and up ports are on the north long
+edge, bank ports on the south long edge, and clock, test and control on
+the west edge, with ``clk`` at the end of the west edge nearest the
+spine strip. The read path runs south to north and the write path north
+to south. Placement is not fenced. In the routed tile (tile-route-4)
+the network's registers lie in the west half along the north edge, the
+data queue fills most of the east half, and the staging queue lies
+along the south edge of the west half. Tiles route signals on M1 to M6.
+
+5.2 Unit
+--------
 
 The unit places tiles 0 to 3 in the south row and tiles 4 to 7 above
 the spine strip, mirrored about the horizontal axis, so that every
-spine edge faces the strip and every bank edge faces its lane. A 10 um
+spine edge faces the strip and every bank edge faces its lane. A
 channel lies west of every tile, including tiles 0 and 4, and carries
-the tiles' clock, test and control. The strip's width is set by the
-top's first global route, from a starting 60 um. Rows about 2 um high
-along the north and south boundaries hold the bank port buffers. The
-micro-op, AXI4-Lite, clock, reset and test ports are on the west edge
-of the strip. The top routes on M7 and above the tiles uses M7 only.
+the tiles' clock, test and control. Bands of rows along the north and
+south boundaries hold the bank port buffers. The micro-op, AXI4-Lite,
+clock, reset and test ports are on the west edge of the strip. The top
+routes on M7 and above the tiles uses M7 only.
+
+The built outline is given in the table below. Core and die are
+1.08 um apart on every side.
+
+.. list-table:: Unit outline (top-route-16)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Dimension
+     - Size (um)
+     - Set by
+   * - Tile
+     - 135.0 x 54.0
+     - Synthesized area at 52%, 2.5:1
+   * - Channel west of each tile
+     - 10.152
+     - 10 um, grown to the M3 and M5 pin pitch
+   * - Band at the north and south boundaries
+     - 3.24
+     - 2 um, grown to the M4 pin pitch
+   * - Spine strip
+     - 61.56
+     - 60 um, grown to the M4 pin pitch of the mirrored row
+   * - Unit
+     - 582.768 x 178.2
+     - 103,849 um2
+
+The width is 2 x 1.08 + 4 x (10.152 + 135.0) = 582.768 um and the
+height 2 x 1.08 + 2 x 3.24 + 2 x 54.0 + 61.56 = 178.2 um. The plan gave
+582.3 x 174.7 um with 10.044 um channels, 2.16 um bands and a 60.2 um
+strip, each the planned size rounded up to whole sites or rows. The
+strip stayed at the 60 um that the first global route left it
+(top-route-1, top-route-2), because its excess lay along the tiles'
+edges and not in its middle.
+
+The pin grid then set the outline. A tile's pins stand on the tile's
+own tracks, and the top's first detailed route found no access point on
+them, because the tile origins lay off the top's tracks (top-route-2).
+The top's floorplan now grows each space until the pins land on the
+top's tracks:
+
+- The channel grows by sites until every tile's x lies on 0.144 um, the
+  common pitch of the north and south pins on M3 (0.036 um) and M5
+  (0.048 um). That is 188 sites, 10.152 um.
+- The band grows by rows until the south row's origin lies on the
+  0.048 um pitch of the west pins on M4, which gives 12 rows (3.24 um).
+- The strip grows by rows until the mirrored north row's west pins meet
+  the same M4 tracks, which gives 228 rows (61.56 um).
+
+The tiles' west pins keep to M4, since no origin of a mirrored tile puts
+both M4 and M6 pins on the top's tracks (tile-route-2). The routes of
+top-route-6 and later used this outline, and it has not changed since.
+
+5.3 Layout pictures
+-------------------
+
+The pictures below are drawn by ``make pictures-units`` from the final
+layout of each level. The placement pictures colour the standard cells
+by RTL unit. Registers and clock gates take the unit of their instance
+names, and every other logic cell takes the unit of the nearest named
+cell in the netlist. Buffers that the layout tool added (port, repair,
+hold and clock buffers), fill cells and tap cells are grey.
+
+.. figure:: images/vce_tile_units.png
+   :width: 100%
+
+   Placed tile by unit: the prefix counts (``u_pack`` prefix registers,
+   ``up_count`` and the network's expand prefix) in magenta, the data,
+   mask and staging queues in yellow, the network in cyan, and the
+   compaction, spread, carry-over and write port in green.
+
+.. figure:: images/vce_tile_clock.png
+   :width: 100%
+
+   Tile clock tree: the clock nets in blue, the clock buffers marked by
+   yellow squares, the clock gates (ICG cells) by red diamonds, and the
+   other cells in faint grey, with the fill cells left out.
+
+.. figure:: images/vce_top_units.png
+   :width: 100%
+
+   Placed unit by unit of the top: the spine register and source window
+   in cyan, the global prefix and pointers in magenta, the sequencer and
+   row start in yellow, and the AXI4-Lite registers and counters in
+   green. The eight tiles are drawn as outlines.
+
+.. figure:: images/vce_top_clock.png
+   :width: 100%
+
+   Top clock trees: the clock nets in blue, the clock buffers marked by
+   yellow squares, the clock gates by red diamonds, the two clock
+   multiplexers by green triangles, and the other cells in faint grey.
+   The trees inside the tiles are not drawn.
 
 6. Clocks and resets
 ====================
@@ -431,9 +532,9 @@ tile clock pins.
    * - Segment
      - Budget
    * - core_clk port to each tile ``clk`` pin
-     - 240 ps planned, 260 ps built; pins within 10 ps of each other
+     - 240 ps planned, 259 ps built (top-route-16); pins within 10 ps of each other
    * - Inside a tile, ``clk`` pin to register
-     - about 200 ps, within 30 ps (cap 350 ps)
+     - about 200 ps, within 30 ps (cap 350 ps); 195 ps mean, 11 ps spread built (tile-route-4)
    * - core_clk port to any core_clk register
      - 600 ps cap, all registers within 100 ps
    * - csr_clk port to any csr_clk register
@@ -505,16 +606,16 @@ drawing power (top-ir-1). The meshes spread each bump's current both ways
 under it. The sign-off analysis draws each tile's current at the middle
 of each of the tile's M6 pins, which then runs along that 0.288 um strap
 to the nearest M7 strap; the M7 pair over each tile column's middle
-takes it up there (runs/ has the steps).
+takes it up there (top-ir-2 to top-ir-4).
 
 Static IR drop is linear in current, so the 3% limit at 1.25 times
 virus power is 2.4% at 1.0 times. It is split as 1.9% for the top
 (bumps to tile pins) and 0.5% for each tile (its pins to its cells).
 The split was to be reviewed once the virus power was measured, with the
 total unchanged. At 1.0 times the compress virus the tile drops 0.39%
-(VDD) and 0.32% (VSS) at 9.84 mW (tile sign-off), and the top 1.40%
+(VDD) and 0.32% (VSS) at 9.84 mW (tile-signoff-2), and the top 1.40%
 (VDD) and 1.59% (VSS) under the expand virus, at 106.0 mW for the unit as
-the check counts it (top sign-off). The sums, 1.79% and 1.91%, are under
+the check counts it (top-signoff-2). The sums, 1.79% and 1.91%, are under
 the 2.4% total, and each level is under its share, the tile by 0.11
 points and the top by 0.31 points at the worse rail, so the split
 stands.
@@ -527,9 +628,10 @@ tile's. The top's own cells draw 25.0 mW under compress and 27.3 mW under
 expand, where the top moves the source window every row (top-power-1), so
 the unit draws 103.8 and 105.1 mW, and expand is the top's workload. The
 plan expected the densest cells and the clock buffers under the network
-along each tile's north edge and a grid refined there. The tile's worst
-drop lies instead at the input buffers on its south edge, 0.39% against
-0.5%, and the tile's grid is uniform.
+along each tile's north edge and a grid refined there. The tile's
+highest drops lie instead along rows near the south edge at its east
+end, 0.39% against 0.5% (tile-ir-1), and the tile's grid is uniform.
+Which cells sit under those rows was not traced.
 
 9. RTL freeze
 =============
