@@ -42,3 +42,4 @@ include $(TOOLS_DIR)/equiv.mk
 # ------------------------------------------------------------------------------
 SIM_VERILATE := poppy verilate
 include $(TOOLS_DIR)/sim.mk
+include $(TOOLS_DIR)/faults.mk
