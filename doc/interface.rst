@@ -313,8 +313,10 @@ that meets another write due in the same cycle) takes 10.
 A write stall in any lane holds the whole unit. The hold starts in the
 second cycle after the stall is first seen and lasts until the stalled
 lane's write port and staging queue have drained, which is at most
-``STAGE_DEPTH`` + 1 cycles after ``wr_ready`` returns. A byte whose way
-from read to write meets such a hold is delayed by the hold's cycles.
+``STAGE_DEPTH`` + 1 cycles after ``wr_ready`` returns. If ``wr_ready`` is
+high again in cycle ``r``, no cycle after ``r + STAGE_DEPTH + 1`` is
+held by that stall. A byte whose way from read to write meets such a
+hold is delayed by the hold's cycles.
 
 With every lane offering its data and mask beats in every cycle and
 ``wr_ready`` high, the unit takes one beat of each stream in every

@@ -15,7 +15,12 @@ union of the writes equals the model's bytes, no byte is enabled twice,
 ``wr_row`` never decreases, ``wr_last`` ends every lane's writes of a
 micro-op, and expand writes every row once. Every run checks the
 latency of every byte (interface, section 3.4) and ``uop_done``. A
-watchdog ends a run that stops making progress.
+write stall seen in cycle ``s`` may hold the pipeline from ``s + 2``,
+and a stall after which ``wr_ready`` is high again in cycle ``r`` may
+hold it until ``r + STAGE_DEPTH + 1`` and no later, which is exactly
+the interface's bound. A watchdog ends a run that stops making progress.
+A run ends with ``BENCH PASS`` and exit status 0, or with ``BENCH FAIL``
+and a non-zero exit status.
 
 The runs are given in the table below. Runs in which every lane offers
 both beats in every cycle and ``wr_ready`` stays high print
@@ -48,7 +53,7 @@ both beats in every cycle and ``wr_ready`` stays high print
      - Independent random valids on every stream of every lane, both modes
      - DR-6, R2-5
    * - ``source_pause``
-     - Banks withholding a row while a carry is pending, or right after an expand group's first row; streams ahead of each other; a compress group whose data run 20 cycles ahead of its masks after an expand group that left 15 source rows unread, which must take its 16 data beats in 16 cycles
+     - Banks withholding a row while a carry is pending, or right after an expand group's first row, also after a first row with no active element; streams ahead of each other; a compress group whose data run 20 cycles ahead of its masks after an expand group that left 15 source rows unread, which must take its 16 data beats in 16 cycles
      - R2-2, R2-5, R2-6
    * - ``core_reset``
      - Core reset alone in mid-traffic, during a hold and with a pending carry, then an access in the first cycle allowed
@@ -64,70 +69,217 @@ both beats in every cycle and ``wr_ready`` stays high print
      - DR-16
 
 ``make depths`` builds the bench with ``STAGE_DEPTH`` at 2, 3 and 8 and
-runs ``write_stall`` and ``group_stall`` at each depth. All six pass.
+runs ``write_stall`` and ``group_stall`` at each depth.
 
-2. Results
+2. Planted faults
+=================
+
+The bench is seen to fail on a planted fault of the RTL.
+``make bench-fault`` copies ``rtl/`` into the build folder, applies
+``tests/faults/bench_hold_tail.tcl``, which keeps each tile's hold
+request up for nine cycles after it would fall, builds the bench on the
+copy and runs ``write_stall``. It passes only if the run prints
+``BENCH FAIL`` and exits with a non-zero status, and it failed as it
+should with ``BENCH_TEST=csr_reset``, a run without write stalls. The
+run of ``write_stall`` at depth 8 gave the lines below.
+
+.. code-block:: text
+
+   bench_hold_tail write_stall: exit 1, BENCH FAIL, 40 errors shown
+   BENCH ERROR cycle 41 seed 1 lane 2 row 2 uop 0 (stall mix): byte 0 took 22 cycles from the read of row 2, limit 21
+
+The fault ends the hold at most 11 cycles after ``wr_ready`` returns,
+inside the window of the bench of commit b26ae04, which ended
+``STAGE_DEPTH`` + 4 cycles after it. That bench passed ``write_stall``
+and ``group_stall`` on the same faulty copy and exited with status 0.
+
+3. Mutants
 ==========
 
-At commit 3bdde76 every run passes in the top's whole sign-off run
-(16 bench items). The figures are ``group_cycles`` 25 (compress) and 24
-(expand), ``beat_gaps`` 0, and a worst byte latency of 10 cycles. The
-sign-off command's coverage check found 100% of lines and branches
-reached, in the tile's run (257 lines, 97 branches) and in the top's.
-Mutants: the tile's run of commit 3e66c57 caught 30 of 30 over all of
-the tile (one more proved equivalent) and 18 of 20 in control logic,
-against bars of 85% and 70%; the top's run of commit 3bdde76 caught 28
-of 30 over the whole unit and 20 of 20 in control logic, with the two
-survivors given below. Earlier, at commit 10b327b, all twelve runs
-passed seeds 1 to 40.
+Before this change the sign-off command's mutant draws left four
+survivors: mutants 4 and 26 of the top's draw and mutants 95 and 96 of
+the tile's. The table below gives the outcome for each.
 
-3. Known weaknesses
+.. list-table:: Survivors of the mutant draws
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - Tile 96
+     - ``stage3_valid`` in ``vce_tile_pack.sv`` stuck at 1
+     - Caught by ``source_pause``: an expand group whose first row has no active element, with row 1 withheld for 1 or for 20 cycles
+   * - Tile 95, top 4
+     - ``~carry_alone`` dropped from ``carry_take_next`` in ``vce_tile_write.sv`` (tile 0 in the tile's draw, tile 4 in the top's)
+     - Proved to change nothing under the spine rules (section 4, ``carry_tile``)
+   * - Top 26
+     - Bit 1 of byte 14's prefix forced to 1 in its compare with packed slot 11, in tile 5's compaction
+     - Proved to change no port of the unit (section 4, ``prefix_slot``)
+
+With ``stage3_valid`` held at 1 the pack stage repeats its last load in
+every cycle until the next row starts. In compress it reloads
+``up_data`` with the same packed bytes, since the stage 3 registers only
+change at a start. In expand the repeat only counts while a group's first
+row stays in stage 3, that is, while the next row is late. The repeated
+prime then asks the data queue for one more source row. The queue has
+none to give until row 1 starts, so the request waits, as a late
+advance does, and loads source row 1 into ``up_data`` at row 1's start.
+After a first row with any active element the window advances
+(specification, section 2.6), and that advance asks for the same load,
+so the two cannot be told apart at the ports. That is why the mutant
+survived the earlier bench, in which every expand group with a late
+row 1 had active elements in row 0. A first row with no active element
+leaves the read pointer at 0 and no advance follows, so the window must
+keep source row 0. The mutant loads row 1 instead, and every byte of row
+1 that comes from tile 0's part of the window is wrong. The new
+``source_pause`` cases fail on the mutant with wrong bytes from row 1 on.
+
+Mutants 4 and 95 act only when a pending carry is written alone while
+the row in stage 8 has a next part. A carry is written alone at a
+micro-op's first row, after a row that ended exactly at a row boundary,
+at an expand row, or when no row is in stage 8 (specification, section
+2.5). Expand rows have no next part, and in the first two cases the row
+starts at byte 0 and cannot have one.
+
+Mutant 26 adds byte 14 into packed slot 11 when byte 14's prefix is 9,
+and slot 11 is then at or beyond the tile's count. The top puts the
+whole chunk on the spine, and every tile's merge covers only the first
+``count`` bytes of a chunk. In expand, ``up_data`` is loaded from the
+data queue before the window uses it.
+
+4. Proofs
+=========
+
+A survivor that no port can show is proved with SymbiYosys (engine
+``abc pdr``) on a wrapper in ``tb/formal/``. The wrapper instantiates
+the RTL in function mode and computes, beside it, the mutated expression
+or the places where the mutated value can differ from the RTL's. It
+asserts that the mutated value either equals the RTL's or is never
+used. A pass therefore shows that the mutant's outputs, and every
+register outside those places, follow the RTL's in every cycle, from a
+start with every register at 0, which is how the sign-off command
+starts its own mutant proofs.
+
+The flat model keeps the kit's clock gate as a box, and
+``formal_model.py`` turns each gate into a register enable on the gate's
+own clock, since the engine steps every register on one clock. Each job
+then replaces some internal signals with free values (cut points). A cut
+only adds behaviour, so a pass holds for the RTL. The jobs are given in
+the table below.
+
+.. list-table:: Proof jobs
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Job
+     - Mutants
+     - Design and free values
+   * - ``prefix_slot``
+     - Top 26
+     - The unit, reset for its first seven cycles and free afterwards. Free: CTRL.MODE, the hold, the start decision's queue levels, tile 5's mask head and the other tiles' counts, each count at most 16
+   * - ``carry_tile``
+     - Tile 95, top 4
+     - One tile with free inputs and a free ``tile_id`` that does not change, under the spine rules of the specification (sections 2.2 and 2.5): the offsets follow the counts, a compress group starts at byte 0 of row 0, and each later row of it starts where the row before it ended
+
+The proofs run with ``tb/formal/run_proofs.sh`` (``PROOFS`` selects
+jobs, and ``FAULT`` applies a planted fault to the wrapper), outside
+``make ci``. Any verdict other than PASS fails the script, including a
+time-out. Each job was
+also seen to fail on a planted fault. The results are given in the
+table below.
+
+.. list-table:: Proof results
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Run
+     - Verdict
+     - Time
+   * - ``prefix_slot``
+     - PASS
+     - 13 s
+   * - ``prefix_slot`` with ``tests/faults/proof_visible_slot.tcl`` (byte 14 also in slot 11 at prefix 10, which the ports show)
+     - FAIL at step 17
+     - 17 s
+   * - ``carry_tile``
+     - PASS
+     - 593 s (407 s and 565 s in two earlier runs of the same model)
+   * - ``carry_tile`` with ``tests/faults/proof_carry_current.tcl`` (``carry_alone`` dropped from ``carry_take_current`` instead)
+     - FAIL at step 4
+     - 4 s
+   * - ``carry_tile`` with ``tests/faults/proof_spine_rule.tcl`` (a compress row may start anywhere)
+     - FAIL at step 14
+     - 29 s
+
+The second fault of ``carry_tile`` shows that the proof rests on the
+spine rules. The top's pointer stage is built to keep them
+(specification, section 2.2), and the bench checks every written byte
+against the model, but no proof covers the top's side. A proof of
+mutants 4 and 95 on the whole unit, without the rules and with counts,
+masks, the hold and the start decision cut, ran for 12 minutes without
+a verdict and was stopped.
+
+5. Results
+==========
+
+The sign-off command's runs of design, bench, coverage and mutants on
+the tree of this change (base commit b26ae04) gave the figures in the
+table below, against bars of 90% for coverage and of 85% (all) and 70%
+(control) for mutants.
+
+.. list-table:: Sign-off runs of the bench
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Check
+     - Tile (``vce_tile.toml``)
+     - Top (``vce_top.toml``)
+   * - Bench
+     - 11 runs pass, ``group_cycles`` 24 to 25, ``beat_gaps`` 0
+     - 12 runs pass, ``group_cycles`` 24 to 25, ``beat_gaps`` 0
+   * - Coverage
+     - 100% of 257 lines and 97 branches
+     - 100% of 529 lines and 214 branches
+   * - Mutants, all
+     - 30 of 30 caught, one more proved equivalent by the command
+     - 28 of 30 caught, survivors 4 and 26 (proved, section 4)
+   * - Mutants, control
+     - 19 of 20 caught, survivor 95 (proved, section 4)
+     - 20 of 20 caught
+
+The sign-off command timed the simulation of the runs at 1.39 s (tile,
+eleven runs) and 1.81 s (top, twelve runs), against 1.52 s and 1.95 s
+in its runs before this change. ``make depths`` passed ``write_stall``
+and ``group_stall`` at depths 2, 3 and 8. All twelve runs passed seeds
+1 to 25 at depths 8 and 2, built as the sign-off command builds the
+bench. At commit 10b327b all twelve runs passed seeds 1 to 40.
+
+6. Known weaknesses
 ===================
 
 The items below are open in the verification and are not covered by
 another test.
 
-- Mutants survive in both levels' draws of the sign-off command. The
-  top's draw (mutants over the whole unit, run at commit 3bdde76) left
-  two, the same two as in its earlier runs; the tile's draw (the tile
-  alone, first run at commit a27713e) left three, of which the bench of
-  commit 3e66c57 catches one:
-
-  - Top's mutant 4 and tile's mutant 95 (``vce_tile_write.sv``,
-    ``~carry_alone`` in ``carry_take_next``, the first stuck at 0 and the
-    second at 1) survive. The term applies only when a pending carry is
-    written alone while the row has a next part, which rule 2 of the
-    specification's section 2.5 rules out, so no port shows it. No proof
-    was run.
-  - Top's mutant 26 (``vce_tile_pack.sv``, ``stage3_prefix`` of byte 14
-    in the compaction select) survives. It adds a byte into packed slot
-    11 beyond the tile's count, which no port shows. No proof was run.
-  - Tile's mutant 96 (``vce_tile_pack.sv``, ``stage3_valid`` stuck at 1)
-    survives. It repeats the compress load of a row already loaded and,
-    in expand, the window's prime while the group's first row stays in
-    stage 3. A copy of the RTL with that register held at 1 (and the
-    row-valid assertion taken out) passed every bench run, including a
-    new case that withholds the row after an expand group's first row
-    for 20 cycles. Why the repeated prime leaves no mark at the ports
-    was not worked out, and no proof was run.
-  - Tile's mutant 30 (``vce_tile_read.sv``, ``start_compress`` stuck at
-    0) never released the source rows that an expand group leaves
-    unread, and survived the bench of commit a27713e. The new
-    ``source_pause`` case (unread source rows released at the next
-    micro-op) fails on it and passes on the RTL at seeds 1, 2, 3, 7, 11,
-    19, 23, 31 and 40, and the tile's sign-off run of commit 3e66c57
-    caught it.
-
+- Mutants 4 (top) and 95 (tile) are proved only under the spine rules
+  (section 4). That the top keeps these rules rests on the bench.
+- The proofs start with every register at 0 and model the clock gate as
+  an enable. They do not cover a power-up state of the data registers
+  other than 0, nor the gate's latch.
+- The interface's write-stall bound is looser than the design. At most
+  two slices reach the staging queue after a stall (specification,
+  section 2.3), so the hold ends at most 2 cycles after ``wr_ready``
+  returns, while the bound allows ``STAGE_DEPTH`` + 1. A bench whose
+  window ended 2 cycles after ``wr_ready`` returns passed all twelve
+  runs at seeds 1 to 8 at depth 8, and one whose window ended a cycle
+  earlier failed ``write_stall``, ``group_stall`` and ``axi``. A hold
+  that lasts up to ``STAGE_DEPTH`` - 1 cycles too long (7 at depth 8)
+  therefore passes the bench. Only at full rate, after the scripted
+  stalls of ``group_stall``, does the bench check that the stalled
+  lane's write port drains within ``STAGE_DEPTH`` + 2 cycles after
+  ``wr_ready`` returns. The HOLDS counter is checked only as a range.
 - Coverage counts procedural lines and branches only, so the
   continuous assignments of the data path are not measured.
-- Write-stall latency is checked against a window (interface, section
-  3.4), and the HOLDS counter only as a range, because the queue drain
-  is not visible at the ports in general. The window ends
-  ``STAGE_DEPTH`` + 5 cycles after a stall, 3 cycles later than the
-  interface's bound. Only at full rate, after the scripted stalls of
-  ``group_stall``, does the bench check that the stalled lane's write
-  port drains within ``STAGE_DEPTH`` + 2 cycles after ``wr_ready``
-  returns.
 - The RTL's assertions are not held off before the first reset, so an
   RTL run from a random start stops on them. The bench runs start from
   zero.
@@ -136,3 +288,5 @@ another test.
   single-lane stalls of 1 to 4 cycles at depth 2. The hold then ends
   before the drain that the interface (section 3.4) requires, and only
   the drain check of ``group_stall`` detects it, at depths 2, 3 and 8.
+  This was found before this change and was not tried again with the
+  exact window.

@@ -17,7 +17,7 @@ module vce_tb;
   localparam int MAX_AXI      = 400;
   localparam int LATENCY      = 10;
   localparam int GROUP_LIMIT  = 27;
-  localparam int HOLD_REACH   = STAGE_DEPTH + 3;
+  localparam int HOLD_REACH   = STAGE_DEPTH;
   localparam int STALL_GROUPS = 40;
   localparam int IDLE_LIMIT   = 300;
   localparam int REPORT_LIMIT = 40;
@@ -1049,8 +1049,9 @@ module vce_tb;
     return hold_sum[to] - hold_sum[from - 1];
   endfunction
 
-  // A stall seen in cycle s can hold the pipeline from s + 2 until the
-  // staging queues have drained, at most STAGE_DEPTH + 1 cycles later.
+  // A stall seen in cycle s can hold the pipeline from s + 2. If wr_ready
+  // returns in s + 1, the interface lets the hold last until
+  // s + STAGE_DEPTH + 2 and no later.
   function automatic void update_hold_window();
     bit window;
     window = 1'b0;
@@ -1975,11 +1976,14 @@ module vce_tb;
     $display("cycles %0d, micro-ops %0d accepted %0d completed, writes %0d, bytes %0d, worst latency %0d",
              cycle, ops_accepted, ops_completed, writes_seen, bytes_checked, max_latency);
     $display("errors %0d", errors);
-    if (errors == 0)
+    if (errors == 0) begin
       $display("BENCH PASS");
-    else
+      $finish;
+    end
+    else begin
       $display("BENCH FAIL");
-    $finish;
+      $fatal(1, "%0d bench errors", errors);
+    end
   endtask
 
   // Drain, read every register, and judge the run
@@ -2508,6 +2512,21 @@ module vce_tb;
     k = push_uop(mixed_uop("pause expand row 1", random_range(0, 3), 5), EXPAND);
     pause_row(k, 1, 20, 8'hFF, 2'b11);
     close_case();
+
+    // A first row with no active element leaves the window at source row
+    // 0, so a second prime during the gap would load row 1 too early
+    for (int length = 1; length <= 20; length += 19) begin
+      void'(open_case($sformatf("expand, empty first row, row 1 withheld %0d cycles", length)));
+      uop = new_uop("pause expand empty row 0", random_range(0, 3), 4);
+      fill_row(uop, 0, 1'b0);
+      fill_density(uop, 1, 50);
+      uop.set_element(1, 0, 0, 1'b1);
+      fill_density(uop, 2, 50);
+      fill_density(uop, 3, 50);
+      k = push_uop(uop, EXPAND);
+      pause_row(k, 1, length, 8'hFF, 2'b11);
+      close_case();
+    end
 
     // One stream runs ahead of the other
     void'(open_case("compress, data stream ahead of the mask stream"));
