@@ -63,6 +63,17 @@ flow_sdc = grep -v '^set_case_analysis 0 \[get_ports scan_en\]' $(1) > $(2); \
   test $$(( $$(wc -l < $(1)) - $$(wc -l < $(2)) )) -eq 1 \
   || (echo "flow_sdc: no single scan_en case line in $(1)"; false)
 
+# Inside the unit, an input of the tile is timed from a register in another
+# clock branch, so the trunk's 5% derate applies in full where the tile
+# alone shares its root with the reference. The layout repairs hold on the
+# tile's inputs as if they came TILE_INPUT_HOLD_MARGIN earlier: with the
+# tile's 8 ps hold margin alone, the flat timing missed hold by 2.8 ps from
+# rd_data into a tile. Exactly six lines must change.
+TILE_INPUT_HOLD_MARGIN := 10
+input_hold_margin = sed -E -i 's/^(set_input_delay +\{\*\}\$$core_reference -min) +0 /\1 -$(TILE_INPUT_HOLD_MARGIN) /' $(1); \
+  test $$(grep -c -E '^set_input_delay +\{\*\}\$$core_reference -min -$(TILE_INPUT_HOLD_MARGIN) ' $(1)) -eq 6 \
+  || (echo "input_hold_margin: not six input lines in $(1)"; false)
+
 # ==============================================================================
 # vce_tile
 # ==============================================================================
@@ -104,7 +115,7 @@ $(TILE)/synth.done: $(TILE)/synth.sig
 # Floorplan, scan swap and power grid
 # ------------------------------------------------------------------------------
 $(TILE)/floorplan.sig: $(TILE)/synth.done FORCE
-	@$(STAMP) $@ $(TILE_NETLIST) $(TILE_SDC) $(TILE_CONFIG) \
+	@$(STAMP) $@ $(TILE_NETLIST) $(TILE_SDC) $(TILE_CONFIG) value="$(TILE_INPUT_HOLD_MARGIN)" \
 	  $(FLOW_DIR)/scripts/tile_outline.tcl $(FLOW_DIR)/scripts/scan_swap.tcl \
 	  $(FLOW_DIR)/vce_tile/pdn.tcl value="$(PNR_EXE) $(DONT_USE_CELLS)"
 
@@ -113,6 +124,7 @@ $(TILE)/floorplan.done: $(TILE)/floorplan.sig
 	@mkdir -p $(TILE_RESULTS)
 	@cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
 	@$(call flow_sdc,$(TILE_SDC),$(TILE_RESULTS)/1_2_yosys.sdc)
+	@$(call input_hold_margin,$(TILE_RESULTS)/1_2_yosys.sdc)
 	@$(call layout,$(TILE_CONFIG),$(TILE)/orfs,do-1_synth do-floorplan) > $(TILE)/floorplan.log 2>&1 \
 	  || (tail -30 $(TILE)/floorplan.log; false)
 	@touch $@
@@ -121,7 +133,7 @@ $(TILE)/floorplan.done: $(TILE)/floorplan.sig
 # Placement and scan stitch
 # ------------------------------------------------------------------------------
 $(TILE)/place.sig: $(TILE)/floorplan.done FORCE
-	@$(STAMP) $@ $(TILE_RESULTS)/2_floorplan.odb $(TILE_CONFIG) \
+	@$(STAMP) $@ $(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc $(TILE_CONFIG) \
 	  $(FLOW_DIR)/vce_tile/pins.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl \
 	  $(FLOW_DIR)/scripts/place_repair.tcl $(FLOW_DIR)/scripts/place_report.tcl \
 	  value="$(PNR_EXE) $(DONT_USE_CELLS)"
@@ -137,7 +149,7 @@ $(TILE)/place.done: $(TILE)/place.sig
 # Clock tree and repair at both corners
 # ------------------------------------------------------------------------------
 $(TILE)/cts.sig: $(TILE)/place.done FORCE
-	@$(STAMP) $@ $(TILE_RESULTS)/3_place.odb $(TILE_CONFIG) \
+	@$(STAMP) $@ $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc $(TILE_CONFIG) \
 	  $(FLOW_DIR)/scripts/cts_wires.tcl $(FLOW_DIR)/vce_tile/clock_repair.tcl \
 	  $(FLOW_DIR)/scripts/scan_order.tcl $(FLOW_DIR)/scripts/cts_repair.tcl \
 	  $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/stage_report.tcl \
@@ -154,7 +166,7 @@ $(TILE)/cts.done: $(TILE)/cts.sig
 # Global route and repair
 # ------------------------------------------------------------------------------
 $(TILE)/grt.sig: $(TILE)/cts.done FORCE
-	@$(STAMP) $@ $(TILE_RESULTS)/4_cts.odb $(TILE_CONFIG) \
+	@$(STAMP) $@ $(TILE_RESULTS)/4_cts.odb $(TILE_RESULTS)/4_cts.sdc $(TILE_CONFIG) \
 	  $(FLOW_DIR)/scripts/grt_repair.tcl $(FLOW_DIR)/scripts/stage_report.tcl \
 	  value="$(PNR_EXE) $(DONT_USE_CELLS)"
 
@@ -169,7 +181,7 @@ $(TILE)/grt.done: $(TILE)/grt.sig
 # Detailed route and filler cells
 # ------------------------------------------------------------------------------
 $(TILE)/route.sig: $(TILE)/grt.done FORCE
-	@$(STAMP) $@ $(TILE_RESULTS)/5_1_grt.odb $(TILE_CONFIG) $(FLOW_DIR)/scripts/route_finish.tcl value="$(PNR_EXE)"
+	@$(STAMP) $@ $(TILE_RESULTS)/5_1_grt.odb $(TILE_RESULTS)/5_1_grt.sdc $(TILE_CONFIG) $(FLOW_DIR)/scripts/route_finish.tcl value="$(PNR_EXE)"
 
 $(TILE)/route.done: $(TILE)/route.sig
 	@echo "vce_tile: detailed route and filler cells"
@@ -182,7 +194,7 @@ $(TILE)/route.done: $(TILE)/route.sig
 # Final database, DEF and GDS
 # ------------------------------------------------------------------------------
 $(TILE)/final.sig: $(TILE)/route.done FORCE
-	@$(STAMP) $@ $(TILE_RESULTS)/5_route.odb $(TILE_CONFIG) \
+	@$(STAMP) $@ $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route.sdc $(TILE_CONFIG) \
 	  $(FLOW_DIR)/scripts/final_report.tcl $(FLOW_DIR)/scripts/stage_report.tcl \
 	  $(FLOW_DIR)/scripts/clock_report.tcl value="$(PNR_EXE)"
 
@@ -199,7 +211,7 @@ $(TILE)/final.done: $(TILE)/final.sig
 TILE_VIEWS := $(TILE)/views
 
 $(TILE)/views.sig: $(TILE)/final.done FORCE
-	@$(STAMP) $@ $(TILE_RESULTS)/6_final.odb $(TILE_SDC) $(FLOW_DIR)/scripts/tile_views.tcl
+	@$(STAMP) $@ $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.sdc $(TILE_SDC) $(FLOW_DIR)/scripts/tile_views.tcl
 
 # One session per corner, from constraints without set_driving_cell, which
 # would otherwise be counted into every arc of the model. scan_en is left free
@@ -313,7 +325,7 @@ $(TOP)/floorplan.done: $(TOP)/floorplan.sig
 # Placement and scan stitch
 # ------------------------------------------------------------------------------
 $(TOP)/place.sig: $(TOP)/floorplan.done FORCE
-	@$(STAMP) $@ $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) \
+	@$(STAMP) $@ $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) \
 	  $(FLOW_DIR)/vce_top/pins.tcl $(FLOW_DIR)/vce_top/place_repair.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl \
 	  $(FLOW_DIR)/scripts/place_repair.tcl $(FLOW_DIR)/scripts/place_report.tcl \
 	  value="$(PNR_EXE) $(DONT_USE_CELLS)"
@@ -329,7 +341,7 @@ $(TOP)/place.done: $(TOP)/place.sig
 # Clock trunk and branches, balance and repair at both corners
 # ------------------------------------------------------------------------------
 $(TOP)/cts.sig: $(TOP)/place.done FORCE
-	@$(STAMP) $@ $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TILE_REPORTS)/6_final_clock.rpt \
+	@$(STAMP) $@ $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_CONFIG) $(TILE_REPORTS)/6_final_clock.rpt \
 	  $(FLOW_DIR)/vce_top/clock_trunk.tcl $(FLOW_DIR)/vce_top/clock_balance.tcl $(FLOW_DIR)/vce_top/clock_arrival.tcl \
 	  $(FLOW_DIR)/vce_top/clock_repair.tcl $(FLOW_DIR)/scripts/cts_repair.tcl \
 	  $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/stage_report.tcl \
@@ -347,7 +359,7 @@ $(TOP)/cts.done: $(TOP)/cts.sig
 # Global route and repair
 # ------------------------------------------------------------------------------
 $(TOP)/grt.sig: $(TOP)/cts.done FORCE
-	@$(STAMP) $@ $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOOLS_DIR)/layout_noise.tcl \
+	@$(STAMP) $@ $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_CONFIG) $(TOOLS_DIR)/layout_noise.tcl \
 	  $(FLOW_DIR)/vce_top/grt_balance.tcl $(FLOW_DIR)/vce_top/clock_balance.tcl $(FLOW_DIR)/vce_top/clock_arrival.tcl \
 	  $(FLOW_DIR)/scripts/grt_repair.tcl $(FLOW_DIR)/scripts/stage_report.tcl \
 	  value="$(PNR_EXE) $(DONT_USE_CELLS)"
@@ -364,7 +376,7 @@ $(TOP)/grt.done: $(TOP)/grt.sig
 # Detailed route and filler cells
 # ------------------------------------------------------------------------------
 $(TOP)/route.sig: $(TOP)/grt.done FORCE
-	@$(STAMP) $@ $(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG) $(FLOW_DIR)/scripts/route_finish.tcl value="$(PNR_EXE)"
+	@$(STAMP) $@ $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_CONFIG) $(FLOW_DIR)/scripts/route_finish.tcl value="$(PNR_EXE)"
 
 $(TOP)/route.done: $(TOP)/route.sig
 	@echo "vce_top: detailed route and filler cells"
@@ -378,7 +390,7 @@ $(TOP)/route.done: $(TOP)/route.sig
 # Clock balance and hold repair on the extracted layout
 # ------------------------------------------------------------------------------
 $(TOP)/eco.sig: $(TOP)/route.done FORCE
-	@$(STAMP) $@ $(TOP_RESULTS)/5_route_pre_eco.odb $(TOP_CONFIG) $(TILE_REPORTS)/6_final_clock.rpt \
+	@$(STAMP) $@ $(TOP_RESULTS)/5_route_pre_eco.odb $(TOP_RESULTS)/5_route.sdc $(TOP_CONFIG) $(TILE_REPORTS)/6_final_clock.rpt \
 	  $(FLOW_DIR)/vce_top/eco.tcl $(FLOW_DIR)/vce_top/clock_arrival.tcl value="$(PNR_EXE) $(DONT_USE_CELLS)"
 
 $(TOP)/eco.done: $(TOP)/eco.sig
@@ -392,7 +404,7 @@ $(TOP)/eco.done: $(TOP)/eco.sig
 # Final database, DEF and GDS with the tiles merged
 # ------------------------------------------------------------------------------
 $(TOP)/final.sig: $(TOP)/eco.done FORCE
-	@$(STAMP) $@ $(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) $(TILE_RESULTS)/6_final.gds \
+	@$(STAMP) $@ $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_CONFIG) $(TILE_RESULTS)/6_final.gds \
 	  $(FLOW_DIR)/vce_top/layer_rc.tcl $(FLOW_DIR)/vce_top/final_pre.tcl $(FLOW_DIR)/vce_top/vt_recover.tcl $(FLOW_DIR)/scripts/final_report.tcl \
 	  $(FLOW_DIR)/scripts/stage_report.tcl $(FLOW_DIR)/scripts/clock_report.tcl value="$(PNR_EXE)"
 
@@ -434,7 +446,7 @@ $(IMAGE_DIR)/vce_top_small.png: $(TOP)/final.done
 TOP_VIEWS := $(TOP)/views
 
 $(TOP)/views.sig: $(TOP)/final.done $(TILE)/views.done FORCE
-	@$(STAMP) $@ $(TOP_RESULTS)/6_final.odb $(TOP_SDC) $(FLOW_DIR)/scripts/top_views.tcl \
+	@$(STAMP) $@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_SDC) $(FLOW_DIR)/scripts/top_views.tcl \
 	  $(FLOW_DIR)/vce_top/layer_rc.tcl $(TILE_VIEWS)/vce_tile.lef $(wildcard $(TILE_VIEWS)/vce_tile_*.lib)
 
 # As for the tile: one session per corner, each with the tiles' view of that
