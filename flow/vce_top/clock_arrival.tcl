@@ -59,13 +59,13 @@ proc tile_insertion {report_file} {
 # The gap to the tiles' registers is taken at both corners, since the pads
 # and the trees scale unlike from slow to fast, and a gap that stays at the
 # fast corner costs hold buffers.
-proc gap {tile_pins tile_insertion pins} {
+proc gap {tile_pins tile_insertion pins {corners {slow fast}}} {
   set total 0.0
-  foreach corner {slow fast} {
+  foreach corner $corners {
     set total [expr {$total + [corner_arrival $tile_pins $corner] + [dict get $tile_insertion $corner]
                      - [corner_arrival $pins $corner]}]
   }
-  return [expr {$total / 2.0}]
+  return [expr {$total / [llength $corners]}]
 }
 
 # One pad buffer goes in ahead of the pin, beside the cell that owns it. On
@@ -81,4 +81,29 @@ proc pad {pin_name label wires} {
   if {$wires ne "extracted"} {
     estimate_parasitics -$wires
   }
+}
+
+# The pad ahead of a cell's A pin comes out again. The buffer's name
+# carries a number after the one given, so the pad is found as the driver.
+proc unpad {cell} {
+  set block    [ord::get_db_block]
+  set pad_out  [[[$block findInst $cell] findITerm A] getNet]
+  set pad_inst NULL
+  foreach iterm [$pad_out getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pad_inst [$iterm getInst]
+    }
+  }
+  if {$pad_inst eq "NULL" || ![string match clock_pad_* [$pad_inst getName]]} {
+    error "clock arrival: no pad ahead of $cell"
+  }
+  set pad_in [[$pad_inst findITerm A] getNet]
+  foreach iterm [$pad_out getITerms] {
+    if {[$iterm getInst] ne $pad_inst} {
+      $iterm disconnect
+      $iterm connect $pad_in
+    }
+  }
+  odb::dbInst_destroy $pad_inst
+  odb::dbNet_destroy $pad_out
 }

@@ -88,16 +88,27 @@ dict for {tap pins} $columns {
 # registers can only be delayed.
 foreach {clock root} {core_clk clock_register_root csr_clk clock_csr_root} {
   set pins [registers_of [get_clocks $clock]]
+  set gap  [gap $tile_pins $tile_insertion $pins]
+  set target ""
+  if {$gap > $tolerance} {
+    set target $root
+  } elseif {$gap < -$tolerance && $clock eq "core_clk"} {
+    set target clock_trunk_1
+  }
+
+  # Pads go in on one side only, each while it brings the two nearer; one
+  # that overshoots further than the gap it closed comes out again. Pads
+  # on both sides in turn ran to the limit on the global routes.
   set count 0
-  while {$count < $::env(CLOCK_PAD_LIMIT)} {
-    set gap [gap $tile_pins $tile_insertion $pins]
-    if {$gap > $tolerance} {
-      pad $root/A ${root}_$count $::env(CLOCK_BALANCE_WIRES)
-    } elseif {$gap < -$tolerance && $clock eq "core_clk"} {
-      pad clock_trunk_1/A clock_trunk_$count $::env(CLOCK_BALANCE_WIRES)
-    } else {
+  while {$target ne "" && $count < $::env(CLOCK_PAD_LIMIT) && abs($gap) > $tolerance} {
+    pad $target/A ${target}_$count $::env(CLOCK_BALANCE_WIRES)
+    set new_gap [gap $tile_pins $tile_insertion $pins]
+    if {abs($new_gap) >= abs($gap)} {
+      unpad $target
+      estimate_parasitics -$::env(CLOCK_BALANCE_WIRES)
       break
     }
+    set gap $new_gap
     incr count
   }
   foreach corner {slow fast} {

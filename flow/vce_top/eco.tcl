@@ -59,6 +59,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Both clocks' registers meet the tiles' on the mean of both corners. A pad
+# that would leave them later than the tiles' at the slow corner stays out,
+# since the spine paths into the tiles have little setup slack to give (a
+# pad that left them 3.5 ps late missed setup by 1.9 ps at sign-off): the
+# fast corner's hold is left to the repair below.
 foreach {clock root} {core_clk clock_register_root csr_clk clock_csr_root} {
   set pins  [registers_of [get_clocks $clock]]
   foreach corner {slow fast} {
@@ -66,16 +71,18 @@ foreach {clock root} {core_clk clock_register_root csr_clk clock_csr_root} {
             $clock $corner [corner_arrival $pins $corner] \
             [expr {[corner_arrival $tile_pins $corner] + [dict get $insertion $corner]}]]
   }
+  # Each pad must bring the registers nearer the tiles' registers; one
+  # that overshoots further than the gap it closed comes out again.
   set count 0
-  while {$count < $::env(CLOCK_PAD_LIMIT)} {
-    set gap [gap $tile_pins $insertion $pins]
-    if {$gap > $tolerance} {
-      pad $root/A eco_${root}_$count extracted
-    } elseif {$gap < -$tolerance && $clock eq "core_clk"} {
-      pad clock_trunk_1/A eco_clock_trunk_$count extracted
-    } else {
+  set gap [gap $tile_pins $insertion $pins]
+  while {$count < $::env(CLOCK_PAD_LIMIT) && $gap > $tolerance} {
+    pad $root/A eco_${root}_$count extracted
+    set new_gap [gap $tile_pins $insertion $pins]
+    if {abs($new_gap) >= abs($gap) || [gap $tile_pins $insertion $pins slow] < 0.0} {
+      unpad $root
       break
     }
+    set gap $new_gap
     incr count
   }
   foreach corner {slow fast} {

@@ -12,3 +12,21 @@
 # of constraints/.
 set_clock_uncertainty -hold 35 -from [get_clocks core_clk] -to [get_clocks csr_clk]
 set_clock_uncertainty -hold 35 -from [get_clocks csr_clk] -to [get_clocks core_clk]
+
+# Paths within csr_clk, the AXI4-Lite ports among them, are repaired with
+# 75 ps of hold uncertainty. In shift mode the AXI4-Lite ports count from
+# test_clk's mean arrival over the unit, which the tiles' registers set.
+# The csr_clk registers hang on a root of twenty pad buffers, which slow
+# down from the fast corner to the slow one far more than the tiles' trunk
+# wires do, so they lie up to 54 ps from the tiles' registers at one corner
+# or the other. The flat timing missed hold there by up to 19.8 ps
+# (AXI4-Lite inputs at the slow corner, read data outputs at the fast one)
+# with the constraints' 10 ps.
+set_clock_uncertainty -hold 75 [get_clocks csr_clk]
+
+# The scan outputs of the top's own chains leave a register a few microns
+# from the port. The flat timing counts their budget from the unit's mean
+# arrival, which the tiles' registers set about 17 ps after the top's at
+# the fast corner, and missed hold at scan_out[32] by 4.5 ps, with 23 ps
+# from the register's clock pin to the port. The layout keeps 50 ps there.
+set_min_delay -ignore_clock_latency 50 -to [get_ports {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
