@@ -25,15 +25,6 @@ line "corner   $corner"
 line "netlists [file normalize $::env(FLAT_TOP_NETLIST)] [file normalize $::env(FLAT_TILE_NETLIST)]"
 
 # ----------------------------------------------------------------------------
-# Constraints
-# ----------------------------------------------------------------------------
-# The top's constraints name ports alone, so they hold for the flat design.
-# Their 5% derate and uncertainties stay as written.
-set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
-
-# ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 set tiles [lsort [lmap inst [get_cells -filter "ref_name == vce_tile" *] {get_full_name $inst}]]
@@ -49,6 +40,19 @@ if {$::env(FLAT_TOP_SPEF) ne ""} {
 } else {
   line "wires    ESTIMATE: tiles extracted, top wires ideal (no routed top)"
 }
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The top's constraints name ports alone, so they hold for the flat design.
+# Their 5% derate and uncertainties stay as written. They are read after the
+# parasitics, since the port budgets take the register nearest the mean
+# arrival as their reference when the constraints are read: read first, on
+# wires without delay, they took a spine register that lies 32 ps ahead of
+# the tiles' registers at the fast corner once the wires are in.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Worst paths
