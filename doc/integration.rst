@@ -190,7 +190,7 @@ clock port earlier than the registers that face the unit (banks, vector
 issue and the register bus) by the insertion in the table below. Any
 difference from that is taken from, or added to, the port budgets.
 
-.. list-table:: Clock insertion of the unit (top-route-16, flow's final report)
+.. list-table:: Clock insertion of the unit (top-route-24, flow's final report)
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -201,21 +201,21 @@ difference from that is taken from, or added to, the port budgets.
      - Port to any register, late at SS (limit)
    * - core_clk
      - 1,000 ps
-     - 442.1 ps (427.4 to 458.3)
-     - 276.0 ps (266.2 to 281.6)
-     - 497.4 ps (600 ps)
+     - 458.4 ps (442.7 to 486.7)
+     - 282.5 ps (272.0 to 304.6)
+     - 518.7 ps (600 ps)
    * - csr_clk
      - 2,000 ps
-     - 486.8 ps (485.6 to 489.4)
-     - 279.7 ps (278.9 to 281.0)
-     - 523.7 ps (710 ps)
+     - 499.2 ps (498.1 to 500.2)
+     - 285.5 ps (284.1 to 287.1)
+     - 536.6 ps (710 ps)
    * - test_clk
      - 10,000 ps
      - not reported
      - not reported
      - not reported
 
-The last column is the project's own clock check (own-checks-6), which
+The last column is the project's own clock check (own-checks-8), which
 adds the tile's insertion to each tile pin's arrival. test_clk enters
 through a port buffer and the two clock multiplexers and then takes the
 same trees as core_clk and csr_clk. No run has reported its arrival.
@@ -237,25 +237,27 @@ and the insertion inside the tile are given in the table below.
      - FF
      - Run
    * - core_clk port to tile ``clk`` pins
-     - 255.1 to 259.3 ps
-     - 171.5 to 174.8 ps
-     - top-route-16
+     - 252.9 to 257.9 ps
+     - 172.0 to 176.0 ps
+     - top-route-24
    * - Tile ``clk`` pins apart (plan 10 ps)
-     - 4.2 ps
-     - 3.3 ps
-     - top-route-16
+     - 5.1 ps
+     - 4.0 ps
+     - top-route-24
    * - Tile ``clk`` pin to its registers, mean (range)
-     - 195.3 ps (190.4 to 201.3)
-     - 118.0 ps (113.8 to 122.4)
-     - tile-route-4
+     - 205.1 ps (198.1 to 211.5)
+     - 121.9 ps (114.5 to 126.9)
+     - tile-route-8
    * - Tile ``clk`` pin to its registers, latest late (limit 350 ps)
-     - 219.8 ps
+     - 230.2 ps
      -
-     - own-checks-6
+     - own-checks-8
 
-The tiles' registers thus sit about 11 ps after the top's mean at SS.
-The skew across the unit is 33.2 ps against a limit of 100 ps
-(own-checks-6).
+The tiles' registers thus sit about 2 ps after the top's mean at SS and
+13 ps after it at FF, where the top's registers are left early and the
+fast corner's hold is repaired instead (specification, section 6). The
+skew across the unit is 44.1 ps against a limit of 100 ps
+(own-checks-8).
 
 5. Port budgets
 ===============
@@ -462,18 +464,18 @@ measured figures are given in the table below.
      - Runs
    * - Top
      - 1.9% (2.375%)
-     - 1.40% / 1.59%
-     - 1.744% / 1.985%
-     - top-signoff-2, top-ir-5
+     - 1.30% / 1.51%
+     - 1.629% / 1.886%
+     - top-signoff-3, top-ir-6
    * - Tile
      - 0.5% (0.625%)
-     - 0.39% / 0.32%
-     - 0.490% / 0.394%
-     - tile-signoff-2, tile-ir-1
+     - 0.26% / 0.27%
+     - 0.326% / 0.339%
+     - tile-signoff-3, tile-ir-2
    * - Sum
      - 2.4% (3.0%)
-     - 1.79% / 1.91%
-     - 2.234% / 2.379%
+     - 1.56% / 1.78%
+     - 1.955% / 2.225%
      -
 
 The top's figure is taken under the expand virus, at 106.0 mW for the
@@ -500,7 +502,7 @@ global placement; the tile's are stitched again after the clock tree,
 clock gate by clock gate and leaf buffer by leaf buffer, so that a shift
 path rarely crosses from one clock branch to another. Lengths and order
 belong to one layout. The
-lengths of the signed-off layouts are given in the table below.
+lengths of the released layouts are given in the table below.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -513,15 +515,15 @@ lengths of the signed-off layouts are given in the table below.
    * - Tile ``t`` (t = 0 to 7), four chains
      - ``scan_in[4t]`` to ``scan_in[4t+3]``, same bits of ``scan_out``
      - 1,451
-     - tile-route-4
+     - tile-route-8
    * - Top, chains 32 to 34
      - ``scan_in[32]`` to ``scan_in[34]``
      - 685
-     - top-route-16
+     - top-route-24
    * - Top, chain 35
      - ``scan_in[35]``
      - 686
-     - top-route-16
+     - top-route-24
 
 The unit holds 49,173 scan registers. Loading or unloading every chain
 takes 1,451 test_clk cycles, 14.5 us at 100 MHz. A chain may invert its
@@ -594,21 +596,24 @@ as in the layout, so that they serve both modes.
 The items below are open at hand-off. Layout figures are those of the
 named runs and move with every new layout.
 
-- The unit's worst hold slack is small, +6.6 ps in the top's sign-off
-  (shift, SS, top-signoff-2) and +1.0 ps in flat timing (shift, FF, on
-  the AXI4-Lite read data outputs, own-checks-6).
-- The top's registers are balanced to the tiles on the global routes,
-  and the routed trees come out about 20 ps faster. The top's hold
-  margin of 25 ps covers that with 17,395 hold buffers (top-route-16).
-  The tile holds about 4,800 hold buffers (tile-route-4), because its
-  chains are stitched by location across clock-gate branches.
+- The top's worst hold slack at sign-off is +2.6 ps (shift, FF, top-signoff-3), and the unit's
+  in flat timing is +6.6 ps (FF, own-checks-9). The top leaves its
+  registers about 13 ps ahead of the tiles' at FF on its own extraction,
+  rather than miss setup on the spine paths into the tiles, and repairs
+  the fast corner's hold instead (specification, section 6).
+- Global routing of the top ends with 200 tracks over on 198 gcell edges
+  at the strip's edges (top-route-24), within the router's reserve, and
+  detailed routing clears them. The cause is the via stacks from the
+  rails to the M7 straps (runs/hold_closure.rst, section 4).
 - The top's IR analysis models each tile's current at the middle of its
   supply pins (section 8.2).
-- The tile clock pins are reached 15 to 19 ps later than the plan's
-  240 ps (top-route-16). The port-to-register limits hold.
+- The tile clock pins are reached 13 to 18 ps later than the plan's
+  240 ps (top-route-24). The port-to-register limits hold.
 - test_clk's insertion has not been reported, and capture is not timed
   (sections 4.1 and 9.2).
 - The scan shift check and the four-state reset check run at zero delay,
   without timed simulation.
-- Two mutants survive in each level's draw of the sign-off command, and
-  no proof was run for them.
+- Mutants 4 and 26 of the top's draw and 95 of the tile's are shown
+  invisible at the ports by formal proofs; the proof of 4 and 95 assumes
+  the spine rules of the specification, which only the bench shows the
+  top to keep.

@@ -365,8 +365,10 @@ is corrected to 18,500 cells at synthesis (18,305 in tile-signoff-2).
 The top synthesizes to 8,200 cells (8,192 in top-signoff-2). Placed
 with scan flops, port buffers and repair, the unit held about 196,000
 cells (tile-place-4, top-place-10). Routed, with the clock trees and
-hold repair, it holds 255,848 (25,731 a tile and 50,000 in the top,
-own-checks-6).
+hold repair, it held 255,848 in the first full pass (25,731 a tile and
+50,000 in the top, own-checks-6), most of the difference being hold
+buffers, and holds 210,625 since the hold closure (21,716 a tile and
+36,897 in the top, own-checks-8).
 
 .. list-table:: Tile cells by staging depth (tile-synth-1)
    :header-rows: 1
@@ -532,9 +534,9 @@ tile clock pins.
    * - Segment
      - Budget
    * - core_clk port to each tile ``clk`` pin
-     - 240 ps planned, 259 ps built (top-route-16); pins within 10 ps of each other
+     - 240 ps planned, 258 ps built (top-route-24); pins within 10 ps of each other
    * - Inside a tile, ``clk`` pin to register
-     - about 200 ps, within 30 ps (cap 350 ps); 195 ps mean, 11 ps spread built (tile-route-4)
+     - about 200 ps, within 30 ps (cap 350 ps); 205 ps mean, 13 ps spread built (tile-route-8)
    * - core_clk port to any core_clk register
      - 600 ps cap, all registers within 100 ps
    * - csr_clk port to any csr_clk register
@@ -553,11 +555,24 @@ columns, and from there a west and an east branch each drive the taps
 of their two columns from the point halfway between them. Every tap
 sees the same cells and the same lengths of wire, and the root-to-tap
 path is about as long as the fishbone's path to its last column. The
-routed tree reaches the tile pins at 255 to 260 ps at SS, 15 to 20 ps
-over the plan's 240 ps, and within 4.3 ps at SS and 3.2 ps at FF of
-each other (top-route-12, own-checks-5); the port-to-register caps of
-the table still hold. csr_clk
-reaches only the top's registers.
+routed tree reaches the tile pins at 253 to 258 ps at SS, 13 to 18 ps
+over the plan's 240 ps, and within 5.1 ps at SS and 4.0 ps at FF of
+each other (top-route-24, own-checks-8); the port-to-register caps of
+the table still hold. csr_clk reaches only the top's registers.
+
+The top's register trees are balanced to the mean arrival at the tiles'
+registers (the tile pins' arrival plus the tile's own insertion) at
+three points. After the tree and on the global routes, pads at the
+register roots or at the trunk's first buffer bring the two within 6 ps
+on the mean of both corners. Both estimates take the register trees
+slower than the extraction does (by 26.8 ps at SS and 17.2 ps at FF in
+top-route-17), so a last stage on the routed and extracted top measures
+the gap again and pads the register roots with the smallest buffer, as
+long as that leaves them no later than the tiles' registers at the slow
+corner. It then repairs setup and hold on the extracted wires and routes
+the changed nets. Its hold margin, 8 ps past the constraints' 10 ps, is
+the measured difference between its extraction and the sign-off
+command's on the spine's register tree (7.2 to 8.2 ps).
 
 The core reset is synchronized and registered once in the top, and that
 register drives every tile's ``rst_n``. Each tile registers it again for
@@ -581,7 +596,10 @@ enables are reset, and other data registers are not.
 Every register is on a scan chain. Each tile has four chains and the
 top four, and the 32 tile chains are brought out as top ports. Scan
 registers replace plain ones after the floorplan and are stitched by
-location after global placement. In ``shift``, ``test_mode`` and
+location after global placement. In the tile they are stitched again
+after the clock tree, clock gate by clock gate and leaf buffer by leaf
+buffer, into four chains of equal length, so that consecutive registers
+share a clock branch and a shift path needs no hold buffer for skew. In ``shift``, ``test_mode`` and
 ``scan_en`` are 1 and test_clk runs at 100 MHz through the
 multiplexers.
 
@@ -618,13 +636,17 @@ total unchanged. At 1.0 times the compress virus the tile drops 0.39%
 the check counts it (top-signoff-2). The sums, 1.79% and 1.91%, are under
 the 2.4% total, and each level is under its share, the tile by 0.11
 points and the top by 0.31 points at the worse rail, so the split
-stands.
+stands. The layouts of the hold closure drop less, the tile 0.26% and
+0.27% at 9.60 mW (tile-signoff-3) and the top 1.30% and 1.51% at
+100.2 mW (top-signoff-3).
 
 The power virus streams random data with a fresh 50% mask every beat
 through all lanes, once in compress and once in expand. The worse of
 the two is each level's power workload. The tile draws 9.84 mW under
 compress and 9.72 mW under expand (tile-power-1), so compress is the
-tile's. The top's own cells draw 25.0 mW under compress and 27.3 mW under
+tile's; the layout of the hold closure draws 9.60 and 9.49 mW
+(tile-signoff-3, tile-power-2). The top's own cells and the tiles draw
+100.2 mW under expand in that layout (top-signoff-3). The top's own cells draw 25.0 mW under compress and 27.3 mW under
 expand, where the top moves the source window every row (top-power-1), so
 the unit draws 103.8 and 105.1 mW, and expand is the top's workload. The
 plan expected the densest cells and the clock buffers under the network

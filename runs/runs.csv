@@ -80,3 +80,29 @@ top-ir-5,vce_top,IR maps at 1.25x from the whole sign-off run (VDD 1.744% VSS 1.
 tile-signoff-2,vce_tile,sign-off (pass; tile-route-4),0.0,0.0,6.6,8,0,4156.1,25731,3e66c57
 top-signoff-2,vce_top,sign-off (pass; top-route-16),0.0,0.0,6.6,1346,0,5430.4,50000,3bdde76
 make-signoff-1,unit,make signoff on a clean clone (both levels SIGNOFF PASS; own checks pass),0.0,0.0,6.6,-,0,-,255848,5b2c243
+tile-route-5,vce_tile,final (chains restitched along the clock tree),0.0,0.0,7.6,-,0,3872.3,21854,uncommitted
+tile-route-6,vce_tile,final (and delay cells for hold),0.0,0.0,8.5,-,0,3865.5,21889,uncommitted
+tile-route-7,vce_tile,final (and hold padding only where the margin is missed),0.0,0.0,7.2,-,0,3831.0,21382,7e83c22
+top-route-17,vce_top,final (hold margin 5 ps; two BUFx4f pads on extracted wires),-3.3,-3.3,4.8,226,0,-,-,uncommitted
+top-route-18,vce_top,final (one BUFx2 pad on extracted wires; hold margin 5 ps),0.0,0.0,5.0,226,0,4058.5,35511,ef43b13
+top-route-19,vce_top,final (trial grid: single-cut rail stacks on tracks; dropped),0.0,0.0,7.8,65,0,-,43239,uncommitted
+top-route-20,vce_top,final (hold margin 8 ps on extracted wires),0.0,0.0,7.9,226,0,4093.5,36114,00ebc6d
+top-route-21,vce_top,final (pads on both sides in turn; dropped),-9.0,-9.0,7.7,225,0,-,35793,uncommitted
+top-route-22,vce_top,final (one-sided pads; AXI4-Lite hold margin 25 ps),0.0,0.0,7.9,225,0,-,35793,uncommitted
+top-route-23,vce_top,final (tile hold margin 12 ps; balance on the global routes ran to 24 pads; dropped),-20.2,-150.1,7.8,1587,0,-,-,uncommitted
+tile-route-8,vce_tile,final (inputs repaired 10 ps past the hold margin),0.0,0.0,4.4,1,0,3844.2,21716,51e0d34
+top-route-24,vce_top,final (no pad needed; csr_clk hold margin 75 ps; scan outputs 50 ps),0.0,0.0,7.9,200,0,4315.9,36897,51e0d34
+own-checks-7-shift-slow,unit,flat timing shift slow (top-route-20),952.3,0.0,-4.4,-,-,-,-,00ebc6d
+own-checks-7-shift-fast,unit,flat timing shift fast (top-route-20),974.1,0.0,-8.3,-,-,-,-,00ebc6d
+own-checks-8-func-slow,unit,flat timing func slow,28.3,0.0,19.3,-,-,-,210625,51e0d34
+own-checks-8-func-fast,unit,flat timing func fast,198.8,0.0,6.6,-,-,-,210625,51e0d34
+own-checks-8-shift-slow,unit,flat timing shift slow,946.8,0.0,19.3,-,-,-,210625,51e0d34
+own-checks-8-shift-fast,unit,flat timing shift fast,971.5,0.0,6.6,-,-,-,210625,51e0d34
+tile-power-2,vce_tile,power alone under the expand virus (9.49 mW; tile-route-8),-,-,-,-,-,-,-,51e0d34
+own-faults-3,unit,planted faults of the own checks on tile-route-8 and top-route-24 (each fails its check),-,-,-,-,-,-,-,51e0d34
+make-signoff-2,unit,make signoff --record on a clean clone (both levels SIGNOFF PASS; own checks pass),0.0,0.0,2.6,-,0,-,210625,51e0d34
+tile-signoff-3,vce_tile,sign-off (pass; tile-route-8; IR tile-ir-2),0.0,0.0,6.6,1,0,3844.2,21716,51e0d34
+top-signoff-3,vce_top,sign-off (pass; top-route-24; IR top-ir-6),0.0,0.0,2.6,200,0,4315.9,36897,51e0d34
+own-checks-9,unit,own checks of make-signoff-2 (all pass; figures as own-checks-8),28.3,0.0,6.6,-,-,-,210625,51e0d34
+tile-ir-2,vce_tile,IR maps at 1.25x from tile-signoff-3 (VDD 0.326% VSS 0.339%),-,-,-,-,-,-,-,51e0d34
+top-ir-6,vce_top,IR maps at 1.25x from top-signoff-3 (VDD 1.629% VSS 1.886%),-,-,-,-,-,-,-,51e0d34
