@@ -223,10 +223,11 @@ a verdict and was stopped.
 5. Results
 ==========
 
-The sign-off command's runs of design, bench, coverage and mutants on
-the tree of this change (base commit b26ae04) gave the figures in the
-table below, against bars of 90% for coverage and of 85% (all) and 70%
-(control) for mutants.
+The sign-off command's whole runs of make-signoff-2 (commit 51e0d34,
+tile-signoff-3 and top-signoff-3) gave the figures in the table below,
+against bars of 90% for coverage and of 85% (all) and 70% (control) for
+mutants. Runs of design, bench, coverage and mutants alone on the bench
+of that commit had given the same figures.
 
 .. list-table:: Sign-off runs of the bench
    :header-rows: 1
