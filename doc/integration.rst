@@ -556,12 +556,15 @@ and shift modes were signed off.
 10. Views
 =========
 
-The hand-off views of both levels are GDS, LEF, Liberty for the slow,
-typical and fast corners, the netlist, SPEF and the SDC of each mode.
-``make handoff`` builds them from the routed databases into
-``build/handoff/vce_tile`` and ``build/handoff/vce_top``, each with a
-``SHA256SUMS`` list. The files of one level are given in the table
-below.
+The hand-off views of both levels are GDS, the routed database and DEF,
+LEF, Liberty for the slow, typical and fast corners, the netlist, SPEF
+and the SDC of each mode. ``make handoff`` builds them from the routed
+databases into ``build/handoff/vce_tile`` and ``build/handoff/vce_top``,
+and writes ``build/handoff/MANIFEST``, which lists every file with its
+SHA-256 checksum under the commit that built it. Built again from the
+same commit, every file but the GDS comes out byte for byte the same; the
+GDS differs only in the time stamps of its library and cell records. The files of one level are given
+in the table below.
 
 .. list-table:: Hand-off files of one level (``vce_top`` shown)
    :header-rows: 1
@@ -571,6 +574,8 @@ below.
      - Contents
    * - ``vce_top.gds``
      - Layout, the tiles merged in
+   * - ``vce_top.odb``, ``vce_top.def``
+     - Routed database of the layout tool, and the same layout as DEF
    * - ``vce_top.lef``
      - Abstract: outline, pins and obstructions
    * - ``vce_top_ss.lib``, ``_tt.lib``, ``_ff.lib``

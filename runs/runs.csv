@@ -106,3 +106,6 @@ top-signoff-3,vce_top,sign-off (pass; top-route-24; IR top-ir-6),0.0,0.0,2.6,200
 own-checks-9,unit,own checks of make-signoff-2 (all pass; figures as own-checks-8),28.3,0.0,6.6,-,-,-,210625,51e0d34
 tile-ir-2,vce_tile,IR maps at 1.25x from tile-signoff-3 (VDD 0.326% VSS 0.339%),-,-,-,-,-,-,-,51e0d34
 top-ir-6,vce_top,IR maps at 1.25x from top-signoff-3 (VDD 1.629% VSS 1.886%),-,-,-,-,-,-,-,51e0d34
+tile-release-1,vce_tile,sign-off --release (pass; record compared; tile-route-8),0.0,0.0,6.6,1,0,3844.2,21716,1f3fa3a
+top-release-1,vce_top,sign-off --release (pass; record compared; top-route-24),0.0,0.0,2.6,200,0,4315.9,36897,3a370b8
+handoff-1,unit,make handoff (22 files and MANIFEST),-,-,-,-,-,-,-,3a370b8

@@ -13,13 +13,15 @@ needs in [doc/integration.rst](doc/integration.rst).
 
 ![Routed unit: tiles 4 to 7 (mirrored) above the spine strip, tiles 0 to 3 below](doc/images/vce_top_small.png)
 
-**State: both levels sign off (SIGNOFF PASS) on the layouts that commit
-51e0d34 builds. `make signoff` on a clean clone of that commit rebuilt
-both levels, ran the sign-off command whole on the tile and then the top,
-and the project's own checks, all passing (make-signoff-2, 64 minutes
-after the layouts were built). The RTL is frozen at commit 7e64b7a.
-`signoff/pending` is empty. Every figure below comes from the layouts of
-commit 51e0d34; later commits change documents and records only.**
+**Release 1.0: commit 3a370b8.** Both levels sign off: the sign-off
+command's release runs pass with nothing open (tile-release-1,
+top-release-1), `make signoff` on a clean clone of commit 51e0d34
+rebuilt both levels and passed whole with the project's own checks
+(make-signoff-2), and `make handoff` builds the hand-off views with a
+manifest of checksums ([runs/release_1_0.rst](runs/release_1_0.rst)).
+Every figure below comes from the layouts built at commit 51e0d34; the
+later commits up to the release change documents and run records only.
+The RTL is frozen at commit 7e64b7a, and `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -41,11 +43,11 @@ top-route-24.
 | Root to register, core_clk / csr_clk | <= 600 / 710 ps | 518.7 / 536.6 ps | own-checks-9 |
 | Tile clock pins apart (plan) | 10 ps | 5.1 ps SS, 4.0 ps FF, at 253 to 258 ps (plan 240) | own-checks-9, top-route-24 |
 | Skew within a tile / across the unit | <= 80 / 100 ps | 13.4 / 44.1 ps | own-checks-9 |
-| SLVT share | <= 28% of cells | tile 1.2%, top 16.3%, unit 3.3% | own-checks-9 |
+| SLVT share | <= 28% of cells | tile 0.5%, top 16.3%, unit 3.3% | own-checks-9 |
 | Tile utilization | 52% | 56.2% final (51.1% at floorplan, tile-place-4) | tile sign-off |
 | Channels between tiles | <= 12 um | 10.15 um | outline unchanged since top-route-8 |
-| Static IR drop at 1.25x virus power | 0.625% tile, 2.375% top | tile VDD 0.326%, VSS 0.339%; top top VDD 1.629%, VSS 1.886% | sign-off, tile-ir-2, top-ir-6 |
-| Virus power (TT) | | tile 9.60 mW compress, 9.49 mW expand; top unit 100.2 mW under expand, as the top's check counts it | sign-off, tile-power-2 |
+| Static IR drop at 1.25x virus power | 0.625% tile, 2.375% top | tile VDD 0.326%, VSS 0.339%; top VDD 1.629%, VSS 1.886% | sign-off, tile-ir-2, top-ir-6 |
+| Virus power (TT) | | tile 9.60 mW compress, 9.49 mW expand; unit 100.2 mW under expand, as the top's check counts it | sign-off, tile-power-2 |
 | DRC, LVS | no marker beyond a stock block's | clean at both levels | sign-off |
 | Router DRC, global-route overflow | | tile 0 and 1 track; top 0 and 200 tracks, cleared by detailed routing | tile-route-8, top-route-24 |
 | Coverage, lines and branches | >= 90% | 100% at both levels | sign-off |
@@ -82,7 +84,7 @@ both modes; synthesis, floorplan, power grid, scan, placement, clock
 trees, routing, the extracted-layout stage and GDS of both levels; whole
 sign-off of both levels; the project's own scan shift (36 chains),
 four-state reset, clock, SLVT and flat-timing checks; IR maps of both
-levels; `make signoff` and the hand-off views (`make handoff`).
+levels; `make signoff`, the hand-off views (`make handoff`) and release 1.0.
 
 Open, and noticed:
 
@@ -107,7 +109,9 @@ Open, and noticed:
   rules, which only the bench shows the top to keep. The bench checks
   write-stall latency against the interface's bound, which is far looser
   than the design's two cycles.
-- The sign-off command's release runs (`--release`) are not yet recorded.
+- The release runs ran on the working build, whose layouts are the same
+  as the clean clone's; the clean clone ran the same checks without
+  `--release`, since the sign-off command records only in a run of its own.
 
 ## Building and testing
 
