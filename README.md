@@ -124,7 +124,8 @@ checks, the tile flow through global placement with its landing checks,
 the equivalence of that netlist to the RTL, the sign-off command's early
 checks on both levels, and the floorplan and scan check with its planted
 fault. A clean clone at commit 51e0d34 gave 9 passed, 0 failed in 16 min
-33 s with 4 threads, beside a layout build. Other targets:
+33 s with 4 threads beside a layout build, and one at commit 6633df7 the
+same in 14 min 34 s with 8 threads. Other targets:
 
 | Target | What it builds |
 |---|---|
