@@ -174,6 +174,7 @@ $(TILE)/grt.done: $(TILE)/grt.sig
 	@echo "vce_tile: global route and repair"
 	@$(call layout,$(TILE_CONFIG),$(TILE)/orfs,do-grt) > $(TILE)/grt.log 2>&1 \
 	  || (tail -30 $(TILE)/grt.log; false)
+	@$(call pnr_grt_overflow,$(TILE)/orfs/logs/asap7/vce_tile/base/5_1_grt.log)
 	@cat $(TILE_REPORTS)/5_grt_summary.rpt
 	@touch $@
 
@@ -309,6 +310,7 @@ $(TOP)/floorplan.sig: $(TOP)/synth.done $(TILE)/views.done FORCE
 	@$(STAMP) $@ $(TOP_NETLIST) $(TOP_SDC) $(FLOW_DIR)/vce_top/margins.sdc $(TOP_CONFIG) $(TILE_VIEWS)/vce_tile.lef \
 	  $(TILE_VIEWS)/vce_tile_ss.lib $(FLOW_DIR)/vce_top/geometry.tcl $(FLOW_DIR)/vce_top/outline.tcl \
 	  $(FLOW_DIR)/vce_top/tiles.tcl $(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/vce_top/pdn.tcl $(FLOW_DIR)/vce_top/bumps.tcl \
+	  $(FLOW_DIR)/vce_top/grid_finish.tcl $(FLOW_DIR)/vce_top/rail_stacks.tcl \
 	  value="$(PNR_EXE) $(DONT_USE_CELLS)"
 
 $(TOP)/floorplan.done: $(TOP)/floorplan.sig
@@ -327,6 +329,7 @@ $(TOP)/floorplan.done: $(TOP)/floorplan.sig
 $(TOP)/place.sig: $(TOP)/floorplan.done FORCE
 	@$(STAMP) $@ $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) \
 	  $(FLOW_DIR)/vce_top/pins.tcl $(FLOW_DIR)/vce_top/place_repair.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl \
+	  $(FLOW_DIR)/vce_top/spine_trees.tcl \
 	  $(FLOW_DIR)/scripts/place_repair.tcl $(FLOW_DIR)/scripts/place_report.tcl \
 	  value="$(PNR_EXE) $(DONT_USE_CELLS)"
 
@@ -368,7 +371,7 @@ $(TOP)/grt.done: $(TOP)/grt.sig
 	@echo "vce_top: global route and repair"
 	@$(call layout,$(TOP_CONFIG),$(TOP)/orfs,$(TOP_LAYOUT_VARS) do-grt) > $(TOP)/grt.log 2>&1 \
 	  || (tail -30 $(TOP)/grt.log; false)
-	@grep -h -E 'GRT-9038' $(TOP)/orfs/logs/asap7/vce_top/base/5_1_grt.log | tail -1
+	@$(call pnr_grt_overflow,$(TOP)/orfs/logs/asap7/vce_top/base/5_1_grt.log)
 	@cat $(TOP_REPORTS)/5_grt_summary.rpt
 	@touch $@
 

@@ -50,7 +50,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Power grid
 # ------------------------------------------------------------------------------
 export PDN_TCL    = $(FLOW_DIR)/vce_top/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/vce_top/bumps.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/vce_top/grid_finish.tcl
 export BUMP_PITCH = 50
 
 # ------------------------------------------------------------------------------
@@ -72,6 +72,12 @@ export SCAN_END_EXCLUDE       = *_sync.first_stage*
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/vce_top/place_repair.tcl
 export TEST_CLOCK_BUFFER      = BUFx4f_ASAP7_75t_L
+
+# The spine_data trees: one tap per tile column, the taps of each bit on a
+# line of their own, the lines spread over the strip 4 um clear of the tile
+# rows (spine_trees.tcl).
+export SPINE_TAP_CELL         = BUFx4f_ASAP7_75t_L
+export SPINE_TRUNK_MARGIN     = 4
 
 # ------------------------------------------------------------------------------
 # Clock tree

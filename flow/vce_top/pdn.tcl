@@ -54,13 +54,24 @@ add_pdn_stripe -grid top -layer M8 -width 1.8   -spacing 1.2   -pitch 6.0  -offs
 add_pdn_stripe -grid top -layer M9 -width 1.8   -spacing 1.2   -pitch 6.0  -offset 1.0
 
 add_pdn_connect -grid top -layers {M1 M2}
-# The stacks from the rails to the M7 straps get a cut pitch of their own:
-# with the default arrays their V6 cuts stood 34 nm apart, under the kit's
-# 45 nm spacing. The M8 to M9 arrays are thinned to a quarter of the cuts
-# at the kit's 0.114 um pitch, to keep the size of the drop analysis in
-# bounds.
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+# The stacks from the rails to the M7 straps: below M6 each is a single cut
+# on each layer (V5 the kit's own via, 32 nm high on M6), at the minimum
+# width and on the routing tracks; the M6 to M7 array keeps a cut pitch of
+# its own (with the default arrays the V6 cuts stood 34 nm apart, under the
+# kit's 45 nm spacing). Arrays as wide as the strap laid bars across 13 M3
+# and 10 M5 tracks at every rail, and M4 and M6 pads off the tracks: no wire
+# crossed a strap column upright below M7, tile pins under a strap left the
+# strip only sideways, and each strap column closed two or three horizontal
+# tracks at every rail. The grid's finish (rail_stacks.tcl) cuts the M6
+# landings back to the minimum width, makes each stack's M5 one rectangle,
+# and sets two more stacks beside each, so that the resistance from rail to
+# strap stays near the arrays': three of about 58 ohm in parallel against
+# one array stack of about 20 ohm, most of it its single V5 cut.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 \
+  -ongrid {M3 M4 M5 M6} -min_width_layers {M3 M4 M5 M6} -fixed_vias {VIA56}
 add_pdn_connect -grid top -layers {M7 M8}
+# The M8 to M9 arrays are thinned to a quarter of the cuts at the kit's
+# 0.114 um pitch, to keep the size of the drop analysis in bounds.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.228
 
 # ------------------------------------------------------------------------------
