@@ -190,7 +190,7 @@ clock port earlier than the registers that face the unit (banks, vector
 issue and the register bus) by the insertion in the table below. Any
 difference from that is taken from, or added to, the port budgets.
 
-.. list-table:: Clock insertion of the unit (top-route-24, flow's final report)
+.. list-table:: Clock insertion of the unit (top-route-28, flow's final report)
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -201,21 +201,21 @@ difference from that is taken from, or added to, the port budgets.
      - Port to any register, late at SS (limit)
    * - core_clk
      - 1,000 ps
-     - 458.4 ps (442.7 to 486.7)
-     - 282.5 ps (272.0 to 304.6)
-     - 518.7 ps (600 ps)
+     - 465.9 ps (453.3 to 471.0)
+     - 290.8 ps (285.4 to 295.9)
+     - 506.1 ps (600 ps)
    * - csr_clk
      - 2,000 ps
-     - 499.2 ps (498.1 to 500.2)
-     - 285.5 ps (284.1 to 287.1)
-     - 536.6 ps (710 ps)
+     - 512.6 ps (511.6 to 514.4)
+     - 293.4 ps (292.5 to 294.4)
+     - 551.3 ps (710 ps)
    * - test_clk
      - 10,000 ps
      - not reported
      - not reported
      - not reported
 
-The last column is the project's own clock check (own-checks-8), which
+The last column is the project's own clock check (own-checks-10), which
 adds the tile's insertion to each tile pin's arrival. test_clk enters
 through a port buffer and the two clock multiplexers and then takes the
 same trees as core_clk and csr_clk. No run has reported its arrival.
@@ -237,13 +237,13 @@ and the insertion inside the tile are given in the table below.
      - FF
      - Run
    * - core_clk port to tile ``clk`` pins
-     - 252.9 to 257.9 ps
-     - 172.0 to 176.0 ps
-     - top-route-24
+     - 255.6 to 258.0 ps
+     - 173.0 to 175.1 ps
+     - top-route-28
    * - Tile ``clk`` pins apart (plan 10 ps)
-     - 5.1 ps
-     - 4.0 ps
-     - top-route-24
+     - 2.4 ps
+     - 2.1 ps
+     - top-route-28
    * - Tile ``clk`` pin to its registers, mean (range)
      - 205.1 ps (198.1 to 211.5)
      - 121.9 ps (114.5 to 126.9)
@@ -251,13 +251,14 @@ and the insertion inside the tile are given in the table below.
    * - Tile ``clk`` pin to its registers, latest late (limit 350 ps)
      - 230.2 ps
      -
-     - own-checks-8
+     - own-checks-10
 
-The tiles' registers thus sit about 2 ps after the top's mean at SS and
-13 ps after it at FF, where the top's registers are left early and the
-fast corner's hold is repaired instead (specification, section 6). The
-skew across the unit is 44.1 ps against a limit of 100 ps
-(own-checks-8).
+The tiles' registers thus sit about 4 ps before the top's mean at SS and
+5 ps after it at FF (tile pins at 256.6 and 173.9 ps on average, plus the
+tile's insertion), where the top's registers are balanced to the tiles'
+on extracted wires and the fast corner's hold is repaired (specification,
+section 6). The skew across the unit is 17.7 ps against a limit of 100 ps
+(own-checks-10).
 
 5. Port budgets
 ===============
@@ -464,9 +465,9 @@ measured figures are given in the table below.
      - Runs
    * - Top
      - 1.9% (2.375%)
-     - 1.30% / 1.51%
-     - 1.629% / 1.886%
-     - top-signoff-3, top-ir-6
+     - 1.27% / 1.48%
+     - 1.582% / 1.853%
+     - top-signoff-4, top-ir-7
    * - Tile
      - 0.5% (0.625%)
      - 0.26% / 0.27%
@@ -474,16 +475,16 @@ measured figures are given in the table below.
      - tile-signoff-3, tile-ir-2
    * - Sum
      - 2.4% (3.0%)
-     - 1.56% / 1.78%
-     - 1.955% / 2.225%
+     - 1.53% / 1.75%
+     - 1.908% / 2.192%
      -
 
-The top's figure is taken under the expand virus, at 106.0 mW for the
-unit as the check counts it. The tile's is taken under the compress
-virus, at 9.84 mW, the worse virus for a tile.
+The top's figure is taken under the expand virus, at 96.9 mW for the
+unit as the check counts it (top-signoff-4). The tile's is taken under the
+compress virus, the worse virus for a tile, at 9.60 mW (tile-signoff-3).
 
 The top's analysis does not see inside the tiles. It counts each tile
-at the power of the tile's own sign-off run (9.841 mW) and draws that
+at the power of the tile's own sign-off run (9.605 mW) and draws that
 current at the middle of each of the tile's M6 supply pins, from where
 it flows along the 0.288 um strap to the nearest M7 strap of the top.
 One extra M7 pair runs over the middle of each tile column to take that
@@ -519,11 +520,11 @@ lengths of the released layouts are given in the table below.
    * - Top, chains 32 to 34
      - ``scan_in[32]`` to ``scan_in[34]``
      - 685
-     - top-route-24
+     - top-route-28
    * - Top, chain 35
      - ``scan_in[35]``
      - 686
-     - top-route-24
+     - top-route-28
 
 The unit holds 49,173 scan registers. Loading or unloading every chain
 takes 1,451 test_clk cycles, 14.5 us at 100 MHz. A chain may invert its
@@ -601,19 +602,17 @@ as in the layout, so that they serve both modes.
 The items below are open at hand-off. Layout figures are those of the
 named runs and move with every new layout.
 
-- The top's worst hold slack at sign-off is +2.6 ps (shift, FF, top-signoff-3), and the unit's
-  in flat timing is +6.6 ps (FF, own-checks-9). The top leaves its
-  registers about 13 ps ahead of the tiles' at FF on its own extraction,
-  rather than miss setup on the spine paths into the tiles, and repairs
-  the fast corner's hold instead (specification, section 6).
-- Global routing of the top ends with 200 tracks over on 198 gcell edges
-  at the strip's edges (top-route-24), within the router's reserve, and
-  detailed routing clears them. The cause is the via stacks from the
-  rails to the M7 straps (runs/hold_closure.rst, section 4).
+- The top's worst hold slack at sign-off is +3.1 ps (FF, both modes,
+  top-signoff-4), from a tile's ``up_data`` into the spine's source
+  register, and the unit's in flat timing +7.1 ps on the same path
+  (own-checks-10).
+- The layout of the top after release 1.0 (top-route-28) has passed a
+  whole sign-off run but no ``--release`` run; the files of release 1.0
+  hold the earlier top (top-route-24).
 - The top's IR analysis models each tile's current at the middle of its
   supply pins (section 8.2).
-- The tile clock pins are reached 13 to 18 ps later than the plan's
-  240 ps (top-route-24). The port-to-register limits hold.
+- The tile clock pins are reached 16 to 18 ps later than the plan's
+  240 ps (top-route-28). The port-to-register limits hold.
 - test_clk's insertion has not been reported, and capture is not timed
   (sections 4.1 and 9.2).
 - The scan shift check and the four-state reset check run at zero delay,

@@ -367,8 +367,9 @@ with scan flops, port buffers and repair, the unit held about 196,000
 cells (tile-place-4, top-place-10). Routed, with the clock trees and
 hold repair, it held 255,848 in the first full pass (25,731 a tile and
 50,000 in the top, own-checks-6), most of the difference being hold
-buffers, and holds 210,625 since the hold closure (21,716 a tile and
-36,897 in the top, own-checks-8).
+buffers, held 210,625 after the hold closure (21,716 a tile and 36,897
+in the top, own-checks-8), and holds 210,894 since the spine_data trees
+were drawn again (37,166 in the top, own-checks-10).
 
 .. list-table:: Tile cells by staging depth (tile-synth-1)
    :header-rows: 1
@@ -421,6 +422,22 @@ the tiles' clock, test and control. Bands of rows along the north and
 south boundaries hold the bank port buffers. The micro-op, AXI4-Lite,
 clock, reset and test ports are on the west edge of the strip. The top
 routes on M7 and above the tiles uses M7 only.
+
+Each ``spine_data`` bit runs from its register, by the tile that feeds
+it, to the same pin of all eight tiles, the four columns' pins at the same
+x and each column's two pins facing each other across the strip. After
+placement each bit's tree is drawn again (``flow/vce_top/spine_trees.tcl``):
+one tap buffer per tile column, at the pins' x, drives both tiles of the
+column, and the register drives the four taps, whose trunk repair then
+buffers. The taps of bit *b* stand on a line of their own, and the lines
+of the 1,024 bits are spread in order over the strip 4 um clear of the
+tile rows, so that the trunks share the strip's horizontal tracks evenly.
+Left to placement repair, the trees followed the registers and the most
+critical pins along the tile rows, which carried 40 to 49% of their
+horizontal tracks while the middle of the strip carried under 3%, and
+global routing overflowed there (runs/top_global_route.rst). With the
+trees drawn so, every band of the strip carries 23 to 37% and global
+routing ends with no track over (top-route-28).
 
 The built outline is given in the table below. Core and die are
 1.08 um apart on every side.
@@ -534,7 +551,7 @@ tile clock pins.
    * - Segment
      - Budget
    * - core_clk port to each tile ``clk`` pin
-     - 240 ps planned, 258 ps built (top-route-24); pins within 10 ps of each other
+     - 240 ps planned, 258 ps built (top-route-28); pins within 10 ps of each other
    * - Inside a tile, ``clk`` pin to register
      - about 200 ps, within 30 ps (cap 350 ps); 205 ps mean, 13 ps spread built (tile-route-8)
    * - core_clk port to any core_clk register
@@ -555,9 +572,9 @@ columns, and from there a west and an east branch each drive the taps
 of their two columns from the point halfway between them. Every tap
 sees the same cells and the same lengths of wire, and the root-to-tap
 path is about as long as the fishbone's path to its last column. The
-routed tree reaches the tile pins at 253 to 258 ps at SS, 13 to 18 ps
-over the plan's 240 ps, and within 5.1 ps at SS and 4.0 ps at FF of
-each other (top-route-24, own-checks-8); the port-to-register caps of
+routed tree reaches the tile pins at 255.6 to 258.0 ps at SS, 16 to 18 ps
+over the plan's 240 ps, and within 2.4 ps at SS and 2.1 ps at FF of
+each other (top-route-28, own-checks-10); the port-to-register caps of
 the table still hold. csr_clk reaches only the top's registers.
 
 The top's register trees are balanced to the mean arrival at the tiles'
@@ -617,6 +634,16 @@ one point, on the centre line of the M9 strap of its own net nearest the
 bump's centre. The grid step writes that list, and the sign-off
 configuration's sources are generated from it.
 
+The top's rails reach its M7 straps through stacks of single cuts, one
+per layer from V2 to V5, on the routing tracks and at the minimum width,
+with a V6 array under the strap, and two more such stacks beside each
+along the rail. Array stacks as wide as the strap laid bars across 13 M3
+and 10 M5 tracks at every rail and pads off the M4 and M6 tracks, so that
+no wire crossed a strap column upright below M7 and each column closed
+two or three horizontal tracks at every rail. Three single-cut stacks in
+parallel are about 20.5 ohm by the sign-off's via resistances, against
+about 20 ohm for one array stack, most of it its single V5 cut.
+
 The first grid had one pair of 1.6 um M9 straps under each bump column
 and M8 pairs every 25 um. A rail's bumps then stand 100 um apart along
 each strap, and the top dropped 2.03% on VDD with only its own cells
@@ -638,7 +665,8 @@ the 2.4% total, and each level is under its share, the tile by 0.11
 points and the top by 0.31 points at the worse rail, so the split
 stands. The layouts of the hold closure drop less, the tile 0.26% and
 0.27% at 9.60 mW (tile-signoff-3) and the top 1.30% and 1.51% at
-100.2 mW (top-signoff-3).
+100.2 mW (top-signoff-3). The top with the spine_data trees drawn again drops 1.27% and
+1.48% at 96.9 mW (top-signoff-4).
 
 The power virus streams random data with a fresh 50% mask every beat
 through all lanes, once in compress and once in expand. The worse of
@@ -646,7 +674,8 @@ the two is each level's power workload. The tile draws 9.84 mW under
 compress and 9.72 mW under expand (tile-power-1), so compress is the
 tile's; the layout of the hold closure draws 9.60 and 9.49 mW
 (tile-signoff-3, tile-power-2). The top's own cells and the tiles draw
-100.2 mW under expand in that layout (top-signoff-3). The top's own cells draw 25.0 mW under compress and 27.3 mW under
+100.2 mW under expand in that layout (top-signoff-3), and 96.9 mW in the
+top's layout since (top-signoff-4). The top's own cells draw 25.0 mW under compress and 27.3 mW under
 expand, where the top moves the source window every row (top-power-1), so
 the unit draws 103.8 and 105.1 mW, and expand is the top's workload. The
 plan expected the densest cells and the clock buffers under the network

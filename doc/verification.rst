@@ -227,7 +227,11 @@ The sign-off command's whole runs of make-signoff-2 (commit 51e0d34,
 tile-signoff-3 and top-signoff-3) gave the figures in the table below,
 against bars of 90% for coverage and of 85% (all) and 70% (control) for
 mutants. Runs of design, bench, coverage and mutants alone on the bench
-of that commit had given the same figures.
+of that commit had given the same figures. The top's whole run on its later layout
+(top-signoff-4, commit f266ef4, RTL and bench unchanged) gave the same
+figures for the top: 12 runs pass, ``group_cycles`` 24, coverage 100% of
+529 lines and 214 branches, mutants 28 of 30 (survivors 4 and 26) and 20
+of 20.
 
 .. list-table:: Sign-off runs of the bench
    :header-rows: 1

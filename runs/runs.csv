@@ -109,3 +109,14 @@ top-ir-6,vce_top,IR maps at 1.25x from top-signoff-3 (VDD 1.629% VSS 1.886%),-,-
 tile-release-1,vce_tile,sign-off --release (pass; record compared; tile-route-8),0.0,0.0,6.6,1,0,3844.2,21716,1f3fa3a
 top-release-1,vce_top,sign-off --release (pass; record compared; top-route-24),0.0,0.0,2.6,200,0,4315.9,36897,3a370b8
 handoff-1,unit,make handoff (22 files and MANIFEST),-,-,-,-,-,-,-,3a370b8
+top-grt-trials,vce_top,global route alone on top-route-24's clock-tree database with its grid rebuilt (about 50 runs; runs/top_global_route.rst),-,-,-,6 to 279,-,-,-,uncommitted
+top-flow-trials,vce_top,floorplan to global route with one flow change each (18 runs; runs/top_global_route.rst),-,-,-,2 to 1792,-,-,-,uncommitted
+top-route-25,vce_top,final (spine register band; single-cut rail stacks and two beside each; 1332 M5 rect-only router violations; dropped),-,-,-,24,1332,-,-,uncommitted
+top-route-26,vce_top,final (as top-route-25 with each stack's M5 one rectangle; set aside),0.0,0.0,7.2,279,0,3754.2,35360,uncommitted
+top-route-26-partial,vce_top,sign-off --only placement electrical slack grid ir on top-route-26 (pass; IR without the tiles' currents),-,-,-,-,-,-,-,uncommitted
+top-route-27,vce_top,final (spine_data taps per tile column on spread lines; single-cut rail stacks; scratch checkout),0.0,0.0,7.8,0,0,3895.9,37166,f266ef4
+top-route-28,vce_top,final (as top-route-27 in the working checkout; DEF identical),0.0,0.0,7.8,0,0,3895.9,37166,f266ef4
+own-checks-10,unit,own checks on tile-route-8 and top-route-28 (all pass),18.3,0.0,7.1,-,-,-,210894,f266ef4
+own-faults-4,unit,planted faults of the own checks on tile-route-8 and top-route-28 (each fails its check),-,-,-,-,-,-,-,f266ef4
+top-signoff-4,vce_top,sign-off --record (pass; top-route-28; IR top-ir-7; 50 min 13 s),0.0,0.0,3.1,0,0,3895.9,37166,f266ef4
+top-ir-7,vce_top,IR maps at 1.25x from top-signoff-4 (VDD 1.582% VSS 1.853%),-,-,-,-,-,-,-,f266ef4

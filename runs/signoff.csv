@@ -19,16 +19,16 @@ vce_top,bench_beat_gaps,0
 vce_top,bench_group_cycles,24
 vce_top,bench_power_from_ns,56
 vce_top,bench_power_to_ns,439
-vce_top,cell_area_um2,4315.91
+vce_top,cell_area_um2,3895.86
 vce_top,core_area_um2,102210
 vce_top,die_area_um2,103849
 vce_top,excepted_endpoints,8
 vce_top,exceptions,15
-vce_top,hold_slack_ns,0.00256
+vce_top,hold_slack_ns,0.003078
 vce_top,max_delays_ns,1
 vce_top,period_ns,1
-vce_top,power_mw,100.248
-vce_top,setup_slack_ns,0.011142
+vce_top,power_mw,96.9438
+vce_top,setup_slack_ns,0.011621
 vce_top,synth_cells,8192
 vce_top,timed_endpoints,34192
-vce_top,wire_length_um,987758
+vce_top,wire_length_um,933758

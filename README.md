@@ -13,57 +13,67 @@ needs in [doc/integration.rst](doc/integration.rst).
 
 ![Routed unit: tiles 4 to 7 (mirrored) above the spine strip, tiles 0 to 3 below](doc/images/vce_top_small.png)
 
-**Release 1.0: commit 3a370b8.** Both levels sign off: the sign-off
-command's release runs pass with nothing open (tile-release-1,
-top-release-1), `make signoff` on a clean clone of commit 51e0d34
-rebuilt both levels and passed whole with the project's own checks
-(make-signoff-2), and `make handoff` builds the hand-off views with a
+**Release 1.0: commit 3a370b8.** Both levels signed off there: the
+sign-off command's release runs passed with nothing open (tile-release-1,
+top-release-1), `make signoff` on a clean clone of commit 51e0d34 rebuilt
+both levels and passed whole with the project's own checks
+(make-signoff-2), and `make handoff` built the hand-off views with a
 manifest of checksums ([runs/release_1_0.rst](runs/release_1_0.rst)).
-Every figure below comes from the layouts built at commit 51e0d34; the
-later commits up to the release change documents and run records only.
-The RTL is frozen at commit 7e64b7a, and `signoff/pending` is empty.
+
+**Since the release, the top's layout is new (flow of commit f266ef4).**
+Its global routing ends with no track over: the `spine_data` trees now have
+one tap per tile column, spread over the strip, and the grid's stacks from
+the rails to M7 are single cuts on the routing tracks
+([runs/top_global_route.rst](runs/top_global_route.rst)). The new top
+passed a whole sign-off run (top-signoff-4, SIGNOFF PASS, with the figures
+recorded) and the project's own checks (own-checks-10); it has had no
+`--release` run. The tile and the RTL are unchanged (tile-route-8, RTL
+frozen at commit 7e64b7a), and `signoff/pending` is empty.
 
 ## Targets and results
 
 The table gives each target with the measured figure and the run that
-made it (records in `runs/`, every run in `runs/runs.csv`). Sign-off
-figures come from the whole runs tile-signoff-3 and top-signoff-3 of
-`make signoff` on a clean clone of commit 51e0d34 (make-signoff-2), own
-checks from the same run (own-checks-9), on the layouts tile-route-8 and
-top-route-24.
+made it (records in `runs/`, every run in `runs/runs.csv`). Tile figures
+come from the whole run tile-signoff-3 of `make signoff` on a clean clone of
+commit 51e0d34 (make-signoff-2, layout tile-route-8); top and unit figures
+from the whole run top-signoff-4 and own-checks-10 on the layout
+top-route-28 (flow of commit f266ef4).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS, 5% OCV, 30 ps, func | slack >= 0 | tile +62.6 ps, top +11.1 ps, flat +28.3 ps | sign-off, own-checks-9 |
-| Hold, every corner, both modes | slack >= 0 | tile +6.6 ps (FF), top +2.6 ps (shift, FF), flat +6.6 ps (FF) | sign-off, own-checks-9 |
+| Setup, SS, 5% OCV, 30 ps, func | slack >= 0 | tile +62.6 ps, top +11.6 ps, flat +18.3 ps | sign-off, own-checks-10 |
+| Hold, every corner, both modes | slack >= 0 | tile +6.6 ps (FF), top +3.1 ps (FF, both modes), flat +7.1 ps (FF) | sign-off, own-checks-10 |
 | Group of 16 rows, first read to last write | <= 27 cycles | 24 to 25 | bench, both runs |
 | Beat gaps at full rate | 0 | 0 | bench |
 | Byte latency, read to write | <= 10 cycles | 10 worst | bench, every run |
-| Insertion inside a tile | <= 350 ps | 230.2 ps (late, SS); mean 205.1 ps | own-checks-9 |
-| Root to register, core_clk / csr_clk | <= 600 / 710 ps | 518.7 / 536.6 ps | own-checks-9 |
-| Tile clock pins apart (plan) | 10 ps | 5.1 ps SS, 4.0 ps FF, at 253 to 258 ps (plan 240) | own-checks-9, top-route-24 |
-| Skew within a tile / across the unit | <= 80 / 100 ps | 13.4 / 44.1 ps | own-checks-9 |
-| SLVT share | <= 28% of cells | tile 0.5%, top 16.3%, unit 3.3% | own-checks-9 |
+| Insertion inside a tile | <= 350 ps | 230.2 ps (late, SS); mean 205.1 ps | own-checks-10 |
+| Root to register, core_clk / csr_clk | <= 600 / 710 ps | 506.1 / 551.3 ps | own-checks-10 |
+| Tile clock pins apart (plan) | 10 ps | 2.4 ps SS, 2.1 ps FF, at 255.6 to 258.0 ps (plan 240) | own-checks-10, top-route-28 |
+| Skew within a tile / across the unit | <= 80 / 100 ps | 13.4 / 17.7 ps | own-checks-10 |
+| SLVT share | <= 28% of cells | tile 0.5%, top 11.3%, unit 2.4% | own-checks-10 |
 | Tile utilization | 52% | 56.2% final (51.1% at floorplan, tile-place-4) | tile sign-off |
 | Channels between tiles | <= 12 um | 10.15 um | outline unchanged since top-route-8 |
-| Static IR drop at 1.25x virus power | 0.625% tile, 2.375% top | tile VDD 0.326%, VSS 0.339%; top VDD 1.629%, VSS 1.886% | sign-off, tile-ir-2, top-ir-6 |
-| Virus power (TT) | | tile 9.60 mW compress, 9.49 mW expand; unit 100.2 mW under expand, as the top's check counts it | sign-off, tile-power-2 |
+| Static IR drop at 1.25x virus power | 0.625% tile, 2.375% top | tile VDD 0.326%, VSS 0.339%; top VDD 1.582%, VSS 1.853% | sign-off, tile-ir-2, top-ir-7 |
+| Virus power (TT) | | tile 9.60 mW compress, 9.49 mW expand; unit 96.9 mW under expand, as the top's check counts it | sign-off, tile-power-2 |
 | DRC, LVS | no marker beyond a stock block's | clean at both levels | sign-off |
-| Router DRC, global-route overflow | | tile 0 and 1 track; top 0 and 200 tracks, cleared by detailed routing | tile-route-8, top-route-24 |
+| Router DRC, global-route overflow | zero | tile 0 and 0 tracks; top 0 and 0 tracks, at the end of the first route and after the stage's repairs | tile-route-8, top-route-28 |
 | Coverage, lines and branches | >= 90% | 100% at both levels | sign-off |
 | Mutants caught, all / control | >= 85% / 70% | tile 30 of 30 / 19 of 20; top 28 of 30 / 20 of 20 (survivors 4, 26 and 95 proved invisible at the ports) | sign-off, doc/verification.rst |
-| Hold buffers, tile / top | | 874 / 3,289 (4,884 / 17,395 before) | tile-route-8, top-route-24 |
+| Hold buffers, tile / top | | 874 / 2,998 (4,884 / 17,395 in the first pass) | tile-route-8, top-route-28 |
 | Cells, tile (plan 26,000) | estimate | 18,305 synthesized, 21,716 final | tile sign-off |
-| Cells, top (plan 12,000) | estimate | 8,192 synthesized, 36,897 final | top sign-off |
-| Cells, unit (plan about 220,000) | estimate | 210,625 final | own-checks-9 |
+| Cells, top (plan 12,000) | estimate | 8,192 synthesized, 37,166 final | top sign-off |
+| Cells, unit (plan about 220,000) | estimate | 210,894 final | own-checks-10 |
 | Outline | goal on die area | tile 135.0 x 54.0 um (7,290 um2, goal 7,300); unit 582.768 x 178.2 um (103,849 um2, goal 103,900), strip 61.56 um | sign-off |
 
 The tile is smaller than planned at every staging depth, so
-`STAGE_DEPTH` is 8, the depth nearest the plan. The top holds 28,188
-buffers, most of them repeaters that the repair places along the spine's
-1,024-bit buses to the far tiles, which is why it comes to three times its
-planned cells. How hold came down from about 56,000 buffers to about
-10,300 is in [runs/hold_closure.rst](runs/hold_closure.rst).
+`STAGE_DEPTH` is 8, the depth nearest the plan. The top holds 28,708
+buffers: 4,096 taps and the trunk repeaters of the `spine_data` trees,
+which carry the 1,024-bit row to all eight tiles, 4,251 repair buffers,
+2,998 hold buffers and the clock trees; that is why it comes to three
+times its planned cells. How hold came down from about 56,000 buffers to
+about 10,000 is in [runs/hold_closure.rst](runs/hold_closure.rst), and how
+the top's global routing came to zero overflow in
+[runs/top_global_route.rst](runs/top_global_route.rst).
 
 IR maps at 1.25 times virus power, coloured from no drop (blue) to the
 level's limit (red):
@@ -72,8 +82,8 @@ level's limit (red):
 |---|---|---|
 | [tile VDD](doc/images/vce_tile_ir_VDD.png) | 0.326% (2.29 mV) | 0.625% |
 | [tile VSS](doc/images/vce_tile_ir_VSS.png) | 0.339% (2.38 mV) | 0.625% |
-| [top VDD](doc/images/vce_top_ir_VDD.png) | 1.629% (11.40 mV) | 2.375% |
-| [top VSS](doc/images/vce_top_ir_VSS.png) | 1.886% (13.20 mV) | 2.375% |
+| [top VDD](doc/images/vce_top_ir_VDD.png) | 1.582% (11.08 mV) | 2.375% |
+| [top VSS](doc/images/vce_top_ir_VSS.png) | 1.853% (12.97 mV) | 2.375% |
 
 ## Closed and open
 
@@ -82,26 +92,27 @@ self-checking bench with coverage and mutants, every survivor killed or
 proved invisible at the ports; RTL of both levels, frozen; constraints of
 both modes; synthesis, floorplan, power grid, scan, placement, clock
 trees, routing, the extracted-layout stage and GDS of both levels; whole
-sign-off of both levels; the project's own scan shift (36 chains),
-four-state reset, clock, SLVT and flat-timing checks; IR maps of both
-levels; `make signoff`, the hand-off views (`make handoff`) and release 1.0.
+sign-off of both levels; global routing of both levels with no overflow;
+the project's own scan shift (36 chains), four-state reset, clock, SLVT and
+flat-timing checks; IR maps of both levels; `make signoff`, the hand-off
+views (`make handoff`) and release 1.0.
 
 Open, and noticed:
 
-- The top's worst hold slack at sign-off is +2.6 ps (shift, FF). Its
-  registers are left about 13 ps ahead of the tiles' at FF rather than
-  miss setup on the spine paths into the tiles, and the fast corner's
-  hold is repaired instead.
-- Global routing of the top ends with 200 tracks over, at the strip's
-  edges, within the router's reserve; detailed routing clears them. The
-  cause is the via stacks from the rails to the M7 straps; a grid that
-  thins them cut the overflow to 65 but raised the VDD drop by 0.3
-  points and is not used ([runs/hold_closure.rst](runs/hold_closure.rst),
-  section 4).
+- The new top has had a whole sign-off run in the working checkout but no
+  `--release` run, and `make signoff` has not been run on a clean clone of
+  its flow; release 1.0 (commit 3a370b8) holds the earlier top.
+- The top's worst hold slack at sign-off is +3.1 ps (FF, both modes, from
+  a tile's `up_data` into the spine's source register), and the unit's in
+  flat timing +7.1 ps on the same path (own-checks-10).
+- The `spine_data` trees are drawn by the flow's own script after
+  placement; later repairs may buffer their trunks and size their taps, but
+  a change to the tile's pin order or to the strip would need the script's
+  rules (one column of pins per tile column) to hold again.
 - The sign-off IR check draws each tile's current at the middle of its
   supply pins; an M7 pair over each tile column's middle serves that
   model more than the real tile.
-- The tile clock pins are reached 13 to 18 ps later than the plan's
+- The tile clock pins are reached 16 to 18 ps later than the plan's
   240 ps; the port-to-register caps hold.
 - Mutants 4 and 26 of the top's draw and 95 of the tile's survive the
   bench and are proved invisible at the ports by formal proofs run
@@ -109,9 +120,10 @@ Open, and noticed:
   rules, which only the bench shows the top to keep. The bench checks
   write-stall latency against the interface's bound, which is far looser
   than the design's two cycles.
-- The release runs ran on the working build, whose layouts are the same
-  as the clean clone's; the clean clone ran the same checks without
-  `--release`, since the sign-off command records only in a run of its own.
+- The sign-off command's RTL check of the top's final netlist rests on
+  20,000 random cycles, not a proof, for 2 of its 19,818 compare points
+  (`u_pointer.row_offset[54]` and `[55]`; top-signoff-4's note). Whether
+  the earlier runs gave the same note was not recorded.
 
 ## Building and testing
 
