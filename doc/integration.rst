@@ -607,8 +607,9 @@ named runs and move with every new layout.
   register, and the unit's in flat timing +7.1 ps on the same path
   (own-checks-10).
 - The layout of the top after release 1.0 (top-route-28) has passed a
-  whole sign-off run but no ``--release`` run; the files of release 1.0
-  hold the earlier top (top-route-24).
+  whole sign-off run and the sign-off command's release run
+  (top-signoff-4, top-release-2), but no new release is tagged; the files
+  of release 1.0 hold the earlier top (top-route-24).
 - The top's IR analysis models each tile's current at the middle of its
   supply pins (section 8.2).
 - The tile clock pins are reached 16 to 18 ps later than the plan's

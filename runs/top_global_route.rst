@@ -317,7 +317,11 @@ shift, the four-state reset check passes on the RTL and the netlists, the
 clock check and flat timing find no miss. Their planted faults each fail
 their check on the same layouts (own-faults-4).
 
-No ``--release`` run was made on the new top, and ``make signoff`` was not
-run on a clean clone of its flow; the release (1.0, commit 3a370b8) holds
-the earlier top. ``make handoff`` builds the 22 files from the new
-layouts.
+The sign-off command's release run on the same layout, at commit c274d4f
+(``--release``, 10 jobs), gave SIGNOFF PASS with nothing open in 55 min
+53 s, its figures within 2% of the record (top-release-2). ``make signoff``
+was not run on a clean clone of the new flow, and no new release is
+tagged: release 1.0 (commit 3a370b8) holds the earlier top. ``make
+handoff`` builds the 22 files from the new layouts. CI on a clean clone at
+commit c274d4f, with an empty HOME, gave 9 passed, 0 failed in 21 min 12 s
+(4 threads, beside the release run).

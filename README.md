@@ -26,9 +26,11 @@ one tap per tile column, spread over the strip, and the grid's stacks from
 the rails to M7 are single cuts on the routing tracks
 ([runs/top_global_route.rst](runs/top_global_route.rst)). The new top
 passed a whole sign-off run (top-signoff-4, SIGNOFF PASS, with the figures
-recorded) and the project's own checks (own-checks-10); it has had no
-`--release` run. The tile and the RTL are unchanged (tile-route-8, RTL
-frozen at commit 7e64b7a), and `signoff/pending` is empty.
+recorded), the sign-off command's release run with nothing open
+(top-release-2, at commit c274d4f, its figures compared with the record)
+and the project's own checks (own-checks-10). No new release is tagged.
+The tile and the RTL are unchanged (tile-route-8, RTL frozen at commit
+7e64b7a), and `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -99,9 +101,10 @@ views (`make handoff`) and release 1.0.
 
 Open, and noticed:
 
-- The new top has had a whole sign-off run in the working checkout but no
-  `--release` run, and `make signoff` has not been run on a clean clone of
-  its flow; release 1.0 (commit 3a370b8) holds the earlier top.
+- The new top's runs (top-signoff-4, top-release-2) ran in the working
+  checkout; `make signoff` has not been run on a clean clone of its flow.
+  Release 1.0 (commit 3a370b8) holds the earlier top, and no new release
+  is tagged.
 - The top's worst hold slack at sign-off is +3.1 ps (FF, both modes, from
   a tile's `up_data` into the spine's source register), and the unit's in
   flat timing +7.1 ps on the same path (own-checks-10).
@@ -135,9 +138,9 @@ It runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the tile flow through global placement with its landing checks,
 the equivalence of that netlist to the RTL, the sign-off command's early
 checks on both levels, and the floorplan and scan check with its planted
-fault. A clean clone at commit 51e0d34 gave 9 passed, 0 failed in 16 min
-33 s with 4 threads beside a layout build, and one at commit 6633df7 the
-same in 14 min 34 s with 8 threads. Other targets:
+fault. A clean clone at commit c274d4f, with an empty HOME, gave 9
+passed, 0 failed in 21 min 12 s with 4 threads beside a sign-off run; the
+later commits change run records and documents only. Other targets:
 
 | Target | What it builds |
 |---|---|
