@@ -122,3 +122,4 @@ top-signoff-4,vce_top,sign-off --record (pass; top-route-28; IR top-ir-7; 50 min
 top-ir-7,vce_top,IR maps at 1.25x from top-signoff-4 (VDD 1.582% VSS 1.853%),-,-,-,-,-,-,-,f266ef4
 top-release-2,vce_top,sign-off --release (pass; record compared; top-route-28; 55 min 53 s),0.0,0.0,3.1,0,0,3895.9,37166,c274d4f
 ci-c274d4f,unit,.ci/run on a clean clone with an empty HOME (9 passed; 21 min 12 s at 4 threads),-,-,-,-,-,-,-,c274d4f
+make-signoff-3,unit,make signoff on a clean clone (both levels SIGNOFF PASS; records compared; own checks pass; DEFs identical to the working build; 86 min 53 s),0.0,0.0,3.1,0,0,-,210894,9fe1f1b

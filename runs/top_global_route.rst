@@ -320,7 +320,10 @@ their check on the same layouts (own-faults-4).
 The sign-off command's release run on the same layout, at commit c274d4f
 (``--release``, 10 jobs), gave SIGNOFF PASS with nothing open in 55 min
 53 s, its figures within 2% of the record (top-release-2). ``make signoff``
-was not run on a clean clone of the new flow, and no new release is
+on a clean clone of commit 9fe1f1b beside the locked limits (8 threads,
+86 min 53 s) rebuilt both levels to DEFs identical to the working build's, gave
+SIGNOFF PASS for vce_tile and vce_top with their figures compared with the
+record, and the own checks passed (make-signoff-3). No new release is
 tagged: release 1.0 (commit 3a370b8) holds the earlier top. ``make
 handoff`` builds the 22 files from the new layouts. CI on a clean clone at
 commit c274d4f, with an empty HOME, gave 9 passed, 0 failed in 21 min 12 s

@@ -28,7 +28,11 @@ the rails to M7 are single cuts on the routing tracks
 passed a whole sign-off run (top-signoff-4, SIGNOFF PASS, with the figures
 recorded), the sign-off command's release run with nothing open
 (top-release-2, at commit c274d4f, its figures compared with the record)
-and the project's own checks (own-checks-10). No new release is tagged.
+and the project's own checks (own-checks-10). `make signoff` on a clean
+clone of commit 9fe1f1b rebuilt both levels to DEFs identical to the
+working build's and passed whole, both levels' figures compared with the
+record, with the own checks (make-signoff-3, 86 min 53 s). No new release is
+tagged.
 The tile and the RTL are unchanged (tile-route-8, RTL frozen at commit
 7e64b7a), and `signoff/pending` is empty.
 
@@ -101,9 +105,7 @@ views (`make handoff`) and release 1.0.
 
 Open, and noticed:
 
-- The new top's runs (top-signoff-4, top-release-2) ran in the working
-  checkout; `make signoff` has not been run on a clean clone of its flow.
-  Release 1.0 (commit 3a370b8) holds the earlier top, and no new release
+- Release 1.0 (commit 3a370b8) holds the earlier top, and no new release
   is tagged.
 - The top's worst hold slack at sign-off is +3.1 ps (FF, both modes, from
   a tile's `up_data` into the spine's source register), and the unit's in
