@@ -33,7 +33,7 @@ TOP_LAYOUT_TOOL_VARS := PRE_GLOBAL_ROUTE_TCL=$(TOOLS_DIR)/layout_noise.tcl
 pnr_script = $(PNR_EXE) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
 
 # $(call pnr_grt_overflow,LOG) prints a global-route stage's overflow: at the
-# end of the first route and after the stage's repairs
+# end of the first route and at the end of the stage
 pnr_grt_overflow = awk -f $(TOOLS_DIR)/grt_overflow.awk $(1)
 
 # ------------------------------------------------------------------------------
