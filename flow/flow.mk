@@ -117,6 +117,7 @@ $(TILE)/synth.done: $(TILE)/synth.sig
 $(TILE)/floorplan.sig: $(TILE)/synth.done FORCE
 	@$(STAMP) $@ $(TILE_NETLIST) $(TILE_SDC) $(TILE_CONFIG) value="$(TILE_INPUT_HOLD_MARGIN)" \
 	  $(FLOW_DIR)/scripts/tile_outline.tcl $(FLOW_DIR)/scripts/scan_swap.tcl \
+	  $(FLOW_DIR)/scripts/spare_cells.tcl $(FLOW_DIR)/vce_tile/spare_sites.tcl \
 	  $(FLOW_DIR)/vce_tile/pdn.tcl value="$(PNR_EXE) $(DONT_USE_CELLS)"
 
 $(TILE)/floorplan.done: $(TILE)/floorplan.sig
@@ -135,7 +136,7 @@ $(TILE)/floorplan.done: $(TILE)/floorplan.sig
 $(TILE)/place.sig: $(TILE)/floorplan.done FORCE
 	@$(STAMP) $@ $(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc $(TILE_CONFIG) \
 	  $(FLOW_DIR)/vce_tile/pins.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl \
-	  $(FLOW_DIR)/scripts/place_repair.tcl $(FLOW_DIR)/scripts/place_report.tcl \
+	  $(FLOW_DIR)/scripts/place_repair.tcl $(FLOW_DIR)/scripts/port_buffers.tcl $(FLOW_DIR)/scripts/place_report.tcl \
 	  value="$(PNR_EXE) $(DONT_USE_CELLS)"
 
 $(TILE)/place.done: $(TILE)/place.sig
@@ -311,6 +312,7 @@ $(TOP)/floorplan.sig: $(TOP)/synth.done $(TILE)/views.done FORCE
 	  $(TILE_VIEWS)/vce_tile_ss.lib $(FLOW_DIR)/vce_top/geometry.tcl $(FLOW_DIR)/vce_top/outline.tcl \
 	  $(FLOW_DIR)/vce_top/tiles.tcl $(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/vce_top/pdn.tcl $(FLOW_DIR)/vce_top/bumps.tcl \
 	  $(FLOW_DIR)/vce_top/grid_finish.tcl $(FLOW_DIR)/vce_top/rail_stacks.tcl \
+	  $(FLOW_DIR)/scripts/spare_cells.tcl $(FLOW_DIR)/vce_top/spare_sites.tcl \
 	  value="$(PNR_EXE) $(DONT_USE_CELLS)"
 
 $(TOP)/floorplan.done: $(TOP)/floorplan.sig
@@ -330,7 +332,7 @@ $(TOP)/place.sig: $(TOP)/floorplan.done FORCE
 	@$(STAMP) $@ $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) \
 	  $(FLOW_DIR)/vce_top/pins.tcl $(FLOW_DIR)/vce_top/place_repair.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl \
 	  $(FLOW_DIR)/vce_top/spine_trees.tcl \
-	  $(FLOW_DIR)/scripts/place_repair.tcl $(FLOW_DIR)/scripts/place_report.tcl \
+	  $(FLOW_DIR)/scripts/place_repair.tcl $(FLOW_DIR)/scripts/port_buffers.tcl $(FLOW_DIR)/scripts/place_report.tcl \
 	  value="$(PNR_EXE) $(DONT_USE_CELLS)"
 
 $(TOP)/place.done: $(TOP)/place.sig

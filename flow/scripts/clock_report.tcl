@@ -67,7 +67,7 @@ foreach inst [$block getInsts] {
   set band [expr {min($bands - 1, max(0, int(($y - [$core yMin]) / $band_height)))}]
   if {[string match clkbuf_leaf_* [$inst getName]]} {
     incr leaves($band)
-  } elseif {[string match SDFH* $name] || [string match DFF* $name]} {
+  } elseif {([string match SDFH* $name] || [string match DFF* $name]) && ![string match spare_* [$inst getName]]} {
     incr registers($band)
   }
 }

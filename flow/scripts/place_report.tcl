@@ -9,11 +9,12 @@ set reports $::env(REPORTS_DIR)
 # ------------------------------------------------------------------------------
 # Cells
 # ------------------------------------------------------------------------------
-set cells 0
-set flops 0
-set gates 0
-set slvt  0
-set area  0.0
+set cells  0
+set spares 0
+set flops  0
+set gates  0
+set slvt   0
+set area   0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name   [$master getName]
@@ -23,8 +24,12 @@ foreach inst [$block getInsts] {
   if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
     continue
   }
-  incr cells
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    continue
+  }
+  incr cells
   if {[string match SDFH* $name] || [string match DFF* $name]} {
     incr flops
   }
@@ -79,6 +84,7 @@ puts $summary [format "%-16s %s" design     $::env(DESIGN_NAME)]
 puts $summary [format "%-16s %.3f x %.3f" die_um [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
 puts $summary [format "%-16s %.1f" core_um2   $core_area]
 puts $summary [format "%-16s %d"   cells      $cells]
+puts $summary [format "%-16s %d"   spare_cells $spares]
 puts $summary [format "%-16s %d"   flops      $flops]
 puts $summary [format "%-16s %d"   clock_gates $gates]
 puts $summary [format "%-16s %.1f" cell_um2   $area]

@@ -84,7 +84,7 @@ proc scan_order {} {
   set flop_count 0
   set gate_cache {}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     set leaf [net_driver [[$inst findITerm CLK] getNet]]

@@ -8,9 +8,10 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # Scan flops by location
 # ------------------------------------------------------------------------------
+# Spare flops stay off the chains until a change puts them to use.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lassign [$inst getLocation] x y
     lappend flops [list $inst $x $y]
   }
@@ -101,7 +102,7 @@ for {set c 0} {$c < $chain_count} {incr c} {
 # Dangling tie cells
 # ------------------------------------------------------------------------------
 foreach inst [$block getInsts] {
-  if {[string match TIE* [[$inst getMaster] getName]]} {
+  if {[string match TIE* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set used 0
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {

@@ -9,26 +9,32 @@ set summary [open $::env(REPORTS_DIR)/${report_stage}_summary.rpt w]
 # ------------------------------------------------------------------------------
 # Cells
 # ------------------------------------------------------------------------------
-set cells 0
+set cells   0
+set spares  0
 set buffers 0
-set area  0.0
+set area    0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name   [$master getName]
   if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
     continue
   }
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    continue
+  }
   incr cells
   if {[regexp {^(BUF|HB)} $name]} {
     incr buffers
   }
-  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 set core      [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 
 puts $summary [format "%-18s %s" stage      $report_stage]
 puts $summary [format "%-18s %d" cells      $cells]
+puts $summary [format "%-18s %d" spare_cells $spares]
 puts $summary [format "%-18s %d" buffers    $buffers]
 puts $summary [format "%-18s %.1f" cell_um2 $area]
 puts $summary [format "%-18s %.1f" util_pct [expr {100.0 * $area / $core_area}]]

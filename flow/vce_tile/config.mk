@@ -34,6 +34,15 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PDN_TCL = $(FLOW_DIR)/vce_tile/pdn.tcl
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Islands are placed and fixed once the grid is built, ahead of placement.
+export POST_PDN_TCL    = $(FLOW_DIR)/scripts/spare_cells.tcl
+export SPARE_SITES_TCL = $(FLOW_DIR)/vce_tile/spare_sites.tcl
+export SPARE_COLUMNS   = 7
+export SPARE_ROWS      = 3
+
+# ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/vce_tile/pins.tcl
@@ -55,6 +64,7 @@ export SCAN_OUT_BUFFER        = BUFx2_ASAP7_75t_L
 export SCAN_END_EXCLUDE       = *_sync.first_stage*
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_repair.tcl
+export PORT_BUFFER_CELL       = BUFx3_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
 # Clock tree

@@ -53,6 +53,15 @@ export PDN_TCL    = $(FLOW_DIR)/vce_top/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/vce_top/grid_finish.tcl
 export BUMP_PITCH = 50
 
+# Spare-cell islands follow the grid, ahead of placement. Positions in um.
+export SPARE_SITES_TCL   = $(FLOW_DIR)/vce_top/spare_sites.tcl
+export SPARE_STRIP_PITCH = 35
+export SPARE_STRIP_WEST  = 18.58
+export SPARE_STRIP_EAST  = 365
+export SPARE_BAND_PITCH  = 45
+export SPARE_BAND_WEST   = 105
+export SPARE_BAND_EAST   = 465
+
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
@@ -71,6 +80,7 @@ export SCAN_OUT_BUFFER        = BUFx2_ASAP7_75t_L
 export SCAN_END_EXCLUDE       = *_sync.first_stage*
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/vce_top/place_repair.tcl
+export PORT_BUFFER_CELL       = BUFx3_ASAP7_75t_L
 export TEST_CLOCK_BUFFER      = BUFx4f_ASAP7_75t_L
 
 # The spine_data trees: one tap per tile column, the taps of each bit on a

@@ -4,3 +4,4 @@
 
 source $::env(FLOW_DIR)/vce_top/rail_stacks.tcl
 source $::env(FLOW_DIR)/vce_top/bumps.tcl
+source $::env(FLOW_DIR)/scripts/spare_cells.tcl
