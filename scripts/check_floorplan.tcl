@@ -45,6 +45,9 @@ proc cell_kind {inst} {
   if {[$master isBlock]} {
     return block
   }
+  if {[string match spare_* [$inst getName]]} {
+    return spare
+  }
   switch -regexp -- [$master getName] {
     {^(TAPCELL|FILLER|DECAP)} { return physical }
     {^ICG}                    { return gate }
@@ -306,9 +309,10 @@ result chain_count [expr {$chains == $target($level,chains)}] \
   "$chains chains of the level's own registers, target $target($level,chains)"
 result chain_ends [expr {[llength $chain_faults] == 0}] "[llength $chain_faults] faults [lrange $chain_faults 0 2]"
 
-set plain    0
-set missing  0
-set repeated 0
+set plain       0
+set missing     0
+set repeated    0
+set spare_flops 0
 set lookup   [dict create]
 foreach flop $chained {
   if {[dict exists $lookup [$flop getName]]} {
@@ -320,10 +324,11 @@ foreach inst [$block getInsts] {
   switch [cell_kind $inst] {
     register { incr plain }
     scan     { if {![dict exists $lookup [$inst getName]]} { incr missing } }
+    spare    { if {[[$inst getMaster] isSequential]} { incr spare_flops } }
   }
 }
 result chain_registers [expr {$plain == 0 && $missing == 0 && $repeated == 0}] \
-  "[llength $chained] scan flops on chains, $missing scan flops off them, $repeated on two, $plain plain registers"
+  "[llength $chained] scan flops on chains, $missing scan flops off them, $repeated on two, $plain plain registers, $spare_flops spare flops off the chains"
 
 # ----------------------------------------------------------------------------
 # Tile rows and channels

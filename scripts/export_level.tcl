@@ -146,12 +146,19 @@ for {set bit 0} {[set port [$block findBTerm "scan_in\[$bit\]"]] ne "NULL"} {inc
 }
 close $chain_file
 
-set registers 0
+# Spare flops stand off the chains and off the clock tree
+set registers   0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-    incr registers
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr registers
+    }
   }
 }
 note "chains   $bit, $chained scan flops of $registers registers, $faults chains with a fault"
+note "spares   $spare_flops spare flops, off the chains"
 close $report

@@ -11,8 +11,8 @@ OWN_TIMEOUT ?= 1200
 own_limit   := timeout $(OWN_TIMEOUT)
 
 .PHONY: own-checks own-faults
-own-checks: scan-shift reset-xcheck clock-check flat-timing
-own-faults: scan-shift-fault reset-xcheck-fault clock-check-fault flat-timing-fault
+own-checks: scan-shift reset-xcheck clock-check flat-timing spare-distance
+own-faults: scan-shift-fault reset-xcheck-fault clock-check-fault flat-timing-fault spare-distance-fault
 
 # ------------------------------------------------------------------------------
 # Databases
@@ -193,6 +193,28 @@ flat-timing: own-export-tile own-export-top
 	  grep -E '^(wires|setup|hold|flat timing) ' $(FLAT_DIR)/$(mode).$(word 1,$(subst :, ,$(corner))).rpt;)) \
 	test $$failed -eq 0
 
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Every register has a spare of each kind within SPARE_LIMIT um in a straight
+# line, measured on the DEF beside each level's database. The top's spine
+# data registers and previous source beat stand over the whole strip and are
+# left out.
+SPARE_DIR     := $(OWN_BUILD)/spare_distance
+SPARE_KINDS   := inv,buf,nand2,nor2,nand3,nor3,aoi21,aoi22,oai21,oai22,xor2,xnor2,flop,tiehi,tielo
+SPARE_LIMIT   := 25
+SPARE_EXCLUDE := --exclude 'u_spine.g_spine*' --exclude 'u_spine.g_source*'
+
+# $(call spare_distance,DEF,REPORT,EXCLUDE)
+spare_distance = test -f $(1) || { echo "spare distance: no layout $(1)"; exit 1; }; \
+  python3 $(SCRIPTS_DIR)/spare_distance.py $(1) --kinds $(SPARE_KINDS) --limit $(SPARE_LIMIT) $(3) --out $(2)
+
+.PHONY: spare-distance
+spare-distance:
+	@mkdir -p $(SPARE_DIR)
+	@$(call spare_distance,$(TILE_DB:.odb=.def),$(SPARE_DIR)/vce_tile.rpt,)
+	@$(call spare_distance,$(TOP_DB:.odb=.def),$(SPARE_DIR)/vce_top.rpt,$(SPARE_EXCLUDE))
+
 # ==============================================================================
 # Planted faults
 # ==============================================================================
@@ -248,6 +270,25 @@ flat-timing-fault: own-export-tile own-export-top
 	@! $(call flat_timing,func,slow,SS,$(FAULT_DIR)/flat_timing/vce_top.v,$(FAULT_DIR)/flat_timing)
 	@grep -E '^setup boundary .*FAIL.*-> u_tile_0/' $(FAULT_DIR)/flat_timing/func.slow.rpt \
 	  || { echo "$@: no failing setup path into u_tile_0"; exit 1; }
+
+# The tile keeps only its four corner islands, 0, 6, 14 and 20.
+.PHONY: spare-distance-fault
+spare-distance-fault:
+	@echo "vce_tile: spare distance with the corner islands alone"
+	@mkdir -p $(FAULT_DIR)/spare_distance
+	@test -f $(TILE_DB:.odb=.def) || { echo "$@: no layout $(TILE_DB:.odb=.def)"; exit 1; }
+	@awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && /^ *- spare_/ && !/^ *- spare_(00|06|14|20)_/ { dropped++; next } { print } \
+	  END { print dropped > "/dev/stderr" }' $(TILE_DB:.odb=.def) \
+	  > $(FAULT_DIR)/spare_distance/body.def 2> $(FAULT_DIR)/spare_distance/dropped.txt
+	@test "$$(cat $(FAULT_DIR)/spare_distance/dropped.txt)" -eq 306 \
+	  || { echo "$@: not 17 islands of 18 cells dropped"; exit 1; }
+	@awk -v dropped=306 '/^COMPONENTS [0-9]+ ;/ { $$2 -= dropped } { print }' $(FAULT_DIR)/spare_distance/body.def \
+	  > $(FAULT_DIR)/spare_distance/vce_tile.def
+	@! ( $(call spare_distance,$(FAULT_DIR)/spare_distance/vce_tile.def,$(FAULT_DIR)/spare_distance/vce_tile.rpt,) )
+	@grep -E '^SPARE DISTANCE FAIL' $(FAULT_DIR)/spare_distance/vce_tile.rpt > /dev/null \
+	  && awk '$$3 ~ /^[0-9.]+$$/ && $$3 > $(SPARE_LIMIT) { over++ } END { exit !over }' $(FAULT_DIR)/spare_distance/vce_tile.rpt \
+	  || { echo "$@: no kind past the limit"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # IR maps at 1.25 times virus power
