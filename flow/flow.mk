@@ -309,7 +309,7 @@ TOP_LAYOUT_VARS := TILE_VIEW_DIR=$(TILE_VIEWS) TILE_REPORT_DIR=$(TILE_REPORTS) \
 
 $(TOP)/floorplan.sig: $(TOP)/synth.done $(TILE)/views.done FORCE
 	@$(STAMP) $@ $(TOP_NETLIST) $(TOP_SDC) $(FLOW_DIR)/vce_top/margins.sdc $(TOP_CONFIG) $(TILE_VIEWS)/vce_tile.lef \
-	  $(TILE_VIEWS)/vce_tile_ss.lib $(FLOW_DIR)/vce_top/geometry.tcl $(FLOW_DIR)/vce_top/outline.tcl \
+	  $(TILE_VIEWS)/vce_tile_ss.lib $(TILE_VIEWS)/vce_tile_ff.lib $(FLOW_DIR)/vce_top/geometry.tcl $(FLOW_DIR)/vce_top/outline.tcl \
 	  $(FLOW_DIR)/vce_top/tiles.tcl $(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/vce_top/pdn.tcl $(FLOW_DIR)/vce_top/bumps.tcl \
 	  $(FLOW_DIR)/vce_top/grid_finish.tcl $(FLOW_DIR)/vce_top/rail_stacks.tcl \
 	  $(FLOW_DIR)/scripts/spare_cells.tcl $(FLOW_DIR)/vce_top/spare_sites.tcl \

@@ -69,10 +69,46 @@ proc spare_sites {} {
     lappend sites [list $x $band_south] [list $x $band_north]
   }
 
+  # Each site of the strip and the bands moves to the middle of the gap
+  # between M7 strap columns that holds it. The rail stacks under the straps
+  # take horizontal tracks, and an island under one overflowed global
+  # routing there.
+  set straps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box getDY] > [$box getDX]} {
+          lappend straps [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  set straps [lsort -integer -index 0 -unique $straps]
+  set moved {}
+  foreach site $sites {
+    lassign $site x y
+    set left  [$core xMin]
+    set right [$core xMax]
+    foreach strap $straps {
+      lassign $strap low high
+      if {$high <= $x} {
+        set left [expr {max($left, $high)}]
+      } elseif {$low >= $x} {
+        set right [expr {min($right, $low)}]
+      } else {
+        set right $low
+      }
+    }
+    lappend moved [list [expr {($left + $right) / 2}] $y]
+  }
+
   # Channels between the tiles, half way between the band and the strip
   foreach x [lrange $channels 1 end] {
-    lappend sites [list $x [expr {($south_bottom + $south_top) / 2}]] \
+    lappend moved [list $x [expr {($south_bottom + $south_top) / 2}]] \
                   [list $x [expr {($north_bottom + $north_top) / 2}]]
   }
-  return $sites
+  return $moved
 }
