@@ -32,13 +32,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # Last route from scratch. The incremental updates reroute only the nets
 # that the repairs touched and their neighbours, which at the top left a
 # few edges one track over the adjusted capacity around the hold buffers.
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_route.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-
-# The router's rip-up ends at the first round that gains nothing. An update
-# with no edits reroutes the nets about any edge still over, with their
-# neighbours.
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
 
 set report_stage 5_grt

@@ -56,7 +56,7 @@ export BUMP_PITCH = 50
 # Spare-cell islands follow the grid, ahead of placement. Positions in um.
 export SPARE_SITES_TCL   = $(FLOW_DIR)/vce_top/spare_sites.tcl
 export SPARE_STRIP_PITCH = 35
-export SPARE_STRIP_WEST  = 18.58
+export SPARE_STRIP_WEST  = 11.6
 export SPARE_STRIP_EAST  = 365
 export SPARE_BAND_PITCH  = 45
 export SPARE_BAND_WEST   = 105
