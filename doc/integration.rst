@@ -190,7 +190,7 @@ clock port earlier than the registers that face the unit (banks, vector
 issue and the register bus) by the insertion in the table below. Any
 difference from that is taken from, or added to, the port budgets.
 
-.. list-table:: Clock insertion of the unit (top-route-28, flow's final report)
+.. list-table:: Clock insertion of the unit (top-route-29, flow's final report)
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -201,21 +201,21 @@ difference from that is taken from, or added to, the port budgets.
      - Port to any register, late at SS (limit)
    * - core_clk
      - 1,000 ps
-     - 465.9 ps (453.3 to 471.0)
-     - 290.8 ps (285.4 to 295.9)
-     - 506.1 ps (600 ps)
+     - 447.1 ps (435.9 to 454.9)
+     - 284.3 ps (274.7 to 288.9)
+     - 507.8 ps (600 ps)
    * - csr_clk
      - 2,000 ps
-     - 512.6 ps (511.6 to 514.4)
-     - 293.4 ps (292.5 to 294.4)
-     - 551.3 ps (710 ps)
+     - 510.9 ps (509.4 to 512.0)
+     - 291.8 ps (290.7 to 292.9)
+     - 549.8 ps (710 ps)
    * - test_clk
      - 10,000 ps
      - not reported
      - not reported
      - not reported
 
-The last column is the project's own clock check (own-checks-10), which
+The last column is the project's own clock check (own-checks-11), which
 adds the tile's insertion to each tile pin's arrival. test_clk enters
 through a port buffer and the two clock multiplexers and then takes the
 same trees as core_clk and csr_clk. No run has reported its arrival.
@@ -237,28 +237,28 @@ and the insertion inside the tile are given in the table below.
      - FF
      - Run
    * - core_clk port to tile ``clk`` pins
-     - 255.6 to 258.0 ps
-     - 173.0 to 175.1 ps
-     - top-route-28
+     - 258.7 to 260.7 ps
+     - 176.1 to 177.5 ps
+     - top-route-29
    * - Tile ``clk`` pins apart (plan 10 ps)
-     - 2.4 ps
-     - 2.1 ps
-     - top-route-28
+     - 2.0 ps
+     - 1.4 ps
+     - top-route-29
    * - Tile ``clk`` pin to its registers, mean (range)
-     - 205.1 ps (198.1 to 211.5)
-     - 121.9 ps (114.5 to 126.9)
-     - tile-route-8
+     - 204.2 ps (196.8 to 211.0)
+     - 120.5 ps (115.0 to 127.4)
+     - tile-route-9
    * - Tile ``clk`` pin to its registers, latest late (limit 350 ps)
-     - 230.2 ps
+     - 229.3 ps
      -
-     - own-checks-10
+     - own-checks-11
 
-The tiles' registers thus sit about 4 ps before the top's mean at SS and
-5 ps after it at FF (tile pins at 256.6 and 173.9 ps on average, plus the
+The tiles' registers thus sit about 17 ps after the top's mean at SS and
+13 ps after it at FF (tile pins at 259.5 and 176.6 ps on average, plus the
 tile's insertion), where the top's registers are balanced to the tiles'
 on extracted wires and the fast corner's hold is repaired (specification,
-section 6). The skew across the unit is 17.7 ps against a limit of 100 ps
-(own-checks-10).
+section 6). The skew across the unit is 35.7 ps against a limit of
+100 ps (own-checks-11; 17.7 ps in top-route-28).
 
 5. Port budgets
 ===============
@@ -465,26 +465,26 @@ measured figures are given in the table below.
      - Runs
    * - Top
      - 1.9% (2.375%)
-     - 1.27% / 1.48%
-     - 1.582% / 1.853%
-     - top-signoff-4, top-ir-7
+     - 1.27% / 1.49%
+     - 1.587% / 1.856%
+     - top-signoff-5, top-ir-8
    * - Tile
      - 0.5% (0.625%)
-     - 0.26% / 0.27%
-     - 0.326% / 0.339%
-     - tile-signoff-3, tile-ir-2
+     - 0.35% / 0.26%
+     - 0.435% / 0.331%
+     - tile-signoff-4, tile-ir-3
    * - Sum
      - 2.4% (3.0%)
-     - 1.53% / 1.75%
-     - 1.908% / 2.192%
+     - 1.62% / 1.75%
+     - 2.022% / 2.187%
      -
 
-The top's figure is taken under the expand virus, at 96.9 mW for the
-unit as the check counts it (top-signoff-4). The tile's is taken under the
-compress virus, the worse virus for a tile, at 9.60 mW (tile-signoff-3).
+The top's figure is taken under the expand virus, at 97.4 mW for the
+unit as the check counts it (top-signoff-5). The tile's is taken under the
+compress virus, the worse virus for a tile, at 9.63 mW (tile-signoff-4).
 
 The top's analysis does not see inside the tiles. It counts each tile
-at the power of the tile's own sign-off run (9.605 mW) and draws that
+at the power of the tile's own sign-off run (9.628 mW) and draws that
 current at the middle of each of the tile's M6 supply pins, from where
 it flows along the 0.288 um strap to the nearest M7 strap of the top.
 One extra M7 pair runs over the middle of each tile column to take that
@@ -516,15 +516,15 @@ lengths of the released layouts are given in the table below.
    * - Tile ``t`` (t = 0 to 7), four chains
      - ``scan_in[4t]`` to ``scan_in[4t+3]``, same bits of ``scan_out``
      - 1,451
-     - tile-route-8
+     - tile-route-9
    * - Top, chains 32 to 34
      - ``scan_in[32]`` to ``scan_in[34]``
      - 685
-     - top-route-28
+     - top-route-29
    * - Top, chain 35
      - ``scan_in[35]``
      - 686
-     - top-route-28
+     - top-route-29
 
 The unit holds 49,173 scan registers. Loading or unloading every chain
 takes 1,451 test_clk cycles, 14.5 us at 100 MHz. A chain may invert its
@@ -596,24 +596,44 @@ in the table below.
 The unit's timing models carry the scan ports with ``scan_en`` left free,
 as in the layout, so that they serve both modes.
 
-11. Known limitations and open items
-====================================
+11. Spare cells and metal-only changes
+======================================
+
+Both levels carry islands of spare cells for changes in metal only: 21
+islands (378 cells) in each tile and 48 (864 cells) in the top, each
+holding inverters, a buffer, NAND2, NOR2, NAND3, NOR3, AOI21, AOI22,
+OAI21, OAI22, XOR2, XNOR2, a scan flop and tie cells (specification,
+section 10). Their inputs are tied low and their outputs open; the spare
+flops are off the clock trees and the scan chains. They are in the
+netlists, the GDS, the timing models' leakage and the power figures, and
+they change no pin or view of either level.
+
+A metal-only change may redraw V1 and every layer above it. It may not
+add, remove, move, turn or change the master of any instance, fill, tap
+and spare cells included, and must keep every shape below V1 as
+released. ``make base-layers BASE_REF=DIR`` checks a changed build
+against the release's build and fails on any such difference. A change
+inside a tile changes all eight copies, and its timing views must be
+written again, one corner a session.
+
+12. Known limitations and open items
+=====================================
 
 The items below are open at hand-off. Layout figures are those of the
 named runs and move with every new layout.
 
-- The top's worst hold slack at sign-off is +3.1 ps (FF, both modes,
-  top-signoff-4), from a tile's ``up_data`` into the spine's source
-  register, and the unit's in flat timing +7.1 ps on the same path
-  (own-checks-10).
-- The layout of the top after release 1.0 (top-route-28) has passed a
-  whole sign-off run and the sign-off command's release run
-  (top-signoff-4, top-release-2), but no new release is tagged; the files
-  of release 1.0 hold the earlier top (top-route-24).
+- The top's worst hold slack at sign-off is +3.8 ps (FF, both modes,
+  top-signoff-5), from ``u_pointer.row_offset[55]`` into the spine's
+  offset register, and the unit's in flat timing +7.3 ps on the same path
+  (own-checks-11).
+- The top's global routing ends with 2 tracks over the router's adjusted
+  capacity, both with free tracks, and detailed routing is clean
+  (top-route-29).
+- The spare cells have not been used in a trial change.
 - The top's IR analysis models each tile's current at the middle of its
   supply pins (section 8.2).
-- The tile clock pins are reached 16 to 18 ps later than the plan's
-  240 ps (top-route-28). The port-to-register limits hold.
+- The tile clock pins are reached 19 to 21 ps later than the plan's
+  240 ps (top-route-29). The port-to-register limits hold.
 - test_clk's insertion has not been reported, and capture is not timed
   (sections 4.1 and 9.2).
 - The scan shift check and the four-state reset check run at zero delay,

@@ -368,8 +368,10 @@ cells (tile-place-4, top-place-10). Routed, with the clock trees and
 hold repair, it held 255,848 in the first full pass (25,731 a tile and
 50,000 in the top, own-checks-6), most of the difference being hold
 buffers, held 210,625 after the hold closure (21,716 a tile and 36,897
-in the top, own-checks-8), and holds 210,894 since the spine_data trees
-were drawn again (37,166 in the top, own-checks-10).
+in the top, own-checks-8), held 210,894 once the spine_data trees were
+drawn again (37,166 in the top, own-checks-10), and holds 215,222 with
+the spare cells of section 10 (21,555 a tile and 38,894 in the top, with
+378 and 864 spare cells, own-checks-11).
 
 .. list-table:: Tile cells by staging depth (tile-synth-1)
    :header-rows: 1
@@ -572,9 +574,9 @@ columns, and from there a west and an east branch each drive the taps
 of their two columns from the point halfway between them. Every tap
 sees the same cells and the same lengths of wire, and the root-to-tap
 path is about as long as the fishbone's path to its last column. The
-routed tree reaches the tile pins at 255.6 to 258.0 ps at SS, 16 to 18 ps
-over the plan's 240 ps, and within 2.4 ps at SS and 2.1 ps at FF of
-each other (top-route-28, own-checks-10); the port-to-register caps of
+routed tree reaches the tile pins at 258.7 to 260.7 ps at SS, 19 to 21 ps
+over the plan's 240 ps, and within 2.0 ps at SS and 1.4 ps at FF of
+each other (top-route-29, own-checks-11); the port-to-register caps of
 the table still hold. csr_clk reaches only the top's registers.
 
 The top's register trees are balanced to the mean arrival at the tiles'
@@ -610,7 +612,8 @@ enables are reset, and other data registers are not.
 7. Test
 =======
 
-Every register is on a scan chain. Each tile has four chains and the
+Every register of the design is on a scan chain (spare registers, section
+10, are not). Each tile has four chains and the
 top four, and the 32 tile chains are brought out as top ports. Scan
 registers replace plain ones after the floorplan and are stitched by
 location after global placement. In the tile they are stitched again
@@ -666,7 +669,10 @@ points and the top by 0.31 points at the worse rail, so the split
 stands. The layouts of the hold closure drop less, the tile 0.26% and
 0.27% at 9.60 mW (tile-signoff-3) and the top 1.30% and 1.51% at
 100.2 mW (top-signoff-3). The top with the spine_data trees drawn again drops 1.27% and
-1.48% at 96.9 mW (top-signoff-4).
+1.48% at 96.9 mW (top-signoff-4). With the spare cells of section 10 the
+tile drops 0.35% and 0.26% at 9.63 mW (tile-signoff-4), its worst VDD
+point a port buffer on the south edge, and the top 1.27% and 1.49% at
+97.4 mW (top-signoff-5).
 
 The power virus streams random data with a fresh 50% mask every beat
 through all lanes, once in compress and once in expand. The worse of
@@ -694,3 +700,155 @@ misses were closed in the layout flow. Coverage in the sign-off
 command's bench stood at 100% of lines and branches at the freeze. A
 later change to ``rtl/`` needs a reason from a report, a review finding
 or a failing test, named in its commit.
+
+10. Spare cells
+===============
+
+Both levels carry spare cells, so that a later logic change can be made
+in metal only. The spares stand in islands, and every island holds the
+same cells, taken from the families that the synthesized netlists use,
+in the drive that they use most. The table below gives an island.
+
+.. list-table:: Spare-cell island
+   :header-rows: 1
+   :widths: 16 30 8 46
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - inv
+     - INVx2_ASAP7_75t_L
+     - 2
+     - polarity, small repeater
+   * - buf
+     - BUFx2_ASAP7_75t_L
+     - 1
+     - delay or fan-out
+   * - nand2, nor2
+     - NAND2x1_ASAP7_75t_L, NOR2x1_ASAP7_75t_L
+     - 2 each
+     - gating and decode
+   * - nand3, nor3
+     - NAND3x1_ASAP7_75t_L, NOR3x1_ASAP7_75t_L
+     - 1 each
+     - three-input terms
+   * - aoi21, aoi22, oai21, oai22
+     - AOI21x1, AOI22x1, OAI21x1, OAI22x1 (_ASAP7_75t_L)
+     - 1 each
+     - multiplexers and and-or terms
+   * - xor2, xnor2
+     - XOR2x2_ASAP7_75t_L, XNOR2x2_ASAP7_75t_L
+     - 1 each
+     - parity, compare and count terms
+   * - flop
+     - SDFHx1_ASAP7_75t_L
+     - 1
+     - the scan flop that every design register uses
+   * - tiehi, tielo
+     - TIEHIx1_ASAP7_75t_L, TIELOx1_ASAP7_75t_L
+     - 1 each
+     - held inputs
+
+An island is 18 cells in two rows, about 4.5 um wide. The tile's
+synthesis maps its three-input terms to AND and OR cells, so NAND3 and
+NOR3 come from the kit's x1 drive like NAND2 and NOR2. All spares are
+LVT, and the XOR and XNOR cells are the x2 drive, which is smaller than
+x1 in this kit.
+
+10.1 Connection
+---------------
+
+Every input of an island's cells, the flop's clock, data, scan-in and
+scan-enable included, is tied to the island's tie-low cell. The tie-high
+cell's output is open, for a change that needs a logic one, and every
+other output is open. The spare flop's clock is therefore held low and
+off the clock tree, and it is on no scan chain: the chains stitch the
+design's registers only, and a change that puts a spare flop to use must
+also stitch it into a chain (or list it as unscanned) and connect its
+clock to a leaf of its domain's tree. The islands are placed and fixed
+after the power grid and before global placement
+(``flow/scripts/spare_cells.tcl``), on free sites of the rows nearest
+each island's site, and every cell and tie net is marked dont-touch, so
+that repair, sizing, threshold-voltage recovery and buffer removal leave
+them as placed. Instance names are ``spare_NN_KIND_N`` and tie nets
+``spare_NN_tie_low``.
+
+10.2 Sites
+----------
+
+Every register of the tile, and every register of the top outside the
+spine's data registers (``u_spine.g_spine`` and the previous source beat
+``u_spine.g_source``), has a spare of each kind within about 25 um. The
+distance is measured in a straight line between cell origins on each
+level's final DEF by ``make spare-distance``, which fails past 25 um.
+
+- The tile has a grid of 7 by 3 islands over its core, one at the middle
+  of each grid cell (``flow/vce_tile/spare_sites.tcl``).
+- The top's control registers stand wherever placement takes them
+  between the ports and the tiles' pins: the AXI4-Lite registers,
+  counters and reset synchronizers by the west ports, the pointers,
+  global prefix, sequencer and spine control in the western half of the
+  strip, and each lane's handshake registers along the bank bands and in
+  the channels between the middle tiles. Its 48 islands cover those
+  areas: two rows over the strip at its quarter heights, 35 um apart from
+  11.6 to 365 um, two in the west channel beyond the strip's ends, a row
+  along each band 45 um apart from 105 to 465 um, and two in each channel
+  between the tiles (``flow/vce_top/spare_sites.tcl``). Strip and band
+  islands then move to the middle of the gap between M7 strap columns
+  that holds them, since the rail stacks under a strap take horizontal
+  tracks and an island under one overflowed global routing beside it.
+  An island at the strip's west edge, among the ports' pins, overflowed
+  global routing there, so the first strip column stands in the first
+  strap gap instead.
+
+The sizes and worst distances of the layouts of release 1.1 are given
+in the table below (tile-route-9, top-route-29, own-checks-11). The worst
+distance is the largest over the 15 kinds.
+
+.. list-table:: Spare cells by level
+   :header-rows: 1
+   :widths: 20 16 16 24 24
+
+   * - Level
+     - Islands
+     - Spare cells
+     - Of synthesized cells
+     - Worst distance
+   * - vce_tile
+     - 21
+     - 378
+     - 2.1% of 18,305
+     - 13.9 um (xor2)
+   * - vce_top
+     - 48
+     - 864
+     - 10.5% of 8,200
+     - 23.6 um (aoi22, flop)
+   * - Unit
+     - 216
+     - 3,888
+     - 2.5% of 154,640
+     - 
+
+The tile's spares come to about 2% of its synthesized cells. The top's
+come to five times that: its control registers are few but spread over
+the western strip, the bands and the channels, and an island within
+25 um of each takes 48 islands where 2% of its cells would fill 9.
+
+10.3 Metal-only changes
+-----------------------
+
+In this kit every shape below V1 is drawn by a standard cell or by the
+power grid: the front-end layers, V0 and M1 come only from the cells,
+and M1 outside the cells only from the grid's follow-pin rails. The
+router's lowest layer is M2, and it reaches the cells' M1 pins through V1
+alone. A metal-only change may therefore redraw V1 and every layer above
+it, and nothing below: no instance may be added, removed, moved, turned
+or given another master, fill, tap and spare cells included. A change
+that lands a V1 on a pin must keep the via's M1 enclosure inside the
+pin's shape. ``make base-layers BASE_REF=DIR`` compares each level's
+final DEF and GDS with those of another build and fails on any such
+difference, so a later change is measured against the layouts of the
+release that it patches.
+

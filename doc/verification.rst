@@ -231,7 +231,10 @@ of that commit had given the same figures. The top's whole run on its later layo
 (top-signoff-4, commit f266ef4, RTL and bench unchanged) gave the same
 figures for the top: 12 runs pass, ``group_cycles`` 24, coverage 100% of
 529 lines and 214 branches, mutants 28 of 30 (survivors 4 and 26) and 20
-of 20.
+of 20. The whole runs on the layouts with spare cells (tile-signoff-4,
+commit 14c21b2, and top-signoff-5, commit 78f0832, RTL and bench
+unchanged) gave the same coverage and mutant figures at both levels, the
+tile's survivor being 95.
 
 .. list-table:: Sign-off runs of the bench
    :header-rows: 1

@@ -123,3 +123,15 @@ top-ir-7,vce_top,IR maps at 1.25x from top-signoff-4 (VDD 1.582% VSS 1.853%),-,-
 top-release-2,vce_top,sign-off --release (pass; record compared; top-route-28; 55 min 53 s),0.0,0.0,3.1,0,0,3895.9,37166,c274d4f
 ci-c274d4f,unit,.ci/run on a clean clone with an empty HOME (9 passed; 21 min 12 s at 4 threads),-,-,-,-,-,-,-,c274d4f
 make-signoff-3,unit,make signoff on a clean clone (both levels SIGNOFF PASS; records compared; own checks pass; DEFs identical to the working build; 86 min 53 s),0.0,0.0,3.1,0,0,-,210894,9fe1f1b
+tile-route-9,vce_tile,final (21 spare-cell islands; 378 spare cells besides the count; ctl_start's port buffer back),0.0,0.0,0.2,0,0,3875.8,21555,14c21b2
+top-spare-trials,vce_top,floorplan to global route of ten site plans of spare islands (runs/spare_cells.rst; 0 to 239 tracks over),-,-,-,-,-,-,-,uncommitted
+top-route-29,vce_top,final (48 spare-cell islands; 864 spare cells besides the count; global route 6 and 2 tracks over),0.0,0.0,7.8,2,0,4165.0,38894,78f0832
+tile-signoff-4,vce_tile,sign-off --record (pass; tile-route-9; IR tile-ir-3; 30 min 18 s),0.0,0.0,6.9,0,0,3875.8,21555,14c21b2
+top-signoff-5,vce_top,sign-off --record (pass; top-route-29; IR top-ir-8; 48 min 34 s),0.0,0.0,3.8,2,0,4165.0,38894,78f0832
+tile-ir-3,vce_tile,IR maps at 1.25x from tile-signoff-4 (VDD 0.435% VSS 0.331%),-,-,-,-,-,-,-,78f0832
+top-ir-8,vce_top,IR maps at 1.25x from top-signoff-5 (VDD 1.587% VSS 1.856%),-,-,-,-,-,-,-,78f0832
+own-checks-11,unit,own checks on tile-route-9 and top-route-29 (all pass; spare distance tile 13.9 um top 23.6 um),32.8,0.0,7.3,-,-,-,215222,78f0832
+own-faults-5,unit,planted faults of the own checks on tile-route-9 and top-route-29 (each fails its check),-,-,-,-,-,-,-,78f0832
+base-layers-1,unit,base-layer comparison trials: unchanged copy passes; moved; added and re-mastered cells fail,-,-,-,-,-,-,-,78f0832
+base-layers-2,unit,base-layer comparison of two builds of 78f0832 (clean clone against the working build; same),-,-,-,-,-,-,-,78f0832
+ci-78f0832,unit,CI on a clean clone with an empty HOME (9 passed; 0 failed; 25 min 42 s),-,-,-,-,-,-,-,78f0832

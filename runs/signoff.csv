@@ -3,32 +3,32 @@ vce_tile,bench_beat_gaps,0
 vce_tile,bench_group_cycles,25
 vce_tile,bench_power_from_ns,51
 vce_tile,bench_power_to_ns,434
-vce_tile,cell_area_um2,3844.21
+vce_tile,cell_area_um2,3875.76
 vce_tile,core_area_um2,6886.43
 vce_tile,die_area_um2,7290
 vce_tile,excepted_endpoints,0
 vce_tile,exceptions,2
-vce_tile,hold_slack_ns,0.006616
+vce_tile,hold_slack_ns,0.006887
 vce_tile,period_ns,1
-vce_tile,power_mw,9.60484
-vce_tile,setup_slack_ns,0.062571
+vce_tile,power_mw,9.62848
+vce_tile,setup_slack_ns,0.075335
 vce_tile,synth_cells,18305
 vce_tile,timed_endpoints,23892
-vce_tile,wire_length_um,155109
+vce_tile,wire_length_um,153450
 vce_top,bench_beat_gaps,0
 vce_top,bench_group_cycles,24
 vce_top,bench_power_from_ns,56
 vce_top,bench_power_to_ns,439
-vce_top,cell_area_um2,3895.86
+vce_top,cell_area_um2,4164.95
 vce_top,core_area_um2,102210
 vce_top,die_area_um2,103849
 vce_top,excepted_endpoints,8
 vce_top,exceptions,15
-vce_top,hold_slack_ns,0.003078
+vce_top,hold_slack_ns,0.003825
 vce_top,max_delays_ns,1
 vce_top,period_ns,1
-vce_top,power_mw,96.9438
-vce_top,setup_slack_ns,0.011621
+vce_top,power_mw,97.4287
+vce_top,setup_slack_ns,0.031086
 vce_top,synth_cells,8192
 vce_top,timed_endpoints,34192
-vce_top,wire_length_um,933758
+vce_top,wire_length_um,935692

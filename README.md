@@ -13,83 +13,85 @@ needs in [doc/integration.rst](doc/integration.rst).
 
 ![Routed unit: tiles 4 to 7 (mirrored) above the spine strip, tiles 0 to 3 below](doc/images/vce_top_small.png)
 
-**Release 1.0: commit 3a370b8.** Both levels signed off there: the
-sign-off command's release runs passed with nothing open (tile-release-1,
-top-release-1), `make signoff` on a clean clone of commit 51e0d34 rebuilt
-both levels and passed whole with the project's own checks
-(make-signoff-2), and `make handoff` built the hand-off views with a
-manifest of checksums ([runs/release_1_0.rst](runs/release_1_0.rst)).
+**Release 1.1: the commit that carries these records.** Both levels carry islands of spare
+cells, so that a later logic change can be made in metal only: 21 islands
+(378 cells) in the tile and 48 (864 cells) in the top, each holding
+inverters, a buffer, NAND2, NOR2, NAND3, NOR3, AOI21, AOI22, OAI21, OAI22,
+XOR2, XNOR2, a scan flop and tie cells, with every register within 25 um
+of a spare of each kind (specification, section 10;
+[runs/spare_cells.rst](runs/spare_cells.rst)). The layouts are tile-route-9
+and top-route-29, built by the flow of commit 78f0832. Both passed a whole
+sign-off run with their figures recorded (tile-signoff-4, top-signoff-5,
+SIGNOFF PASS) and the project's own checks (own-checks-11). The sign-off
+command's release runs and `make signoff` on a clean clone are the next
+runs; until they pass, release 1.1 is not signed off.
+`make base-layers BASE_REF=DIR` holds a later metal-only change to the
+release's layouts: it fails if any instance, fill, tap and spare cells
+included, or any layer below V1 differs. The RTL is unchanged (frozen at
+commit 7e64b7a), and `signoff/pending` is empty.
 
-**Since the release, the top's layout is new (flow of commit f266ef4).**
-Its global routing ends with no track over: the `spine_data` trees now have
-one tap per tile column, spread over the strip, and the grid's stacks from
-the rails to M7 are single cuts on the routing tracks
-([runs/top_global_route.rst](runs/top_global_route.rst)). The new top
-passed a whole sign-off run (top-signoff-4, SIGNOFF PASS, with the figures
-recorded), the sign-off command's release run with nothing open
-(top-release-2, at commit c274d4f, its figures compared with the record)
-and the project's own checks (own-checks-10). `make signoff` on a clean
-clone of commit 9fe1f1b rebuilt both levels to DEFs identical to the
-working build's and passed whole, both levels' figures compared with the
-record, with the own checks (make-signoff-3, 86 min 53 s). No new release is
-tagged.
-The tile and the RTL are unchanged (tile-route-8, RTL frozen at commit
-7e64b7a), and `signoff/pending` is empty.
+**Release 1.0: commit 3a370b8**, with no spare cells and the earlier top
+(tile-route-8, top-route-24; [runs/release_1_0.rst](runs/release_1_0.rst)).
+To build it again, clone the repository, `git checkout 3a370b8`, link
+`build/` to an empty folder and run `make signoff` and `make handoff`; its
+flow rebuilds the same layouts from the committed files.
 
 ## Targets and results
 
 The table gives each target with the measured figure and the run that
 made it (records in `runs/`, every run in `runs/runs.csv`). Tile figures
-come from the whole run tile-signoff-3 of `make signoff` on a clean clone of
-commit 51e0d34 (make-signoff-2, layout tile-route-8); top and unit figures
-from the whole run top-signoff-4 and own-checks-10 on the layout
-top-route-28 (flow of commit f266ef4).
+come from the whole run tile-signoff-4 (layout tile-route-9), top figures
+from top-signoff-5 (layout top-route-29), and unit figures from
+own-checks-11 on both, all from the flow of commit 78f0832.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS, 5% OCV, 30 ps, func | slack >= 0 | tile +62.6 ps, top +11.6 ps, flat +18.3 ps | sign-off, own-checks-10 |
-| Hold, every corner, both modes | slack >= 0 | tile +6.6 ps (FF), top +3.1 ps (FF, both modes), flat +7.1 ps (FF) | sign-off, own-checks-10 |
+| Setup, SS, 5% OCV, 30 ps, func | slack >= 0 | tile +75.3 ps, top +31.1 ps, flat +32.8 ps | sign-off, own-checks-11 |
+| Hold, every corner, both modes | slack >= 0 | tile +6.9 ps (FF), top +3.8 ps (FF, both modes), flat +7.3 ps (FF) | sign-off, own-checks-11 |
 | Group of 16 rows, first read to last write | <= 27 cycles | 24 to 25 | bench, both runs |
 | Beat gaps at full rate | 0 | 0 | bench |
 | Byte latency, read to write | <= 10 cycles | 10 worst | bench, every run |
-| Insertion inside a tile | <= 350 ps | 230.2 ps (late, SS); mean 205.1 ps | own-checks-10 |
-| Root to register, core_clk / csr_clk | <= 600 / 710 ps | 506.1 / 551.3 ps | own-checks-10 |
-| Tile clock pins apart (plan) | 10 ps | 2.4 ps SS, 2.1 ps FF, at 255.6 to 258.0 ps (plan 240) | own-checks-10, top-route-28 |
-| Skew within a tile / across the unit | <= 80 / 100 ps | 13.4 / 17.7 ps | own-checks-10 |
-| SLVT share | <= 28% of cells | tile 0.5%, top 11.3%, unit 2.4% | own-checks-10 |
-| Tile utilization | 52% | 56.2% final (51.1% at floorplan, tile-place-4) | tile sign-off |
+| Insertion inside a tile | <= 350 ps | 229.3 ps (late, SS); mean 204.2 ps | own-checks-11 |
+| Root to register, core_clk / csr_clk | <= 600 / 710 ps | 507.8 / 549.8 ps | own-checks-11 |
+| Tile clock pins apart (plan) | 10 ps | 2.0 ps SS, 1.4 ps FF, at 258.7 to 260.7 ps (plan 240) | own-checks-11, top-route-29 |
+| Skew within a tile / across the unit | <= 80 / 100 ps | 14.2 / 35.7 ps | own-checks-11 |
+| SLVT share | <= 28% of cells | tile 0.5% (101 of 21,933), top 9.0% (3,585 of 39,758), unit 2.0% | own-checks-11 |
+| Tile utilization | 52% | 51.8% at floorplan, 56.3% final, spares counted (sign-off: 56.6%) | tile-route-9, tile-signoff-4 |
 | Channels between tiles | <= 12 um | 10.15 um | outline unchanged since top-route-8 |
-| Static IR drop at 1.25x virus power | 0.625% tile, 2.375% top | tile VDD 0.326%, VSS 0.339%; top VDD 1.582%, VSS 1.853% | sign-off, tile-ir-2, top-ir-7 |
-| Virus power (TT) | | tile 9.60 mW compress, 9.49 mW expand; unit 96.9 mW under expand, as the top's check counts it | sign-off, tile-power-2 |
+| Static IR drop at 1.25x virus power | 0.625% tile, 2.375% top | tile VDD 0.435%, VSS 0.331%; top VDD 1.587%, VSS 1.856% | sign-off, tile-ir-3, top-ir-8 |
+| Virus power (TT) | | tile 9.63 mW compress; unit 97.4 mW under expand, as the top's check counts it | sign-off |
 | DRC, LVS | no marker beyond a stock block's | clean at both levels | sign-off |
-| Router DRC, global-route overflow | zero | tile 0 and 0 tracks; top 0 and 0 tracks, at the end of the first route and after the stage's repairs | tile-route-8, top-route-28 |
+| Router DRC | zero | 0 at both levels | tile-route-9, top-route-29 |
+| Global-route overflow, end of the first route / of the stage | zero | tile 0 / 0 tracks; top 6 / 2 tracks (open) | tile-route-9, top-route-29 |
+| Spare cells within 25 um of every register, each kind | <= 25 um | tile 13.9 um, top 23.6 um (worst kind) | own-checks-11 |
 | Coverage, lines and branches | >= 90% | 100% at both levels | sign-off |
 | Mutants caught, all / control | >= 85% / 70% | tile 30 of 30 / 19 of 20; top 28 of 30 / 20 of 20 (survivors 4, 26 and 95 proved invisible at the ports) | sign-off, doc/verification.rst |
-| Hold buffers, tile / top | | 874 / 2,998 (4,884 / 17,395 in the first pass) | tile-route-8, top-route-28 |
-| Cells, tile (plan 26,000) | estimate | 18,305 synthesized, 21,716 final | tile sign-off |
-| Cells, top (plan 12,000) | estimate | 8,192 synthesized, 37,166 final | top sign-off |
-| Cells, unit (plan about 220,000) | estimate | 210,894 final | own-checks-10 |
+| Hold buffers, tile / top | | 722 / 3,645 (4,884 / 17,395 in the first pass) | tile-route-9, top-route-29 |
+| Cells, tile (plan 26,000) | estimate | 18,305 synthesized, 21,555 final with 378 spare cells besides | tile sign-off, tile-route-9 |
+| Cells, top (plan 12,000) | estimate | 8,192 synthesized, 38,894 final with 864 spare cells besides | top sign-off, top-route-29 |
+| Cells, unit (plan about 220,000) | estimate | 211,334 final, 215,222 with the spares | own-checks-11 |
 | Outline | goal on die area | tile 135.0 x 54.0 um (7,290 um2, goal 7,300); unit 582.768 x 178.2 um (103,849 um2, goal 103,900), strip 61.56 um | sign-off |
 
 The tile is smaller than planned at every staging depth, so
-`STAGE_DEPTH` is 8, the depth nearest the plan. The top holds 28,708
+`STAGE_DEPTH` is 8, the depth nearest the plan. The top holds 30,410
 buffers: 4,096 taps and the trunk repeaters of the `spine_data` trees,
-which carry the 1,024-bit row to all eight tiles, 4,251 repair buffers,
-2,998 hold buffers and the clock trees; that is why it comes to three
+which carry the 1,024-bit row to all eight tiles, 5,313 repair buffers,
+3,645 hold buffers and the clock trees; that is why it comes to three
 times its planned cells. How hold came down from about 56,000 buffers to
-about 10,000 is in [runs/hold_closure.rst](runs/hold_closure.rst), and how
+about 10,000 is in [runs/hold_closure.rst](runs/hold_closure.rst), how
 the top's global routing came to zero overflow in
-[runs/top_global_route.rst](runs/top_global_route.rst).
+[runs/top_global_route.rst](runs/top_global_route.rst), and what the
+spare cells changed in [runs/spare_cells.rst](runs/spare_cells.rst).
 
 IR maps at 1.25 times virus power, coloured from no drop (blue) to the
 level's limit (red):
 
 | Map | Worst drop at 1.25x | Limit |
 |---|---|---|
-| [tile VDD](doc/images/vce_tile_ir_VDD.png) | 0.326% (2.29 mV) | 0.625% |
-| [tile VSS](doc/images/vce_tile_ir_VSS.png) | 0.339% (2.38 mV) | 0.625% |
-| [top VDD](doc/images/vce_top_ir_VDD.png) | 1.582% (11.08 mV) | 2.375% |
-| [top VSS](doc/images/vce_top_ir_VSS.png) | 1.853% (12.97 mV) | 2.375% |
+| [tile VDD](doc/images/vce_tile_ir_VDD.png) | 0.435% (3.04 mV) | 0.625% |
+| [tile VSS](doc/images/vce_tile_ir_VSS.png) | 0.331% (2.31 mV) | 0.625% |
+| [top VDD](doc/images/vce_top_ir_VDD.png) | 1.587% (11.11 mV) | 2.375% |
+| [top VSS](doc/images/vce_top_ir_VSS.png) | 1.856% (12.99 mV) | 2.375% |
 
 ## Closed and open
 
@@ -97,19 +99,33 @@ Closed: specification, interface and design review; reference model and
 self-checking bench with coverage and mutants, every survivor killed or
 proved invisible at the ports; RTL of both levels, frozen; constraints of
 both modes; synthesis, floorplan, power grid, scan, placement, clock
-trees, routing, the extracted-layout stage and GDS of both levels; whole
-sign-off of both levels; global routing of both levels with no overflow;
-the project's own scan shift (36 chains), four-state reset, clock, SLVT and
-flat-timing checks; IR maps of both levels; `make signoff`, the hand-off
-views (`make handoff`) and release 1.0.
+trees, routing, the extracted-layout stage and GDS of both levels; spare
+cells in both levels with their distance check and the base-layer
+comparison for metal-only changes; whole sign-off of both levels with
+the spares; the project's own scan shift (36 chains), four-state reset,
+clock, SLVT, flat-timing and spare-distance checks; IR maps of both
+levels; `make signoff`, the hand-off views (`make handoff`) and release
+1.0.
 
 Open, and noticed:
 
-- Release 1.0 (commit 3a370b8) holds the earlier top, and no new release
-  is tagged.
-- The top's worst hold slack at sign-off is +3.1 ps (FF, both modes, from
-  a tile's `up_data` into the spine's source register), and the unit's in
-  flat timing +7.1 ps on the same path (own-checks-10).
+- Release 1.1 is not signed off until the sign-off command's release runs
+  and `make signoff` on a clean clone pass at its commit.
+- The top's global routing ends with 2 tracks over the router's adjusted
+  capacity (6 at the end of the first route), on 2 gcell edges in the
+  control cluster by the middle of the strip, both with free tracks, and
+  detailed routing ends clean (top-route-29). Every site plan of the
+  islands left 0 to 10 tracks over there; the target of none is not met
+  at the top ([runs/spare_cells.rst](runs/spare_cells.rst), section 3).
+- The top's spare cells are 10.5% of its synthesized cells, not about
+  2%: its control registers are scattered over the western strip, the
+  bands and the channels, and an island within 25 um of each takes 48
+  islands. No spare has been used in a trial change.
+- The top's worst hold slack at sign-off is +3.8 ps (FF, both modes, from
+  `u_pointer.row_offset[55]` into the spine's offset register), and the
+  unit's in flat timing +7.3 ps (own-checks-11). The skew across the unit
+  rose to 35.7 ps (17.7 ps in top-route-28), the tiles' registers sitting
+  17 ps after the top's mean at SS.
 - The `spine_data` trees are drawn by the flow's own script after
   placement; later repairs may buffer their trunks and size their taps, but
   a change to the tile's pin order or to the strip would need the script's
@@ -117,7 +133,7 @@ Open, and noticed:
 - The sign-off IR check draws each tile's current at the middle of its
   supply pins; an M7 pair over each tile column's middle serves that
   model more than the real tile.
-- The tile clock pins are reached 16 to 18 ps later than the plan's
+- The tile clock pins are reached 19 to 21 ps later than the plan's
   240 ps; the port-to-register caps hold.
 - Mutants 4 and 26 of the top's draw and 95 of the tile's survive the
   bench and are proved invisible at the ports by formal proofs run
@@ -127,8 +143,12 @@ Open, and noticed:
   than the design's two cycles.
 - The sign-off command's RTL check of the top's final netlist rests on
   20,000 random cycles, not a proof, for 2 of its 19,818 compare points
-  (`u_pointer.row_offset[54]` and `[55]`; top-signoff-4's note). Whether
-  the earlier runs gave the same note was not recorded.
+  (`u_pointer.row_offset[54]` and `[55]`; noted by top-signoff-4 and
+  top-signoff-5).
+- Release 1.0's README gave the tile's SLVT share as 1.2%, the share of
+  its synthesized netlist; its own checks gave 0.5% (115 of 21,716 cells)
+  on the routed tile. The figures above are each checked against the
+  output of the run named.
 
 ## Building and testing
 
@@ -140,8 +160,8 @@ It runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the tile flow through global placement with its landing checks,
 the equivalence of that netlist to the RTL, the sign-off command's early
 checks on both levels, and the floorplan and scan check with its planted
-fault. A clean clone at commit c274d4f, with an empty HOME, gave 9
-passed, 0 failed in 21 min 12 s with 4 threads beside a sign-off run; the
+fault. A clean clone at commit 78f0832, with an empty HOME, gave 9
+passed, 0 failed in 25 min 42 s with 4 threads beside a sign-off run; the
 later commits change run records and documents only. Other targets:
 
 | Target | What it builds |
@@ -152,7 +172,8 @@ later commits change run records and documents only. Other targets:
 | `make depths` | the bench at staging depths 2, 3 and 8 |
 | `make synth`, `make place`, `make cts`, `make route`, `make eco-top`, `make final` | the layout stages of both levels |
 | `make views`, `make pictures` | the abstract and timing views of both levels, and the layout, unit and clock pictures |
-| `make own-checks`, `make own-faults` | scan shift, reset check, clocks and flat timing, and their planted faults |
+| `make own-checks`, `make own-faults` | scan shift, reset check, clocks, flat timing and spare distance, and their planted faults |
+| `make base-layers BASE_REF=DIR`, `make base-layers-trials` | each level's instances and layers below V1 against another build, and the comparison's trials on bad copies |
 | `make ir-maps` | IR maps of both levels at 1.25 times virus power, from their sign-off runs |
 | `make check-floorplan` | the floorplan and scan check on both placed levels |
 | `make check-bumps` | that the top's sign-off sources match the grid step's bump list |
