@@ -707,7 +707,8 @@ or a failing test, named in its commit.
 Both levels carry spare cells, so that a later logic change can be made
 in metal only. The spares stand in islands, and every island holds the
 same cells, taken from the families that the synthesized netlists use,
-in the drive that they use most. The table below gives an island.
+in the drive that they use most, but for the inverters, which are x2 to
+drive the longer wire of a change. The table below gives an island.
 
 .. list-table:: Spare-cell island
    :header-rows: 1

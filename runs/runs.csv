@@ -135,3 +135,7 @@ own-faults-5,unit,planted faults of the own checks on tile-route-9 and top-route
 base-layers-1,unit,base-layer comparison trials: unchanged copy passes; moved; added and re-mastered cells fail,-,-,-,-,-,-,-,78f0832
 base-layers-2,unit,base-layer comparison of two builds of 78f0832 (clean clone against the working build; same),-,-,-,-,-,-,-,78f0832
 ci-78f0832,unit,CI on a clean clone with an empty HOME (9 passed; 0 failed; 25 min 42 s),-,-,-,-,-,-,-,78f0832
+tile-release-2,vce_tile,sign-off --release (pass; record compared; tile-route-9; 26 min 47 s),0.0,0.0,6.9,0,0,3875.8,21555,0d86487
+top-release-3,vce_top,sign-off --release (pass; record compared; top-route-29; 43 min 21 s),0.0,0.0,3.8,2,0,4165.0,38894,0d86487
+handoff-2,unit,make handoff (22 files; MANIFEST names 0d86487),-,-,-,-,-,-,-,0d86487
+make-signoff-4,unit,make signoff on a clean clone (both levels SIGNOFF PASS; records compared; own checks pass; DEFs identical to the working build; 11 min 29 s flow and 64 min 20 s sign-off),0.0,0.0,3.8,2,0,-,215222,0d86487

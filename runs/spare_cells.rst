@@ -8,7 +8,8 @@ carry islands of spare cells, placed and fixed ahead of placement, so that
 a later logic change can be made in metal only (specification, section
 10). The RTL is unchanged (frozen at commit 7e64b7a). The layouts are
 tile-route-9 and top-route-29, built by the flow of commit 78f0832, and
-release 1.1 is the commit that first carries their sign-off records.
+release 1.1 is commit 0d86487, the first that carries their sign-off
+records; it differs from 78f0832 in documents and run records only.
 
 1. Islands
 ==========
@@ -327,8 +328,55 @@ between the two builds (base-layers-2, 1 min 34 s).
 CI on a clean clone of commit 78f0832 with an empty HOME gave 9 passed,
 0 failed in 25 min 42 s (4 threads, beside the top's sign-off run).
 
-The sign-off command's release runs at the release commit and ``make
-signoff`` on a clean clone of it follow these records.
+The sign-off command's release runs ran whole at the release commit,
+0d86487, in the same worktree and build, first the tile and then the top,
+with 14 jobs. Each compares its figures with ``runs/signoff.csv`` and
+allows no open item; ``signoff/pending`` is empty.
+
+.. code-block:: text
+
+   SIGNOFF PASS vce_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record       18 of 18 items passed (tile), 19 of 19 (top)
+
+.. list-table:: Release runs and hand-off
+   :header-rows: 1
+   :widths: 22 18 20 40
+
+   * - Run
+     - Commit
+     - Time
+     - Verdict
+   * - tile-release-2
+     - 0d86487
+     - 26 min 47 s
+     - SIGNOFF PASS, 28 checks passed, the record among them
+   * - top-release-3
+     - 0d86487
+     - 43 min 21 s
+     - SIGNOFF PASS, 30 checks passed, the record among them
+   * - handoff-2
+     - 0d86487
+     - 1 min 47 s
+     - 22 files, ``MANIFEST`` naming the commit
+   * - make-signoff-4
+     - 0d86487
+     - 11 min 29 s flow, 64 min 20 s sign-off and own checks
+     - SIGNOFF PASS at both levels, records compared; own checks pass
+
+The IR maps at 1.25 times virus power (doc/images) and the power figures
+of the documents come from tile-signoff-4 and top-signoff-5, on the same
+layouts as the release runs.
+
+``make signoff`` ran on a clean clone of 0d86487 beside the locked limits:
+its layout stages first (``make THREADS=8 views-tile final-top
+check-bumps``, 11 min 29 s, beside the release runs), which gave DEFs
+identical to the working build's at both levels, and then ``make
+THREADS=8 SIGNOFF_ARGS="-j 14" signoff`` (64 min 20 s), which found the
+layouts up to date, ran the sign-off command whole on the tile and then
+the top, each comparing its figures with the record, and the own checks.
+Both levels gave SIGNOFF PASS (28 and 30 checks passed), and every own
+check passed.
 
 6. Not run
 ==========

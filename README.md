@@ -13,7 +13,7 @@ needs in [doc/integration.rst](doc/integration.rst).
 
 ![Routed unit: tiles 4 to 7 (mirrored) above the spine strip, tiles 0 to 3 below](doc/images/vce_top_small.png)
 
-**Release 1.1: the commit that carries these records.** Both levels carry islands of spare
+**Release 1.1: commit 0d86487.** Both levels carry islands of spare
 cells, so that a later logic change can be made in metal only: 21 islands
 (378 cells) in the tile and 48 (864 cells) in the top, each holding
 inverters, a buffer, NAND2, NOR2, NAND3, NOR3, AOI21, AOI22, OAI21, OAI22,
@@ -22,9 +22,15 @@ of a spare of each kind (specification, section 10;
 [runs/spare_cells.rst](runs/spare_cells.rst)). The layouts are tile-route-9
 and top-route-29, built by the flow of commit 78f0832. Both passed a whole
 sign-off run with their figures recorded (tile-signoff-4, top-signoff-5,
-SIGNOFF PASS) and the project's own checks (own-checks-11). The sign-off
-command's release runs and `make signoff` on a clean clone are the next
-runs; until they pass, release 1.1 is not signed off.
+SIGNOFF PASS) and the project's own checks (own-checks-11). At the release
+commit the sign-off command's release runs passed with nothing open and
+their figures compared with the record (tile-release-2, 26 min 47 s;
+top-release-3, 43 min 21 s), and `make handoff` wrote the 22 hand-off
+files with a manifest naming the commit (handoff-2). `make signoff` on a clean clone of the release commit rebuilt both levels
+to DEFs identical to the working build's (8 threads, 11 min 29 s), then
+gave SIGNOFF PASS for vce_tile and vce_top with their figures compared
+with the record, and the own checks passed (make-signoff-4, 64 min 20 s
+with 14 sign-off jobs). Release 1.1 is signed off.
 `make base-layers BASE_REF=DIR` holds a later metal-only change to the
 release's layouts: it fails if any instance, fill, tap and spare cells
 included, or any layer below V1 differs. The RTL is unchanged (frozen at
@@ -109,8 +115,6 @@ levels; `make signoff`, the hand-off views (`make handoff`) and release
 
 Open, and noticed:
 
-- Release 1.1 is not signed off until the sign-off command's release runs
-  and `make signoff` on a clean clone pass at its commit.
 - The top's global routing ends with 2 tracks over the router's adjusted
   capacity (6 at the end of the first route), on 2 gcell edges in the
   control cluster by the middle of the strip, both with free tracks, and
