@@ -139,3 +139,4 @@ tile-release-2,vce_tile,sign-off --release (pass; record compared; tile-route-9;
 top-release-3,vce_top,sign-off --release (pass; record compared; top-route-29; 43 min 21 s),0.0,0.0,3.8,2,0,4165.0,38894,0d86487
 handoff-2,unit,make handoff (22 files; MANIFEST names 0d86487),-,-,-,-,-,-,-,0d86487
 make-signoff-4,unit,make signoff on a clean clone (both levels SIGNOFF PASS; records compared; own checks pass; DEFs identical to the working build; 11 min 29 s flow and 64 min 20 s sign-off),0.0,0.0,3.8,2,0,-,215222,0d86487
+ci-4134452,unit,CI on a clean clone with an empty HOME (9 passed; 0 failed; 11 min 53 s at 12 threads),-,-,-,-,-,-,-,4134452

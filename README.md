@@ -164,9 +164,10 @@ It runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the tile flow through global placement with its landing checks,
 the equivalence of that netlist to the RTL, the sign-off command's early
 checks on both levels, and the floorplan and scan check with its planted
-fault. A clean clone at commit 78f0832, with an empty HOME, gave 9
-passed, 0 failed in 25 min 42 s with 4 threads beside a sign-off run; the
-later commits change run records and documents only. Other targets:
+fault. A clean clone at commit 4134452, with an empty HOME, gave 9
+passed, 0 failed in 11 min 53 s with 12 threads (and at commit 78f0832 in
+25 min 42 s with 4 threads beside a sign-off run); later commits change
+run records and documents only. Other targets:
 
 | Target | What it builds |
 |---|---|
