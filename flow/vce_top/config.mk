@@ -89,6 +89,11 @@ export TEST_CLOCK_BUFFER      = BUFx4f_ASAP7_75t_L
 export SPINE_TAP_CELL         = BUFx4f_ASAP7_75t_L
 export SPINE_TRUNK_MARGIN     = 4
 
+# The lines are closer where the top's other nets leave more horizontal
+# tracks: rows of one placement row, and nets of up to 40 pins counted.
+export SPINE_LINE_ROW         = 0.54
+export SPINE_LINE_FANOUT      = 40
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------

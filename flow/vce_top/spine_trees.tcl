@@ -12,8 +12,9 @@
 # one tap buffer per tile column, at the pins' x, drives the column's two
 # pins, and the register drives the four taps. The taps of each bit stand on
 # a line of its own, and the lines of the 1,024 bits are spread in order over
-# the strip's height, so that the trunks share the strip's horizontal tracks
-# evenly. Repair then buffers the trunks and sizes the taps.
+# the strip's height, closer where the top's other nets leave more
+# horizontal tracks, so that every row of the strip carries about the same.
+# Repair then buffers the trunks and sizes the taps.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -60,6 +61,8 @@ proc driver_of {net} {
 }
 
 set bits    0
+set bit_roots {}
+set bit_pins {}
 set removed 0
 set taps    0
 set cell    $::env(SPINE_TAP_CELL)
@@ -138,8 +141,122 @@ for {set bit 0} {1} {incr bit} {
     incr removed
   }
 
+  lappend bit_roots $root
+  lappend bit_pins $pins
+  incr bits
+}
+if {$bits != 1024} {
+  error "spine trees: $bits spine_data bits found, not 1024"
+}
+
+# ------------------------------------------------------------------------------
+# Where the lines go. The top's other nets take horizontal tracks unevenly
+# over the strip's height: the spine's half registers, the pointers and the
+# sequencer stand in a cluster, and the buffered trees of the half registers
+# run along it. With the lines spread evenly, the rows of that cluster
+# carried half as many tracks again as the rest, and global routing ended
+# with edges over there. Each row of SPINE_LINE_ROW um gets the other nets'
+# horizontal demand over the taps' span, estimated from their pins' bounding
+# boxes (each net's width spread evenly over the rows that its box spans;
+# nets of more than SPINE_LINE_FANOUT pins are buffered as trees, so their
+# boxes tell little and they are left out). The lines then fill the rows up
+# to one level, one track a line, and no row gets lines above it.
+# ------------------------------------------------------------------------------
+set xs {}
+foreach pins $bit_pins {
+  foreach pin $pins {
+    set box [$pin getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set span_x0 [tcl::mathfunc::min {*}$xs]
+set span_x1 [tcl::mathfunc::max {*}$xs]
+set row_h   [expr {round($::env(SPINE_LINE_ROW) * $dbu)}]
+set y0      [expr {round($strip_low * $dbu)}]
+set y1      [expr {round($strip_high * $dbu)}]
+set rows    [expr {int(ceil(double($y1 - $y0) / $row_h))}]
+set demand  [lrepeat $rows 0.0]
+set skip    [dict create]
+foreach root $bit_roots {
+  dict set skip [$root getName] 1
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [dict exists $skip [$net getName]]} {
+    continue
+  }
+  set pts {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set box [$iterm getBBox]
+    } else {
+      set box [$inst getBBox]
+    }
+    lappend pts [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend pts [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $pts] < 2 || [llength $pts] > $::env(SPINE_LINE_FANOUT)} {
+    continue
+  }
+  set nx0 [tcl::mathfunc::min {*}[lmap p $pts {lindex $p 0}]]
+  set nx1 [tcl::mathfunc::max {*}[lmap p $pts {lindex $p 0}]]
+  set ny0 [tcl::mathfunc::min {*}[lmap p $pts {lindex $p 1}]]
+  set ny1 [tcl::mathfunc::max {*}[lmap p $pts {lindex $p 1}]]
+  set nx0 [expr {max($nx0, $span_x0)}]
+  set nx1 [expr {min($nx1, $span_x1)}]
+  if {$nx1 <= $nx0} {
+    continue
+  }
+  set r0 [expr {int(floor(double(max($ny0, $y0) - $y0) / $row_h))}]
+  set r1 [expr {int(floor(double(min($ny1, $y1 - 1) - $y0) / $row_h))}]
+  if {$r1 < $r0} {
+    continue
+  }
+  set share [expr {double($nx1 - $nx0) / ($r1 - $r0 + 1)}]
+  for {set r $r0} {$r <= $r1} {incr r} {
+    lset demand $r [expr {[lindex $demand $r] + $share}]
+  }
+}
+# In tracks over the span: other nets' demand per row, and one line's.
+set span   [expr {double($span_x1 - $span_x0)}]
+set demand [lmap d $demand {expr {$d / $span}}]
+set line_w 1.0
+set total  [expr {$bits * $line_w + [tcl::mathop::+ {*}$demand]}]
+# Water level: rows below it take lines up to it, rows above take none.
+set level [expr {$total / $rows}]
+for {set i 0} {$i < 50} {incr i} {
+  set fill 0.0
+  foreach d $demand { set fill [expr {$fill + max(0.0, $level - $d)}] }
+  set level [expr {$level + ($bits * $line_w - $fill) / $rows}]
+}
+set cum {0.0}
+foreach d $demand { lappend cum [expr {[lindex $cum end] + max(0.0, $level - $d)}] }
+set sum [lindex $cum end]
+proc line_y {k} {
+  upvar cum cum sum sum y0 y0 row_h row_h dbu dbu
+  set target [expr {$sum * $k}]
+  for {set r 0} {$r < [llength $cum] - 1} {incr r} {
+    set a [lindex $cum $r]
+    set b [lindex $cum [expr {$r + 1}]]
+    if {$b >= $target && $b > $a} {
+      return [expr {($y0 + $row_h * ($r + ($target - $a) / ($b - $a))) / double($dbu)}]
+    }
+  }
+  return [expr {($y0 + $row_h * ([llength $cum] - 1)) / double($dbu)}]
+}
+set profile {}
+for {set r 0} {$r < $rows} {incr r} {
+  lappend profile [format "%.2f:%.1f:%.1f" [expr {($y0 + $row_h * ($r + 0.5)) / double($dbu)}] [lindex $demand $r] [expr {max(0.0, $level - [lindex $demand $r])}]]
+}
+puts "Spine lines: level [format %.1f $level] tracks; row:other:lines $profile"
+
+set bit 0
+foreach root $bit_roots pins $bit_pins {
+  set line [line_y [expr {($bit + 0.5) / double($bits)}]]
   # One tap per tile column at the pins' x, on the bit's own line.
-  set line [expr {$strip_low + ($strip_high - $strip_low) * ($bit + 0.5) / 1024.0}]
   set columns [dict create]
   foreach pin $pins {
     set box [$pin getBBox]
@@ -159,10 +276,7 @@ for {set bit 0} {1} {incr bit} {
     incr column
     incr taps
   }
-  incr bits
-}
-if {$bits != 1024} {
-  error "spine trees: $bits spine_data bits found, not 1024"
+  incr bit
 }
 puts [format "Spine trees: %d bits, %d buffers taken out, %d taps on lines from %.2f to %.2f um" \
   $bits $removed $taps $strip_low $strip_high]
