@@ -23,9 +23,9 @@ insert_buffer -buffer_cell $::env(TEST_CLOCK_BUFFER) -load_pins $loads -location
   -buffer_name test_clk_port_buffer -net_name test_clk_buffered
 puts "Place repair: test_clk buffered to [llength $loads] loads"
 
-# The spine_data trees are drawn again with one tap per tile column on the
-# strip's centre line, and the trunks are buffered for slew and load before
-# setup repair.
+# The spine_data trees are drawn again with one tap per tile column, the
+# taps of each bit on a line of its own across the strip (spine_trees.tcl),
+# and the trunks are buffered for slew and load before setup repair.
 source $::env(FLOW_DIR)/vce_top/spine_trees.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
