@@ -141,15 +141,21 @@ export SKIP_REPORT_METRICS     = 1
 # ------------------------------------------------------------------------------
 # The register roots take pads of the smallest buffer until they meet the
 # tiles' registers on extracted wires; setup and hold are then repaired on
-# the same wires. The hold margin covers the difference between this
-# stage's extraction and the sign-off command's on the paths from the tiles
-# into the gated spine registers (7.2 to 8.2 ps at FF): there the sign-off
-# extraction takes the register tree about 8 ps slower. With a margin of
-# 8 ps, the path from u_tile_7/up_data[89] into the spine's source register
-# missed hold at sign-off by 0.06 ps (top-signoff-6); 10 ps leaves 2 ps.
-export ECO_PAD_CELL        = BUFx2_ASAP7_75t_L
-export ECO_SETUP_MARGIN    = 5
-export ECO_HOLD_MARGIN     = 10
+# the same wires. The hold margins cover the difference between this
+# stage's extraction and the sign-off command's. On paths into the top's
+# own registers, whose capture trees are long, the sign-off extraction takes
+# the tree slower: 7.2 to 8.2 ps at FF on the paths from the tiles into the
+# gated spine registers, and 10.1 ps on the one from u_tile_7/up_data[89]
+# into the spine's source register, which missed hold at sign-off by 0.06 ps
+# with 8 ps (top-signoff-6). Paths into the spine's registers get 12 ps. A
+# margin of 12 ps on every path, or on every path into the top's registers,
+# put a hold buffer on the input rd_data_valid[7], whose path into tile 7
+# then missed setup at sign-off by 3.6 to 3.9 ps; other paths keep 8 ps.
+export ECO_PAD_CELL              = BUFx2_ASAP7_75t_L
+export ECO_SETUP_MARGIN          = 5
+export ECO_HOLD_MARGIN           = 8
+export ECO_REGISTER_HOLD_MARGIN  = 12
+export ECO_REGISTER_HOLD_CELLS   = u_spine.*
 
 # ------------------------------------------------------------------------------
 # Final database

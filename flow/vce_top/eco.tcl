@@ -105,6 +105,46 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 eco_figures setup
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
+
+# Paths that end at the spine's registers (ECO_REGISTER_HOLD_CELLS) get
+# ECO_REGISTER_HOLD_MARGIN: their capture trees pass the spine's clock
+# gates, and the sign-off extraction takes them slower than this stage's
+# does by more than the margin above, while the tiles' outputs launch from
+# short trees. The extra margin is a higher hold uncertainty on those
+# registers' clock pins, for this repair alone.
+set hold_uncertainty [dict create]
+set sdc [open $::env(RESULTS_DIR)/5_route.sdc]
+foreach line [split [read $sdc] "\n"] {
+  if {[regexp {^set_clock_uncertainty\s+-hold\s+([0-9.]+)\s+(\S+)\s*$} $line -> value clock]} {
+    dict set hold_uncertainty $clock $value
+  }
+}
+close $sdc
+set extra [expr {$::env(ECO_REGISTER_HOLD_MARGIN) - $::env(ECO_HOLD_MARGIN)}]
+set register_pins {}
+foreach clock {core_clk csr_clk} {
+  if {![dict exists $hold_uncertainty $clock]} {
+    error "eco: no hold uncertainty of $clock in 5_route.sdc"
+  }
+  set pins {}
+  foreach pin [registers_of [get_clocks $clock]] {
+    if {[string match $::env(ECO_REGISTER_HOLD_CELLS) [get_full_name [$pin instance]]]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set_clock_uncertainty -hold [expr {[dict get $hold_uncertainty $clock] + $extra}] $pins
+  lappend register_pins {*}$pins
+}
+if {[llength $register_pins] == 0} {
+  error "eco: no register matches $::env(ECO_REGISTER_HOLD_CELLS)"
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
+unset_clock_uncertainty -hold $register_pins
+puts [format "ECO hold margin %.1f ps, %.1f ps at %d register clock pins" \
+        $::env(ECO_HOLD_MARGIN) $::env(ECO_REGISTER_HOLD_MARGIN) [llength $register_pins]]
 set_dont_use $::env(HOLD_CELLS)
 eco_figures repaired
 
