@@ -86,7 +86,7 @@ The findings of the first review are listed in the table below.
      - A 45 um spine strip is full (about 1,155 usable tracks for about 1,200 wires)
      - serious
      - Strip planned at 60 to 65 um, set by the top's first global route
-     - Top global route: 328 tracks over at a 61.56 um strip, cleared by detailed routing (top-route-9); 200 tracks over, cleared likewise (top-route-24); none over once the spine_data trees have one tap per tile column and the rail stacks are single cuts on the tracks (top-route-28, runs/top_global_route.rst), the strip unchanged; with spare-cell islands in the strip, 2 tracks over the adjusted capacity at the end of the stage, with free tracks, cleared by detailed routing (top-route-29, runs/spare_cells.rst)
+     - Top global route: 328 tracks over at a 61.56 um strip, cleared by detailed routing (top-route-9); 200 tracks over, cleared likewise (top-route-24); none over once the spine_data trees have one tap per tile column and the rail stacks are single cuts on the tracks (top-route-28, runs/top_global_route.rst), the strip unchanged; with spare-cell islands in the strip, 2 tracks over the adjusted capacity at the end of the stage, with free tracks, cleared by detailed routing (top-route-29, runs/spare_cells.rst); none over once the tap lines follow the tracks that the top's other nets leave (top-route-30 and top-route-34, runs/top_spine_lines.rst). A strip of 63 or 65 um also ended with none over at the flow's seed but puts the die over its area goal
    * - DR-13
      - The top's port buffer and the spread of tile clock pins eat 31 to 41 ps of a 20 ps tightening at the bank ports
      - serious

@@ -433,13 +433,20 @@ one tap buffer per tile column, at the pins' x, drives both tiles of the
 column, and the register drives the four taps, whose trunk repair then
 buffers. The taps of bit *b* stand on a line of their own, and the lines
 of the 1,024 bits are spread in order over the strip 4 um clear of the
-tile rows, so that the trunks share the strip's horizontal tracks evenly.
-Left to placement repair, the trees followed the registers and the most
-critical pins along the tile rows, which carried 40 to 49% of their
-horizontal tracks while the middle of the strip carried under 3%, and
-global routing overflowed there (runs/top_global_route.rst). With the
-trees drawn so, every band of the strip carries 23 to 37% and global
-routing ends with no track over (top-route-28).
+tile rows. Left to placement repair, the trees followed the registers and
+the most critical pins along the tile rows, which carried 40 to 49% of
+their horizontal tracks while the middle of the strip carried under 3%,
+and global routing overflowed there (runs/top_global_route.rst). With the
+lines spread evenly, every band of the strip carried 23 to 37% (top-route-28);
+but the rows of the control cluster, where the spine's half registers
+send their buffered trees along the strip, then carried half as many
+tracks again as the rest, and with the spare islands in, global routing
+ended with edges over there (top-route-29). The lines are therefore
+spread by the tracks that the top's other nets leave: the script
+estimates each placement row's horizontal demand from the other nets'
+bounding boxes and fills the rows with lines up to one level, so that
+the trunks thin out where the control logic runs. Global routing then ends
+with no track over (top-route-30 and later; runs/top_spine_lines.rst).
 
 The built outline is given in the table below. Core and die are
 1.08 um apart on every side.

@@ -140,3 +140,14 @@ top-release-3,vce_top,sign-off --release (pass; record compared; top-route-29; 4
 handoff-2,unit,make handoff (22 files; MANIFEST names 0d86487),-,-,-,-,-,-,-,0d86487
 make-signoff-4,unit,make signoff on a clean clone (both levels SIGNOFF PASS; records compared; own checks pass; DEFs identical to the working build; 11 min 29 s flow and 64 min 20 s sign-off),0.0,0.0,3.8,2,0,-,215222,0d86487
 ci-4134452,unit,CI on a clean clone with an empty HOME (9 passed; 0 failed; 11 min 53 s at 12 threads),-,-,-,-,-,-,-,4134452
+top-line-trials,vce_top,floorplan to global route of 16 trials on the spine lines; placer seeds and strip widths (runs/top_spine_lines.rst; 0 to 343 tracks over),-,-,-,-,-,-,-,uncommitted
+top-route-30,vce_top,final (tap lines by free tracks; global route 0 and 0 tracks over; hold margin 8 ps),0.0,0.0,7.8,0,0,4101.2,37727,cd4afea
+top-signoff-6,vce_top,sign-off --record (FAIL: hold -0.06 ps at FF from u_tile_7/up_data[89] into the spine's source register; levels: no tile run in the new build folder; 37 min 49 s; record not kept),0.0,0.0,-0.06,0,0,4101.2,37727,cd4afea
+top-route-31,vce_top,final (hold margin 10 ps on the extracted layout),0.0,0.0,9.5,0,0,4109.7,37877,07cea0a
+top-slack-1,vce_top,sign-off --only slack and electrical on top-route-31 (FAIL: hold -0.1 ps at FF on the same path),0.0,0.0,-0.1,0,0,4109.7,37877,07cea0a
+top-route-32,vce_top,final (hold margin 12 ps on every path),0.0,0.0,11.9,0,0,4126.3,38157,uncommitted
+top-slack-2,vce_top,sign-off --only slack and electrical on top-route-32 (FAIL: setup -3.6 ps at SS from rd_data_valid[7] into tile 7 behind a hold buffer),-3.6,-3.6,-,0,0,4126.3,38157,uncommitted
+top-route-33,vce_top,final (12 ps on paths into the top's registers; 8 ps elsewhere),0.0,0.0,8.7,0,0,4121.1,38070,uncommitted
+top-slack-3,vce_top,sign-off --only slack and electrical on top-route-33 (FAIL: setup -3.9 ps at SS on the same input),-3.9,-3.9,-,0,0,4121.1,38070,uncommitted
+top-route-34,vce_top,final (12 ps on paths into the spine's registers; 8 ps elsewhere),0.0,0.0,7.8,0,0,4117.6,38010,6ed13c8
+top-slack-4,vce_top,sign-off --only slack and electrical on top-route-34 (pass; setup +15.8 ps SS; hold +3.1 ps FF),0.0,0.0,3.1,0,0,4117.6,38010,6ed13c8
