@@ -76,12 +76,12 @@ The findings of the first review are listed in the table below.
      - Top registers balanced to the tile clock pins lie about 300 ps ahead of the tile registers: skew, about 1,090 spine nets short of hold, pointer loop short of setup
      - serious
      - Top registers balanced to the mean arrival at tile registers; tile insertion 300 ps within 30; tile pins within 10 ps
-     - Flat timing and the clock script on the routed unit (own-checks-11): skew 35.7 ps across the unit, tile pins within 2.0 ps (SS) and 1.4 ps (FF, top-route-29), paths across tile edges meet setup (+32.8 ps) and hold (+7.3 ps); the tile's own insertion is 204 ps, not the 300 ps of the fix, and the top's registers are balanced to that on extracted wires (specification, section 6)
+     - Flat timing and the clock script on the routed unit (own-checks-12): skew 15.8 ps across the unit, tile pins within 1.4 ps (SS) and 1.1 ps (FF, top-route-34), paths across tile edges meet setup (+25.9 ps) and hold (+9.9 ps); the tile's own insertion is 204 ps, not the 300 ps of the fix, and the top's registers are balanced to that on extracted wires (specification, section 6)
    * - DR-11
      - A clock trunk to the middle of the strip misses the 240 ps share
      - serious
      - Fishbone from the west edge, one tap per tile column, near taps padded, tile ``clk`` at the west-edge end nearest the strip. Built instead: a trunk from the west edge to a split mid-strip and two branches to the taps, since the padded fishbone left the pins 21.1 ps apart at FF (specification, section 6)
-     - Routed top (top-route-29, own-checks-11): root to register at most 508 ps on core_clk and 550 ps on csr_clk; tile pins at 259 to 261 ps, 19 to 21 ps over the 240 ps share, within 2.0 ps (SS) and 1.4 ps (FF)
+     - Routed top (top-route-34, own-checks-12): root to register at most 512 ps on core_clk and 548 ps on csr_clk; tile pins at 263 to 264 ps, 23 to 24 ps over the 240 ps share, within 1.4 ps (SS) and 1.1 ps (FF)
    * - DR-12
      - A 45 um spine strip is full (about 1,155 usable tracks for about 1,200 wires)
      - serious

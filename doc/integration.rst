@@ -190,7 +190,7 @@ clock port earlier than the registers that face the unit (banks, vector
 issue and the register bus) by the insertion in the table below. Any
 difference from that is taken from, or added to, the port budgets.
 
-.. list-table:: Clock insertion of the unit (top-route-29, flow's final report)
+.. list-table:: Clock insertion of the unit (top-route-34, flow's final report)
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -201,21 +201,21 @@ difference from that is taken from, or added to, the port budgets.
      - Port to any register, late at SS (limit)
    * - core_clk
      - 1,000 ps
-     - 447.1 ps (435.9 to 454.9)
-     - 284.3 ps (274.7 to 288.9)
-     - 507.8 ps (600 ps)
+     - 468.0 ps (459.1 to 473.0)
+     - 295.1 ps (287.2 to 299.3)
+     - 512.3 ps (600 ps)
    * - csr_clk
      - 2,000 ps
-     - 510.9 ps (509.4 to 512.0)
-     - 291.8 ps (290.7 to 292.9)
-     - 549.8 ps (710 ps)
+     - 509.9 ps (508.7 to 511.9)
+     - 292.2 ps (290.8 to 293.7)
+     - 547.9 ps (710 ps)
    * - test_clk
      - 10,000 ps
      - not reported
      - not reported
      - not reported
 
-The last column is the project's own clock check (own-checks-11), which
+The last column is the project's own clock check (own-checks-12), which
 adds the tile's insertion to each tile pin's arrival. test_clk enters
 through a port buffer and the two clock multiplexers and then takes the
 same trees as core_clk and csr_clk. No run has reported its arrival.
@@ -237,13 +237,13 @@ and the insertion inside the tile are given in the table below.
      - FF
      - Run
    * - core_clk port to tile ``clk`` pins
-     - 258.7 to 260.7 ps
-     - 176.1 to 177.5 ps
-     - top-route-29
+     - 262.6 to 264.0 ps
+     - 177.2 to 178.3 ps
+     - top-route-34
    * - Tile ``clk`` pins apart (plan 10 ps)
-     - 2.0 ps
      - 1.4 ps
-     - top-route-29
+     - 1.1 ps
+     - top-route-34
    * - Tile ``clk`` pin to its registers, mean (range)
      - 204.2 ps (196.8 to 211.0)
      - 120.5 ps (115.0 to 127.4)
@@ -251,14 +251,15 @@ and the insertion inside the tile are given in the table below.
    * - Tile ``clk`` pin to its registers, latest late (limit 350 ps)
      - 229.3 ps
      -
-     - own-checks-11
+     - own-checks-12
 
-The tiles' registers thus sit about 17 ps after the top's mean at SS and
-13 ps after it at FF (tile pins at 259.5 and 176.6 ps on average, plus the
-tile's insertion), where the top's registers are balanced to the tiles'
-on extracted wires and the fast corner's hold is repaired (specification,
-section 6). The skew across the unit is 35.7 ps against a limit of
-100 ps (own-checks-11; 17.7 ps in top-route-28).
+The tiles' registers thus sit 0.7 ps before the top's mean at SS and
+3.0 ps after it at FF (tile pins at 263.1 and 177.6 ps on average, plus
+the tile's insertion), where the top's registers are balanced to the
+tiles' on extracted wires and the fast corner's hold is repaired
+(specification, section 6). The skew across the unit is 15.8 ps against
+a limit of 100 ps (own-checks-12; 35.7 ps in the first cut of release
+1.1, own-checks-11).
 
 5. Port budgets
 ===============
@@ -465,23 +466,23 @@ measured figures are given in the table below.
      - Runs
    * - Top
      - 1.9% (2.375%)
-     - 1.27% / 1.49%
-     - 1.587% / 1.856%
-     - top-signoff-5, top-ir-8
+     - 1.35% / 1.49%
+     - 1.690% / 1.861%
+     - top-signoff-7, top-ir-9
    * - Tile
      - 0.5% (0.625%)
      - 0.35% / 0.26%
      - 0.435% / 0.331%
-     - tile-signoff-4, tile-ir-3
+     - tile-signoff-5, tile-ir-4
    * - Sum
      - 2.4% (3.0%)
-     - 1.62% / 1.75%
-     - 2.022% / 2.187%
+     - 1.70% / 1.75%
+     - 2.125% / 2.192%
      -
 
-The top's figure is taken under the expand virus, at 97.4 mW for the
-unit as the check counts it (top-signoff-5). The tile's is taken under the
-compress virus, the worse virus for a tile, at 9.63 mW (tile-signoff-4).
+The top's figure is taken under the expand virus, at 97.7 mW for the
+unit as the check counts it (top-signoff-7). The tile's is taken under the
+compress virus, the worse virus for a tile, at 9.63 mW (tile-signoff-5).
 
 The top's analysis does not see inside the tiles. It counts each tile
 at the power of the tile's own sign-off run (9.628 mW) and draws that
@@ -520,11 +521,11 @@ lengths of the released layouts are given in the table below.
    * - Top, chains 32 to 34
      - ``scan_in[32]`` to ``scan_in[34]``
      - 685
-     - top-route-29
+     - top-route-34
    * - Top, chain 35
      - ``scan_in[35]``
      - 686
-     - top-route-29
+     - top-route-34
 
 The unit holds 49,173 scan registers. Loading or unloading every chain
 takes 1,451 test_clk cycles, 14.5 us at 100 MHz. A chain may invert its
@@ -622,18 +623,19 @@ written again, one corner a session.
 The items below are open at hand-off. Layout figures are those of the
 named runs and move with every new layout.
 
-- The top's worst hold slack at sign-off is +3.8 ps (FF, both modes,
-  top-signoff-5), from ``u_pointer.row_offset[55]`` into the spine's
-  offset register, and the unit's in flat timing +7.3 ps on the same path
-  (own-checks-11).
-- The top's global routing ends with 2 tracks over the router's adjusted
-  capacity, both with free tracks, and detailed routing is clean
-  (top-route-29).
+- The top's worst hold slack at sign-off is +3.1 ps (FF, both modes,
+  top-signoff-7), from ``u_tile_7/up_data[75]`` into the spine's source
+  register, and the unit's in flat timing +6.1 ps (shift, FF, from
+  ``rd_data_valid[7]`` into ``u_start.data_queued[7][4]``, own-checks-12).
+- The top's global routing ends with no track over at the flow's placer
+  seed (top-route-34); another draw of the placer packed the spine's data
+  registers by one tile row and ended 209 tracks over, so a change that
+  moves the top's placement must be judged at global routing again.
 - The spare cells have not been used in a trial change.
 - The top's IR analysis models each tile's current at the middle of its
   supply pins (section 8.2).
-- The tile clock pins are reached 19 to 21 ps later than the plan's
-  240 ps (top-route-29). The port-to-register limits hold.
+- The tile clock pins are reached 22.6 to 24.0 ps later than the plan's
+  240 ps (top-route-34). The port-to-register limits hold.
 - test_clk's insertion has not been reported, and capture is not timed
   (sections 4.1 and 9.2).
 - The scan shift check and the four-state reset check run at zero delay,

@@ -369,9 +369,11 @@ hold repair, it held 255,848 in the first full pass (25,731 a tile and
 50,000 in the top, own-checks-6), most of the difference being hold
 buffers, held 210,625 after the hold closure (21,716 a tile and 36,897
 in the top, own-checks-8), held 210,894 once the spine_data trees were
-drawn again (37,166 in the top, own-checks-10), and holds 215,222 with
+drawn again (37,166 in the top, own-checks-10), held 215,222 with
 the spare cells of section 10 (21,555 a tile and 38,894 in the top, with
-378 and 864 spare cells, own-checks-11).
+378 and 864 spare cells, own-checks-11), and holds 214,338 with the
+spine lines spread by free tracks (21,555 a tile and 38,010 in the top,
+with the same spare cells, own-checks-12).
 
 .. list-table:: Tile cells by staging depth (tile-synth-1)
    :header-rows: 1
@@ -581,9 +583,9 @@ columns, and from there a west and an east branch each drive the taps
 of their two columns from the point halfway between them. Every tap
 sees the same cells and the same lengths of wire, and the root-to-tap
 path is about as long as the fishbone's path to its last column. The
-routed tree reaches the tile pins at 258.7 to 260.7 ps at SS, 19 to 21 ps
-over the plan's 240 ps, and within 2.0 ps at SS and 1.4 ps at FF of
-each other (top-route-29, own-checks-11); the port-to-register caps of
+routed tree reaches the tile pins at 262.6 to 264.0 ps at SS, 22.6 to
+24.0 ps over the plan's 240 ps, and within 1.4 ps at SS and 1.1 ps at FF
+of each other (top-route-34, own-checks-12); the port-to-register caps of
 the table still hold. csr_clk reaches only the top's registers.
 
 The top's register trees are balanced to the mean arrival at the tiles'
@@ -598,7 +600,12 @@ long as that leaves them no later than the tiles' registers at the slow
 corner. It then repairs setup and hold on the extracted wires and routes
 the changed nets. Its hold margin, 8 ps past the constraints' 10 ps, is
 the measured difference between its extraction and the sign-off
-command's on the spine's register tree (7.2 to 8.2 ps).
+command's on the spine's register tree (7.2 to 8.2 ps). Paths from the
+tiles into the spine's registers differ by more, 10.1 ps on the worst
+(top-signoff-6), so the stage repairs hold once more with 12 ps on the
+paths into the spine's 2,248 registers alone; 12 ps on every path put a
+hold buffer at an input that also feeds a tile and cost that input
+3.6 ps of setup (runs/top_spine_lines.rst, section 5).
 
 The core reset is synchronized and registered once in the top, and that
 register drives every tile's ``rst_n``. Each tile registers it again for
@@ -679,7 +686,9 @@ stands. The layouts of the hold closure drop less, the tile 0.26% and
 1.48% at 96.9 mW (top-signoff-4). With the spare cells of section 10 the
 tile drops 0.35% and 0.26% at 9.63 mW (tile-signoff-4), its worst VDD
 point a port buffer on the south edge, and the top 1.27% and 1.49% at
-97.4 mW (top-signoff-5).
+97.4 mW (top-signoff-5). In release 1.1 the tile repeats those figures
+(tile-signoff-5) and the top drops 1.35% and 1.49% at 97.7 mW
+(top-signoff-7).
 
 The power virus streams random data with a fresh 50% mask every beat
 through all lanes, once in compress and once in expand. The worse of
@@ -687,8 +696,9 @@ the two is each level's power workload. The tile draws 9.84 mW under
 compress and 9.72 mW under expand (tile-power-1), so compress is the
 tile's; the layout of the hold closure draws 9.60 and 9.49 mW
 (tile-signoff-3, tile-power-2). The top's own cells and the tiles draw
-100.2 mW under expand in that layout (top-signoff-3), and 96.9 mW in the
-top's layout since (top-signoff-4). The top's own cells draw 25.0 mW under compress and 27.3 mW under
+100.2 mW under expand in that layout (top-signoff-3), 96.9 mW in the
+top's layout after it (top-signoff-4), and 97.7 mW in release 1.1
+(top-signoff-7). The top's own cells draw 25.0 mW under compress and 27.3 mW under
 expand, where the top moves the source window every row (top-power-1), so
 the unit draws 103.8 and 105.1 mW, and expand is the top's workload. The
 plan expected the densest cells and the clock buffers under the network
@@ -811,7 +821,7 @@ level's final DEF by ``make spare-distance``, which fails past 25 um.
   strap gap instead.
 
 The sizes and worst distances of the layouts of release 1.1 are given
-in the table below (tile-route-9, top-route-29, own-checks-11). The worst
+in the table below (tile-route-9, top-route-34, own-checks-12). The worst
 distance is the largest over the 15 kinds.
 
 .. list-table:: Spare cells by level

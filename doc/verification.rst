@@ -234,7 +234,9 @@ figures for the top: 12 runs pass, ``group_cycles`` 24, coverage 100% of
 of 20. The whole runs on the layouts with spare cells (tile-signoff-4,
 commit 14c21b2, and top-signoff-5, commit 78f0832, RTL and bench
 unchanged) gave the same coverage and mutant figures at both levels, the
-tile's survivor being 95.
+tile's survivor being 95, and so did the whole runs of release 1.1
+(tile-signoff-5 and top-signoff-7, commit 6ed13c8, RTL and bench
+unchanged).
 
 .. list-table:: Sign-off runs of the bench
    :header-rows: 1

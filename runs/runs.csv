@@ -151,3 +151,10 @@ top-route-33,vce_top,final (12 ps on paths into the top's registers; 8 ps elsewh
 top-slack-3,vce_top,sign-off --only slack and electrical on top-route-33 (FAIL: setup -3.9 ps at SS on the same input),-3.9,-3.9,-,0,0,4121.1,38070,uncommitted
 top-route-34,vce_top,final (12 ps on paths into the spine's registers; 8 ps elsewhere),0.0,0.0,7.8,0,0,4117.6,38010,6ed13c8
 top-slack-4,vce_top,sign-off --only slack and electrical on top-route-34 (pass; setup +15.8 ps SS; hold +3.1 ps FF),0.0,0.0,3.1,0,0,4117.6,38010,6ed13c8
+tile-signoff-5,vce_tile,sign-off --record within make-signoff-5 (pass; tile-route-9; IR tile-ir-4; 14 min 34 s at 14 jobs),0.0,0.0,6.9,0,0,3875.8,21555,6ed13c8
+top-signoff-7,vce_top,sign-off --record within make-signoff-5 (pass; top-route-34; IR top-ir-9; 24 min 28 s at 14 jobs),0.0,0.0,3.1,0,0,4117.6,38010,6ed13c8
+own-checks-12,unit,own checks within make-signoff-5 on tile-route-9 and top-route-34 (all pass; skew 15.8 ps; spare distance tile 13.9 um top 23.6 um),25.9,0.0,6.1,-,-,-,214338,6ed13c8
+make-signoff-5,unit,make signoff --record on a clean clone with an empty build folder (both levels SIGNOFF PASS; own checks pass; DEFs identical to tile-route-9 and top-route-34; 3 min 52 s flow; 43 min 58 s in all),0.0,0.0,3.1,0,0,-,214338,6ed13c8
+tile-ir-4,vce_tile,IR maps at 1.25x from tile-signoff-5 (VDD 0.435% VSS 0.331%),-,-,-,-,-,-,-,1ec89c2
+top-ir-9,vce_top,IR maps at 1.25x from top-signoff-7 (VDD 1.690% VSS 1.861%),-,-,-,-,-,-,-,1ec89c2
+ci-1ec89c2,unit,CI on a clean clone with an empty HOME and no other environment (9 passed; 0 failed; 9 min 22 s at 12 threads),-,-,-,-,-,-,-,1ec89c2

@@ -19,16 +19,16 @@ vce_top,bench_beat_gaps,0
 vce_top,bench_group_cycles,24
 vce_top,bench_power_from_ns,56
 vce_top,bench_power_to_ns,439
-vce_top,cell_area_um2,4164.95
+vce_top,cell_area_um2,4117.64
 vce_top,core_area_um2,102210
 vce_top,die_area_um2,103849
 vce_top,excepted_endpoints,8
 vce_top,exceptions,15
-vce_top,hold_slack_ns,0.003825
+vce_top,hold_slack_ns,0.003147
 vce_top,max_delays_ns,1
 vce_top,period_ns,1
-vce_top,power_mw,97.4287
-vce_top,setup_slack_ns,0.031086
+vce_top,power_mw,97.674
+vce_top,setup_slack_ns,0.015762
 vce_top,synth_cells,8192
 vce_top,timed_endpoints,34192
-vce_top,wire_length_um,935692
+vce_top,wire_length_um,933380

@@ -1,5 +1,5 @@
 ===============================================================================
-tile-route-9, top-route-29 and release 1.1: spare cells in both levels
+tile-route-9, top-route-29, top-route-34 and release 1.1: spare cells
 ===============================================================================
 
 Release 1.0 (commit 3a370b8) held no spare cells, so any logic change
@@ -7,9 +7,12 @@ after it needed new base layers in the tile and the top. Both levels now
 carry islands of spare cells, placed and fixed ahead of placement, so that
 a later logic change can be made in metal only (specification, section
 10). The RTL is unchanged (frozen at commit 7e64b7a). The layouts are
-tile-route-9 and top-route-29, built by the flow of commit 78f0832, and
-release 1.1 is commit 0d86487, the first that carries their sign-off
-records; it differs from 78f0832 in documents and run records only.
+tile-route-9 and top-route-29, built by the flow of commit 78f0832, at
+the first cut of release 1.1 (commit 0d86487, the first that carried
+their sign-off records). Its top ended global routing 2 tracks over, so
+the top was drawn again: top-route-34, flow of commit 6ed13c8, whose
+global routing ends with none over (section 3 and runs/top_spine_lines.rst).
+Release 1.1 is tile-route-9 and top-route-34 (section 5).
 
 1. Islands
 ==========
@@ -170,8 +173,16 @@ anywhere from 0 to 10 tracks over, and the count after one round of
 rip-up (96 to 228) stays near top-route-28's 128. top-route-29 ends with
 2 tracks over the adjusted capacity on 2 edges at x = 270 um, y = 108 and
 111 um, both with free tracks; detailed routing and the extracted-layout
-stage end with no violation. The target of no track over is not met at
-the top, and stays open.
+stage end with no violation. The target of no track over was not met at
+the top by any site plan.
+
+The cause was found later, and was not the islands: the buffered trees of
+the spine's half registers and the control nets add 5 to 10 tracks a
+gcell row in the control cluster on top of the spine_data trunks, which
+the evenly spread tap lines had laid there as everywhere else. The tap
+lines now follow the tracks that the other nets leave, and the top's
+global routing ends with no track over with the same islands
+(top-route-30 and top-route-34, runs/top_spine_lines.rst).
 
 Two more findings came with the tile. Timing-driven global placement had
 taken out the buffer that port buffering put on the tile's ``ctl_start``,
@@ -187,96 +198,119 @@ redoes the top.
 Release 1.0 is tile-route-8 and top-route-24; top-route-28 is the top
 after it (runs/top_global_route.rst). Sign-off figures come from whole
 runs (tile-signoff-3 for the tile of release 1.0, top-signoff-3,
-top-signoff-4, tile-signoff-4 and top-signoff-5), cells and hold buffers
-from the final databases, flat timing from the own checks.
+top-signoff-4, tile-signoff-4 and top-signoff-5 for the first cut of
+release 1.1, tile-signoff-5 and top-signoff-7 for release 1.1), cells
+and hold buffers from the final databases, flat timing from the own
+checks.
 
-.. list-table:: Release 1.0, top-route-28 and release 1.1
+.. list-table:: Release 1.0, top-route-28, the first cut of release 1.1 and release 1.1
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 24 19 19 19 19
 
    * - Figure
      - Release 1.0 (tile-route-8, top-route-24)
      - top-route-28
-     - Release 1.1 (tile-route-9, top-route-29)
+     - First cut of 1.1 (tile-route-9, top-route-29)
+     - Release 1.1 (tile-route-9, top-route-34)
    * - Spare cells, tile / top
      - none
      - none
+     - 378 / 864
      - 378 / 864
    * - Cells without spares, tile / top / unit
      - 21,716 / 36,897 / 210,625
      - 21,716 / 37,166 / 210,894
      - 21,555 / 38,894 / 211,334 (215,222 with the spares)
+     - 21,555 / 38,010 / 210,450 (214,338 with the spares)
    * - Tile utilization, floorplan / final (cell area over the core, spares
        counted)
      - 51.2% / 55.8%
      - 51.2% / 55.8%
      - 51.8% / 56.3%
+     - 51.8% / 56.3%
    * - Top utilization, floorplan / final (over the core outside the tiles)
      - 3.25% / 9.83%
      - 3.25% / 8.88%
      - 3.49% / 9.49%
+     - 3.49% / 9.38%
    * - Hold buffers, tile / top
      - 874 / 3,289
      - 874 / 2,998
      - 722 / 3,645
+     - 722 / 3,926
    * - Tile setup, func, SS / TT / FF
      - +62.6 / +130.3 / +157.2 ps
      - (same tile)
+     - +75.3 / +135.3 / +157.8 ps
      - +75.3 / +135.3 / +157.8 ps
    * - Tile hold, func and shift, SS / TT / FF
      - +22.9 / +12.9 / +6.6 ps
      - (same tile)
      - +23.2 / +13.8 / +6.9 ps
+     - +23.2 / +13.8 / +6.9 ps
    * - Tile setup, shift, SS / TT / FF
      - +4,248.2 / +4,463.4 / +4,576.2 ps
      - (same tile)
+     - +4,258.0 / +4,467.5 / +4,581.9 ps
      - +4,258.0 / +4,467.5 / +4,581.9 ps
    * - Top setup, func, SS / TT / FF
      - +11.1 / +152.5 / +201.9 ps
      - +11.6 / +143.2 / +192.8 ps
      - +31.1 / +153.8 / +202.1 ps
+     - +15.8 / +152.6 / +198.1 ps
    * - Top hold, func, SS / TT / FF
      - +21.1 / +12.8 / +4.0 ps
      - +17.4 / +11.6 / +3.1 ps
      - +20.6 / +11.2 / +3.8 ps
+     - +24.6 / +15.0 / +3.1 ps
    * - Top setup, shift, SS / TT / FF
      - +947.1 / +961.6 / +971.5 ps
      - +945.8 / +960.7 / +970.9 ps
      - +949.7 / +965.0 / +972.5 ps
+     - +945.1 / +959.7 / +970.6 ps
    * - Top hold, shift, SS / TT / FF
      - +21.1 / +12.8 / +2.6 ps
      - +17.4 / +11.6 / +3.1 ps
      - +20.6 / +11.2 / +3.8 ps
+     - +22.4 / +14.5 / +3.1 ps
    * - Flat timing, func slow setup / worst hold
      - +28.3 / +6.6 ps (own-checks-9)
      - +18.3 / +7.1 ps (own-checks-10)
      - +32.8 / +7.3 ps (own-checks-11)
+     - +25.9 / +6.1 ps (own-checks-12)
    * - Skew across the unit; tile clock pins apart at SS
      - 44.1 ps; 5.1 ps
      - 17.7 ps; 2.4 ps
      - 35.7 ps; 2.0 ps
+     - 15.8 ps; 1.4 ps
    * - Virus power, tile (compress) / unit as the top's check counts it
        (expand), TT
      - 9.60 / 100.2 mW
      - 9.60 / 96.9 mW
      - 9.63 / 97.4 mW
+     - 9.63 / 97.7 mW
    * - Worst drop at 1.25x, tile VDD / VSS (limit 0.625%)
      - 0.326% / 0.339% (tile-ir-2)
      - (same tile)
      - 0.435% / 0.331% (tile-ir-3)
+     - 0.435% / 0.331% (tile-ir-4)
    * - Worst drop at 1.25x, top VDD / VSS (limit 2.375%)
      - 1.629% / 1.886% (top-ir-6)
      - 1.582% / 1.853% (top-ir-7)
      - 1.587% / 1.856% (top-ir-8)
+     - 1.690% / 1.861% (top-ir-9)
    * - Global-route overflow, first route / end of the stage (tracks),
        tile; top
      - 0 / 0; 200 / 933
      - 0 / 0; 0 / 0
      - 0 / 0; 6 / 2
+     - 0 / 0; 0 / 0
    * - Router DRC; deck DRC
      - 0; clean
      - 0; clean
      - 0; clean (tile 16,329 and top 221,205 markers in the rules that
+       stock blocks break too, not judged)
+     - 0; clean (tile 16,329 and top 218,193 markers in the rules that
        stock blocks break too, not judged)
 
 The spares add 45.3 um2 to the tile and 103.6 um2 to the top, and their
@@ -288,6 +322,19 @@ the unit rose from 17.7 to 35.7 ps (limit 100 ps): the tiles' registers
 now sit 17 ps after the top's mean at SS, and the top's worst hold is
 +3.8 ps at FF, from ``u_pointer.row_offset[55]`` into the spine's offset
 register.
+
+In release 1.1 the tile is the same layout and its figures repeat. The
+top of top-route-34 ends global routing with no track over; it has 884
+fewer cells than top-route-29 but 281 more hold buffers, from the 12 ps
+of hold margin into the spine's registers (runs/top_spine_lines.rst,
+section 5), and its final cell area is 4,117.6 um2 (leakage 0.084 mW).
+Its registers are balanced to the tiles' again: the tiles' registers sit
+0.7 ps before the top's mean at SS and 3.0 ps after it at FF, and the
+skew across the unit fell to 15.8 ps. The top's setup at SS fell to
++15.8 ps (from ``rd_data_valid[3]`` into tile 3) and its worst hold is
++3.1 ps at FF, from ``u_tile_7/up_data[75]`` into the spine's source
+register. The top's worst drop on VDD rose to 1.690% at 1.25x, within
+the 2.375% share.
 
 5. Sign-off and release
 =======================
@@ -378,11 +425,50 @@ the top, each comparing its figures with the record, and the own checks.
 Both levels gave SIGNOFF PASS (28 and 30 checks passed), and every own
 check passed.
 
+5.2 Release 1.1 on top-route-34
+-------------------------------
+
+With the top drawn again (runs/top_spine_lines.rst), ``make signoff`` ran
+on a clean clone of commit 6ed13c8 with an empty build folder, beside the
+locked limits, with the record written (``make THREADS=8
+SIGNOFF_ARGS="-j 14 --record" signoff``, make-signoff-5, 43 min 58 s).
+Its flow rebuilt both levels in 3 min 52 s, and the DEFs are byte for
+byte those of the earlier builds of the same flow (tile-route-9 and
+top-route-34). It then ran the sign-off command whole on the tile
+(tile-signoff-5, 14 min 34 s) and the top (top-signoff-7, 24 min 28 s),
+each writing its figures to ``runs/signoff.csv``, and the own checks
+(own-checks-12, 54 s):
+
+.. code-block:: text
+
+   SIGNOFF PASS vce_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vce_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   scan shift: 36 chains, 0 failed, 1723 cycles at 100 MHz
+   skew across the unit                   15.8  limit  100.0  pass core_clk registers 459.1 to 474.9 ps
+   setup all       slack     25.9 ps  pass rd_data_valid[5] -> u_tile_5/u_read.rd_data_ready$_DFF_P_/D
+   flat timing func slow: 0 misses
+   hold  all       slack      6.1 ps  pass rd_data_valid[7] -> u_start.data_queued[7][4]$_DFFE_PP_/D
+   flat timing shift fast: 0 misses
+   SPARE DISTANCE PASS
+
+The worst spare distance is 13.9 um in the tile (XOR2) and 23.6 um in the
+top (AOI22 and the scan flop).
+
+The top's levels check passed, the tile's run having come first in the
+same build folder. Its RTL check noted no compare point resting on random
+cycles this time.
+
+The release runs at the release commit and ``make handoff`` are the next
+runs.
+
 6. Not run
 ==========
 
-- The top's global routing ends with 2 tracks over the router's
-  adjusted capacity (section 3); the target of none is not met there.
+- Another draw of the top's placer (seed 3) packs the spine's data
+  registers by one tile row and ends global routing 209 tracks over,
+  whatever the tap lines do (runs/top_spine_lines.rst, section 6); the
+  flow's own draw is clean, and a change that moves the top's placement
+  must be judged at global routing again.
 - The spare cells have not been used in a trial change: no metal-only
   patch was made and routed, so how many spares a real change finds near
   its logic, and whether its routes stay clear of V1 enclosure changes,

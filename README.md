@@ -13,28 +13,31 @@ needs in [doc/integration.rst](doc/integration.rst).
 
 ![Routed unit: tiles 4 to 7 (mirrored) above the spine strip, tiles 0 to 3 below](doc/images/vce_top_small.png)
 
-**Release 1.1: commit 0d86487.** Both levels carry islands of spare
-cells, so that a later logic change can be made in metal only: 21 islands
-(378 cells) in the tile and 48 (864 cells) in the top, each holding
-inverters, a buffer, NAND2, NOR2, NAND3, NOR3, AOI21, AOI22, OAI21, OAI22,
-XOR2, XNOR2, a scan flop and tie cells, with every register within 25 um
-of a spare of each kind (specification, section 10;
-[runs/spare_cells.rst](runs/spare_cells.rst)). The layouts are tile-route-9
-and top-route-29, built by the flow of commit 78f0832. Both passed a whole
-sign-off run with their figures recorded (tile-signoff-4, top-signoff-5,
-SIGNOFF PASS) and the project's own checks (own-checks-11). At the release
-commit the sign-off command's release runs passed with nothing open and
-their figures compared with the record (tile-release-2, 26 min 47 s;
-top-release-3, 43 min 21 s), and `make handoff` wrote the 22 hand-off
-files with a manifest naming the commit (handoff-2). `make signoff` on a clean clone of the release commit rebuilt both levels
-to DEFs identical to the working build's (8 threads, 11 min 29 s), then
-gave SIGNOFF PASS for vce_tile and vce_top with their figures compared
-with the record, and the own checks passed (make-signoff-4, 64 min 20 s
-with 14 sign-off jobs). Release 1.1 is signed off.
-`make base-layers BASE_REF=DIR` holds a later metal-only change to the
-release's layouts: it fails if any instance, fill, tap and spare cells
-included, or any layer below V1 differs. The RTL is unchanged (frozen at
-commit 7e64b7a), and `signoff/pending` is empty.
+**Release 1.1: the commit that carries these records.** Both levels
+carry islands of spare cells, so that a later logic change can be made
+in metal only: 21 islands (378 cells) in the tile and 48 (864 cells) in
+the top, each holding inverters, a buffer, NAND2, NOR2, NAND3, NOR3,
+AOI21, AOI22, OAI21, OAI22, XOR2, XNOR2, a scan flop and tie cells, with
+every register within 25 um of a spare of each kind (specification,
+section 10; [runs/spare_cells.rst](runs/spare_cells.rst)). The layouts
+are tile-route-9 and top-route-34, built by the flow of commit 6ed13c8,
+whose global routing ends with no track over at both levels
+([runs/top_spine_lines.rst](runs/top_spine_lines.rst)). `make signoff`
+on a clean clone of commit 6ed13c8, with an empty build folder, rebuilt
+both levels (8 threads, 3 min 52 s; the DEFs are byte for byte those of
+the earlier builds of that flow), ran the sign-off command whole on the
+tile and then the top with their figures recorded (tile-signoff-5,
+top-signoff-7, SIGNOFF PASS) and the project's own checks (own-checks-12,
+all pass): make-signoff-5, 43 min 58 s in all. The sign-off command's release
+runs at this commit and `make handoff` are the next runs; until they
+pass, release 1.1 is not signed off. The first cut of release 1.1,
+commit 0d86487 (top-route-29, whose global routing ended 2 tracks over),
+passed its release runs and is replaced; `git checkout 0d86487` and
+`make signoff` build it again. `make base-layers BASE_REF=DIR` holds a
+later metal-only change to the release's layouts: it fails if any
+instance, fill, tap and spare cells included, or any layer below V1
+differs. The RTL is unchanged (frozen at commit 7e64b7a), and
+`signoff/pending` is empty.
 
 **Release 1.0: commit 3a370b8**, with no spare cells and the earlier top
 (tile-route-8, top-route-24; [runs/release_1_0.rst](runs/release_1_0.rst)).
@@ -46,58 +49,62 @@ flow rebuilds the same layouts from the committed files.
 
 The table gives each target with the measured figure and the run that
 made it (records in `runs/`, every run in `runs/runs.csv`). Tile figures
-come from the whole run tile-signoff-4 (layout tile-route-9), top figures
-from top-signoff-5 (layout top-route-29), and unit figures from
-own-checks-11 on both, all from the flow of commit 78f0832.
+come from the whole run tile-signoff-5 (layout tile-route-9), top figures
+from top-signoff-7 (layout top-route-34), and unit figures from
+own-checks-12 on both, all within make-signoff-5 on the flow of commit
+6ed13c8.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS, 5% OCV, 30 ps, func | slack >= 0 | tile +75.3 ps, top +31.1 ps, flat +32.8 ps | sign-off, own-checks-11 |
-| Hold, every corner, both modes | slack >= 0 | tile +6.9 ps (FF), top +3.8 ps (FF, both modes), flat +7.3 ps (FF) | sign-off, own-checks-11 |
+| Setup, SS, 5% OCV, 30 ps, func | slack >= 0 | tile +75.3 ps, top +15.8 ps, flat +25.9 ps | sign-off, own-checks-12 |
+| Hold, every corner, both modes | slack >= 0 | tile +6.9 ps (FF), top +3.1 ps (FF, both modes), flat +6.1 ps (FF, shift) | sign-off, own-checks-12 |
 | Group of 16 rows, first read to last write | <= 27 cycles | 24 to 25 | bench, both runs |
 | Beat gaps at full rate | 0 | 0 | bench |
 | Byte latency, read to write | <= 10 cycles | 10 worst | bench, every run |
-| Insertion inside a tile | <= 350 ps | 229.3 ps (late, SS); mean 204.2 ps | own-checks-11 |
-| Root to register, core_clk / csr_clk | <= 600 / 710 ps | 507.8 / 549.8 ps | own-checks-11 |
-| Tile clock pins apart (plan) | 10 ps | 2.0 ps SS, 1.4 ps FF, at 258.7 to 260.7 ps (plan 240) | own-checks-11, top-route-29 |
-| Skew within a tile / across the unit | <= 80 / 100 ps | 14.2 / 35.7 ps | own-checks-11 |
-| SLVT share | <= 28% of cells | tile 0.5% (101 of 21,933), top 9.0% (3,585 of 39,758), unit 2.0% | own-checks-11 |
-| Tile utilization | 52% | 51.8% at floorplan, 56.3% final, spares counted (sign-off: 56.6%) | tile-route-9, tile-signoff-4 |
+| Insertion inside a tile | <= 350 ps | 229.3 ps (late, SS); mean 204.2 ps | own-checks-12 |
+| Root to register, core_clk / csr_clk | <= 600 / 710 ps | 512.3 / 547.9 ps | own-checks-12 |
+| Tile clock pins apart (plan) | 10 ps | 1.4 ps SS, 1.1 ps FF, at 262.6 to 264.0 ps (plan 240) | own-checks-12, top-route-34 |
+| Skew within a tile / across the unit | <= 80 / 100 ps | 14.2 / 15.8 ps | own-checks-12 |
+| SLVT share | <= 28% of cells | tile 0.5% (101 of 21,933), top 11.8% (4,587 of 38,874), unit 2.5% (5,395 of 214,338) | own-checks-12 |
+| Tile utilization | 52% | 51.8% at floorplan, 56.3% final, spares counted (sign-off: 56.6%) | tile-route-9, tile-signoff-5 |
 | Channels between tiles | <= 12 um | 10.15 um | outline unchanged since top-route-8 |
-| Static IR drop at 1.25x virus power | 0.625% tile, 2.375% top | tile VDD 0.435%, VSS 0.331%; top VDD 1.587%, VSS 1.856% | sign-off, tile-ir-3, top-ir-8 |
-| Virus power (TT) | | tile 9.63 mW compress; unit 97.4 mW under expand, as the top's check counts it | sign-off |
+| Static IR drop at 1.25x virus power | 0.625% tile, 2.375% top | tile VDD 0.435%, VSS 0.331%; top VDD 1.690%, VSS 1.861% | sign-off, tile-ir-4, top-ir-9 |
+| Virus power (TT) | | tile 9.63 mW compress; unit 97.7 mW under expand, as the top's check counts it | sign-off |
 | DRC, LVS | no marker beyond a stock block's | clean at both levels | sign-off |
-| Router DRC | zero | 0 at both levels | tile-route-9, top-route-29 |
-| Global-route overflow, end of the first route / of the stage | zero | tile 0 / 0 tracks; top 6 / 2 tracks (open) | tile-route-9, top-route-29 |
-| Spare cells within 25 um of every register, each kind | <= 25 um | tile 13.9 um, top 23.6 um (worst kind) | own-checks-11 |
+| Router DRC | zero | 0 at both levels | tile-route-9, top-route-34 |
+| Global-route overflow, end of the first route / of the stage | zero | tile 0 / 0 tracks; top 0 / 0 tracks | tile-route-9, top-route-34 |
+| Spare cells within 25 um of every register, each kind | <= 25 um | tile 13.9 um, top 23.6 um (worst kind) | own-checks-12 |
 | Coverage, lines and branches | >= 90% | 100% at both levels | sign-off |
 | Mutants caught, all / control | >= 85% / 70% | tile 30 of 30 / 19 of 20; top 28 of 30 / 20 of 20 (survivors 4, 26 and 95 proved invisible at the ports) | sign-off, doc/verification.rst |
-| Hold buffers, tile / top | | 722 / 3,645 (4,884 / 17,395 in the first pass) | tile-route-9, top-route-29 |
+| Hold buffers, tile / top | | 722 / 3,926 (4,884 / 17,395 in the first pass) | tile-route-9, top-route-34 |
 | Cells, tile (plan 26,000) | estimate | 18,305 synthesized, 21,555 final with 378 spare cells besides | tile sign-off, tile-route-9 |
-| Cells, top (plan 12,000) | estimate | 8,192 synthesized, 38,894 final with 864 spare cells besides | top sign-off, top-route-29 |
-| Cells, unit (plan about 220,000) | estimate | 211,334 final, 215,222 with the spares | own-checks-11 |
+| Cells, top (plan 12,000) | estimate | 8,192 synthesized, 38,010 final with 864 spare cells besides | top sign-off, top-route-34 |
+| Cells, unit (plan about 220,000) | estimate | 210,450 final, 214,338 with the spares | own-checks-12 |
 | Outline | goal on die area | tile 135.0 x 54.0 um (7,290 um2, goal 7,300); unit 582.768 x 178.2 um (103,849 um2, goal 103,900), strip 61.56 um | sign-off |
 
 The tile is smaller than planned at every staging depth, so
-`STAGE_DEPTH` is 8, the depth nearest the plan. The top holds 30,410
-buffers: 4,096 taps and the trunk repeaters of the `spine_data` trees,
-which carry the 1,024-bit row to all eight tiles, 5,313 repair buffers,
-3,645 hold buffers and the clock trees; that is why it comes to three
-times its planned cells. How hold came down from about 56,000 buffers to
+`STAGE_DEPTH` is 8, the depth nearest the plan. The top holds 29,547
+buffers (top-route-34): 4,096 taps and the trunk repeaters of the
+`spine_data` trees, which carry the 1,024-bit row to all eight tiles,
+4,132 buffers of timing repair, 3,926 hold buffers, the port buffers
+and the clock trees; that is why it comes to three times its planned
+cells. How hold came down from about 56,000 buffers to
 about 10,000 is in [runs/hold_closure.rst](runs/hold_closure.rst), how
 the top's global routing came to zero overflow in
-[runs/top_global_route.rst](runs/top_global_route.rst), and what the
-spare cells changed in [runs/spare_cells.rst](runs/spare_cells.rst).
+[runs/top_global_route.rst](runs/top_global_route.rst) and again with the
+spares in [runs/top_spine_lines.rst](runs/top_spine_lines.rst), and what
+the spare cells changed in [runs/spare_cells.rst](runs/spare_cells.rst).
 
 IR maps at 1.25 times virus power, coloured from no drop (blue) to the
-level's limit (red):
+level's limit (red), drawn from the IR checks of tile-signoff-5 and
+top-signoff-7 (tile-ir-4, top-ir-9):
 
 | Map | Worst drop at 1.25x | Limit |
 |---|---|---|
 | [tile VDD](doc/images/vce_tile_ir_VDD.png) | 0.435% (3.04 mV) | 0.625% |
 | [tile VSS](doc/images/vce_tile_ir_VSS.png) | 0.331% (2.31 mV) | 0.625% |
-| [top VDD](doc/images/vce_top_ir_VDD.png) | 1.587% (11.11 mV) | 2.375% |
-| [top VSS](doc/images/vce_top_ir_VSS.png) | 1.856% (12.99 mV) | 2.375% |
+| [top VDD](doc/images/vce_top_ir_VDD.png) | 1.690% (11.83 mV) | 2.375% |
+| [top VSS](doc/images/vce_top_ir_VSS.png) | 1.861% (13.02 mV) | 2.375% |
 
 ## Closed and open
 
@@ -107,29 +114,34 @@ proved invisible at the ports; RTL of both levels, frozen; constraints of
 both modes; synthesis, floorplan, power grid, scan, placement, clock
 trees, routing, the extracted-layout stage and GDS of both levels; spare
 cells in both levels with their distance check and the base-layer
-comparison for metal-only changes; whole sign-off of both levels with
-the spares; the project's own scan shift (36 chains), four-state reset,
-clock, SLVT, flat-timing and spare-distance checks; IR maps of both
-levels; `make signoff`, the hand-off views (`make handoff`) and release
-1.0.
+comparison for metal-only changes; global routing with no track over at
+both levels; whole sign-off of both levels with the spares; the
+project's own scan shift (36 chains), four-state reset, clock, SLVT,
+flat-timing and spare-distance checks; IR maps of both levels; `make
+signoff`, the hand-off views (`make handoff`) and release 1.0.
 
 Open, and noticed:
 
-- The top's global routing ends with 2 tracks over the router's adjusted
-  capacity (6 at the end of the first route), on 2 gcell edges in the
-  control cluster by the middle of the strip, both with free tracks, and
-  detailed routing ends clean (top-route-29). Every site plan of the
-  islands left 0 to 10 tracks over there; the target of none is not met
-  at the top ([runs/spare_cells.rst](runs/spare_cells.rst), section 3).
+- The release runs of release 1.1 at this commit and its hand-off
+  (next runs).
 - The top's spare cells are 10.5% of its synthesized cells, not about
   2%: its control registers are scattered over the western strip, the
   bands and the channels, and an island within 25 um of each takes 48
   islands. No spare has been used in a trial change.
-- The top's worst hold slack at sign-off is +3.8 ps (FF, both modes, from
-  `u_pointer.row_offset[55]` into the spine's offset register), and the
-  unit's in flat timing +7.3 ps (own-checks-11). The skew across the unit
-  rose to 35.7 ps (17.7 ps in top-route-28), the tiles' registers sitting
-  17 ps after the top's mean at SS.
+- The top's worst hold slack at sign-off is +3.1 ps (FF, both modes,
+  from `u_tile_7/up_data[75]` into the spine's source register
+  `u_spine.g_source[7].chunk[75]`), and the unit's in flat timing +6.1 ps
+  (shift, FF, from `rd_data_valid[7]` into `u_start.data_queued[7][4]`;
+  own-checks-12). Sign-off's extraction takes such paths from the tiles
+  into the spine about 10 ps slower than the layout's own, so the flow
+  repairs hold into the spine's registers with 12 ps of margin and 8 ps
+  elsewhere; a margin of 12 ps everywhere cost 3.6 ps of setup at an
+  input ([runs/top_spine_lines.rst](runs/top_spine_lines.rst), section 5).
+- The top's global routing is clean at the flow's placer seed; another
+  draw (seed 3) packed the spine's data registers by one tile row and
+  ended 209 tracks over. A change that moves the top's placement must be
+  judged at global routing again
+  ([runs/top_spine_lines.rst](runs/top_spine_lines.rst), section 6).
 - The `spine_data` trees are drawn by the flow's own script after
   placement; later repairs may buffer their trunks and size their taps, but
   a change to the tile's pin order or to the strip would need the script's
@@ -137,18 +149,18 @@ Open, and noticed:
 - The sign-off IR check draws each tile's current at the middle of its
   supply pins; an M7 pair over each tile column's middle serves that
   model more than the real tile.
-- The tile clock pins are reached 19 to 21 ps later than the plan's
-  240 ps; the port-to-register caps hold.
+- The tile clock pins are reached 22.6 to 24.0 ps later than the plan's
+  240 ps (top-route-34); the port-to-register caps hold.
 - Mutants 4 and 26 of the top's draw and 95 of the tile's survive the
   bench and are proved invisible at the ports by formal proofs run
   outside make; the proof of 4 and 95 assumes the specification's spine
   rules, which only the bench shows the top to keep. The bench checks
   write-stall latency against the interface's bound, which is far looser
   than the design's two cycles.
-- The sign-off command's RTL check of the top's final netlist rests on
-  20,000 random cycles, not a proof, for 2 of its 19,818 compare points
-  (`u_pointer.row_offset[54]` and `[55]`; noted by top-signoff-4 and
-  top-signoff-5).
+- The sign-off command's RTL check of the earlier tops' final netlists
+  rested on 20,000 random cycles, not a proof, for 2 of their 19,818
+  compare points (`u_pointer.row_offset[54]` and `[55]`; noted by
+  top-signoff-4 and top-signoff-5); top-signoff-7 noted none.
 - Release 1.0's README gave the tile's SLVT share as 1.2%, the share of
   its synthesized netlist; its own checks gave 0.5% (115 of 21,716 cells)
   on the routed tile. The figures above are each checked against the
@@ -164,10 +176,10 @@ It runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the tile flow through global placement with its landing checks,
 the equivalence of that netlist to the RTL, the sign-off command's early
 checks on both levels, and the floorplan and scan check with its planted
-fault. A clean clone at commit 4134452, with an empty HOME, gave 9
-passed, 0 failed in 11 min 53 s with 12 threads (and at commit 78f0832 in
-25 min 42 s with 4 threads beside a sign-off run); later commits change
-run records and documents only. Other targets:
+fault. A clean clone at commit 1ec89c2 (the flow of release 1.1), run
+with an empty HOME and no other environment, gave 9 passed, 0 failed in
+9 min 22 s with 12 threads (ci-1ec89c2); later commits change run records
+and documents only. Other targets:
 
 | Target | What it builds |
 |---|---|
