@@ -158,3 +158,9 @@ make-signoff-5,unit,make signoff --record on a clean clone with an empty build f
 tile-ir-4,vce_tile,IR maps at 1.25x from tile-signoff-5 (VDD 0.435% VSS 0.331%),-,-,-,-,-,-,-,1ec89c2
 top-ir-9,vce_top,IR maps at 1.25x from top-signoff-7 (VDD 1.690% VSS 1.861%),-,-,-,-,-,-,-,1ec89c2
 ci-1ec89c2,unit,CI on a clean clone with an empty HOME and no other environment (9 passed; 0 failed; 9 min 22 s at 12 threads),-,-,-,-,-,-,-,1ec89c2
+base-layers-3,unit,base-layer trials on tile-route-9 and top-route-34 (8 of 8 as expected: unchanged copy passes; moved; added and changed master fail at each level; 10 min 49 s at 1 thread),-,-,-,-,-,-,-,5f8134b
+tile-release-3,vce_tile,sign-off --release (pass; record compared 18 of 18; tile-route-9; 14 min 19 s at 14 jobs; IR maps and power as tile-signoff-5),0.0,0.0,6.9,0,0,3875.8,21555,5f8134b
+top-release-4,vce_top,sign-off --release (pass; record compared 19 of 19; top-route-34; 22 min 9 s at 14 jobs; IR maps and power as top-signoff-7),0.0,0.0,3.1,0,0,4117.6,38010,5f8134b
+handoff-3,unit,make handoff (22 files; MANIFEST names 5f8134b; 17 s),-,-,-,-,-,-,-,5f8134b
+make-signoff-6,unit,make signoff on a second clean clone with an empty build folder (both levels SIGNOFF PASS; records compared; own checks pass; DEFs identical to make-signoff-5's; 3 min 30 s flow; 38 min 52 s in all),0.0,0.0,3.1,0,0,-,214338,5f8134b
+base-layers-4,unit,make base-layers between the builds of make-signoff-6 and make-signoff-5 (same at both levels; 1 min 16 s at 1 thread),-,-,-,-,-,-,-,5f8134b

@@ -458,8 +458,73 @@ The top's levels check passed, the tile's run having come first in the
 same build folder. Its RTL check noted no compare point resting on random
 cycles this time.
 
-The release runs at the release commit and ``make handoff`` are the next
-runs.
+The base-layer comparison's trials ran again on the release's layouts
+(base-layers-3, ``make base-layers-trials`` at one thread, 10 min 49 s):
+at each level it passed the unchanged copy and failed the cell moved by
+one site, the added cell and the changed master, each under its own
+category and on the GDS layers below V1 (tile 14, 8 and 6 layers
+differing; top 14, 8 and 7).
+
+The release commit is 5f8134b, which differs from 6ed13c8 in documents
+and run records only. Its release runs ran whole in the same clone, after
+``git pull``, on the same build, whose stages found their inputs unchanged
+(tile first, then the top, 14 jobs). Each compares its figures with
+``runs/signoff.csv`` and allows no open item; ``signoff/pending`` is
+empty.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS vce_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The IR maps drawn from the release runs are byte for byte those of
+tile-ir-4 and top-ir-9, and their power figures are the record's (tile
+9.63 mW under compress, unit 97.7 mW under expand as the top's check
+counts it).
+
+.. list-table:: Release runs and hand-off of release 1.1
+   :header-rows: 1
+   :widths: 22 18 20 40
+
+   * - Run
+     - Commit
+     - Time
+     - Verdict
+   * - make-signoff-5
+     - 6ed13c8
+     - 3 min 52 s flow, 43 min 58 s in all
+     - SIGNOFF PASS at both levels, figures recorded; own checks pass
+   * - tile-release-3
+     - 5f8134b
+     - 14 min 19 s
+     - SIGNOFF PASS, 28 checks passed, the record among them
+   * - top-release-4
+     - 5f8134b
+     - 22 min 9 s
+     - SIGNOFF PASS, 30 checks passed, the record among them
+   * - handoff-3
+     - 5f8134b
+     - 17 s
+     - 22 files, ``MANIFEST`` naming the commit
+   * - make-signoff-6
+     - 5f8134b
+     - 3 min 30 s at 8 threads flow, 38 min 52 s in all
+     - SIGNOFF PASS at both levels, records compared; own checks pass
+   * - base-layers-4
+     - 5f8134b
+     - 1 min 16 s
+     - the builds of make-signoff-5 and make-signoff-6 the same at both
+       levels
+
+``make signoff`` ran again on a second clean clone, of the release
+commit, with an empty build folder (``make THREADS=8 SIGNOFF_ARGS="-j 14"
+signoff``, make-signoff-6): the DEFs are again those of tile-route-9 and
+top-route-34, both levels gave SIGNOFF PASS with their figures compared
+with the record, and every own check passed. ``make base-layers`` found
+no instance and no layer below V1 differing between its build and
+make-signoff-5's (base-layers-4).
 
 6. Not run
 ==========

@@ -13,7 +13,7 @@ needs in [doc/integration.rst](doc/integration.rst).
 
 ![Routed unit: tiles 4 to 7 (mirrored) above the spine strip, tiles 0 to 3 below](doc/images/vce_top_small.png)
 
-**Release 1.1: the commit that carries these records.** Both levels
+**Release 1.1: commit 5f8134b.** Both levels
 carry islands of spare cells, so that a later logic change can be made
 in metal only: 21 islands (378 cells) in the tile and 48 (864 cells) in
 the top, each holding inverters, a buffer, NAND2, NOR2, NAND3, NOR3,
@@ -28,9 +28,17 @@ both levels (8 threads, 3 min 52 s; the DEFs are byte for byte those of
 the earlier builds of that flow), ran the sign-off command whole on the
 tile and then the top with their figures recorded (tile-signoff-5,
 top-signoff-7, SIGNOFF PASS) and the project's own checks (own-checks-12,
-all pass): make-signoff-5, 43 min 58 s in all. The sign-off command's release
-runs at this commit and `make handoff` are the next runs; until they
-pass, release 1.1 is not signed off. The first cut of release 1.1,
+all pass): make-signoff-5, 43 min 58 s in all. At the release commit the
+sign-off command's release runs passed with nothing open and their
+figures compared with the record (tile-release-3, 14 min 19 s;
+top-release-4, 22 min 9 s) and gave the same IR maps and power figures
+as the record runs, and `make handoff` wrote the 22 hand-off files with a manifest
+naming the commit (handoff-3). `make signoff` on a second clean clone,
+of the release commit, rebuilt both levels to the same DEFs (3 min 30 s at 8 threads), gave
+SIGNOFF PASS for both levels with their figures compared with the
+record, and the own checks passed (make-signoff-6, 38 min 52 s in all); `make
+base-layers` found no difference between its build and the first
+(base-layers-4). Release 1.1 is signed off. The first cut of release 1.1,
 commit 0d86487 (top-route-29, whose global routing ended 2 tracks over),
 passed its release runs and is replaced; `git checkout 0d86487` and
 `make signoff` build it again. `make base-layers BASE_REF=DIR` holds a
@@ -118,12 +126,11 @@ comparison for metal-only changes; global routing with no track over at
 both levels; whole sign-off of both levels with the spares; the
 project's own scan shift (36 chains), four-state reset, clock, SLVT,
 flat-timing and spare-distance checks; IR maps of both levels; `make
-signoff`, the hand-off views (`make handoff`) and release 1.0.
+signoff`, the hand-off views (`make handoff`), release 1.0 and release
+1.1.
 
 Open, and noticed:
 
-- The release runs of release 1.1 at this commit and its hand-off
-  (next runs).
 - The top's spare cells are 10.5% of its synthesized cells, not about
   2%: its control registers are scattered over the western strip, the
   bands and the channels, and an island within 25 um of each takes 48
