@@ -1,6 +1,6 @@
-==================================================
+=======================================================
 Ammannia-VCE vector compress/expand unit: design review
-==================================================
+=======================================================
 
 1. Scope
 ========

@@ -1,6 +1,6 @@
-=================================================
+===================================================
 Ammannia-VCE vector compress/expand unit: interface
-=================================================
+===================================================
 
 1. Overview
 ===========

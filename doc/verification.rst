@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Ammannia-VCE vector compress/expand unit: verification
-=====================================================
+======================================================
 
 1. Bench
 ========

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 tile-route-1 to -3: tile clock tree, routing and views
-=====================================================
+======================================================
 
 The tile's clock tree is built from the placement with a skew bound of
 30 ps, and the functional constraints are read again once it stands, so that
