@@ -164,3 +164,4 @@ top-release-4,vce_top,sign-off --release (pass; record compared 19 of 19; top-ro
 handoff-3,unit,make handoff (22 files; MANIFEST names 5f8134b; 17 s),-,-,-,-,-,-,-,5f8134b
 make-signoff-6,unit,make signoff on a second clean clone with an empty build folder (both levels SIGNOFF PASS; records compared; own checks pass; DEFs identical to make-signoff-5's; 3 min 30 s flow; 38 min 52 s in all),0.0,0.0,3.1,0,0,-,214338,5f8134b
 base-layers-4,unit,make base-layers between the builds of make-signoff-6 and make-signoff-5 (same at both levels; 1 min 16 s at 1 thread),-,-,-,-,-,-,-,5f8134b
+ci-5382733,unit,CI on a clean clone with an empty HOME and no other environment (9 passed; 0 failed; 9 min 29 s at 12 threads),-,-,-,-,-,-,-,5382733

@@ -185,8 +185,9 @@ the equivalence of that netlist to the RTL, the sign-off command's early
 checks on both levels, and the floorplan and scan check with its planted
 fault. A clean clone at commit 1ec89c2 (the flow of release 1.1), run
 with an empty HOME and no other environment, gave 9 passed, 0 failed in
-9 min 22 s with 12 threads (ci-1ec89c2); later commits change run records
-and documents only. Other targets:
+9 min 22 s with 12 threads (ci-1ec89c2), and a clean clone at commit
+5382733, after the release runs, the same in 9 min 29 s (ci-5382733);
+later commits change run records and documents only. Other targets:
 
 | Target | What it builds |
 |---|---|
