@@ -421,6 +421,94 @@ $(TOP)/final.done: $(TOP)/final.sig
 	@touch $@
 
 # ------------------------------------------------------------------------------
+# Synthesis of the changed RTL
+# ------------------------------------------------------------------------------
+# The netlist that the sign-off command compares with the changed layout. It
+# is synthesized as the release was, from the patched copy of the RTL.
+ECO_SYNTH := $(FLOW_BUILD)/vce_top_eco/synth
+
+.PHONY: synth-eco
+synth-eco: $(ECO_SYNTH)/synth.done
+
+$(ECO_SYNTH)/synth.sig: eco-sources FORCE
+	@mkdir -p $(ECO_SYNTH)
+	@echo $(ECO_TOP_SOURCES) > $(ECO_SYNTH)/sources.f
+	@$(STAMP) $@ $(ECO_TOP_SOURCES) $(TOP_SDC) $(HELPER_SDC) $(TOOLS_DIR)/synth.tcl \
+	  value="$(SYNTH_LIB_FILES)" value="$(DONT_USE_CELLS)"
+
+$(ECO_SYNTH)/synth.done: $(ECO_SYNTH)/synth.sig
+	@echo "vce_top: synthesis of the changed RTL"
+	@$(call synthesize,vce_top,$(ECO_SYNTH),$(TOP_SDC),$(ECO_SYNTH)/sources.f,vce_tile) \
+	  || (tail -20 $(ECO_SYNTH)/synth.log; false)
+	@grep -E '^(cells|registers|area) ' $(ECO_SYNTH)/results.rpt
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Metal-only change on the released top
+# ------------------------------------------------------------------------------
+# The change starts from the final database of the release, which the stages
+# above rebuild, and is kept apart as the flow variant eco.
+ECO_RESULTS := $(TOP)/orfs/results/asap7/vce_top/eco
+ECO_REPORTS := $(TOP)/orfs/reports/asap7/vce_top/eco
+
+# The changed nets stay on M2 to M4, so that V4 and every layer above stay
+# as released.
+ECO_LAYERS := ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=M4
+
+.PHONY: spare-eco
+spare-eco: $(TOP)/spare_eco.done
+
+$(TOP)/spare_eco.sig: $(TOP)/final.done FORCE
+	@$(STAMP) $@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_CONFIG) $(TILE_RESULTS)/6_final.gds \
+	  $(FLOW_DIR)/vce_top/spare_eco.tcl $(FLOW_DIR)/vce_top/layer_rc.tcl $(TOOLS_DIR)/eco_layers.tcl value="$(PNR_EXE) $(ECO_LAYERS)"
+
+$(TOP)/spare_eco.done: $(TOP)/spare_eco.sig
+	@echo "vce_top: metal-only change on the spare cells"
+	@rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	@cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/6_base.odb
+	@cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_base.sdc
+	@$(call layout,$(TOP_CONFIG),$(TOP)/orfs,$(TOP_LAYOUT_VARS) $(ECO_LAYOUT_TOOL_VARS) $(ECO_LAYERS) FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_DIR)/vce_top/spare_eco.tcl \
+	  RUN_LOG_NAME_STEM=7_spare_eco run) > $(TOP)/spare_eco.log 2>&1 || (tail -30 $(TOP)/spare_eco.log; false)
+	@$(call layout,$(TOP_CONFIG),$(TOP)/orfs,$(TOP_LAYOUT_VARS) FLOW_VARIANT=eco do-gds) > $(TOP)/spare_eco_gds.log 2>&1 \
+	  || (tail -30 $(TOP)/spare_eco_gds.log; false)
+	@cat $(ECO_REPORTS)/spare_eco_summary.rpt
+	@touch $@
+
+# Views of the changed top, as for the release
+TOP_ECO_VIEWS := $(TOP)/views_eco
+
+.PHONY: views-top-eco
+views-top-eco: $(TOP)/views_eco.done
+
+$(TOP)/views_eco.sig: $(TOP)/spare_eco.done $(TILE)/views.done FORCE
+	@$(STAMP) $@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(TOP_SDC) $(FLOW_DIR)/scripts/top_views.tcl \
+	  $(FLOW_DIR)/vce_top/layer_rc.tcl $(TILE_VIEWS)/vce_tile.lef $(wildcard $(TILE_VIEWS)/vce_tile_*.lib)
+
+$(TOP)/views_eco.done: $(TOP)/views_eco.sig
+	@echo "vce_top: abstract and timing views of the changed top"
+	@mkdir -p $(TOP_ECO_VIEWS)
+	@$(call flow_sdc,$(TOP_SDC),$(TOP_ECO_VIEWS)/vce_top.flow.sdc)
+	@grep -v '^ *set_driving_cell' $(TOP_ECO_VIEWS)/vce_top.flow.sdc > $(TOP_ECO_VIEWS)/vce_top.views.sdc
+	@$(foreach corner,SS FF TT,\
+	  VIEW_CORNER=$(corner) VIEW_LIBS="$(call corner_libs,$(corner)) $(TILE_VIEWS)/vce_tile_$(call lc,$(corner)).lib" \
+	  VIEW_MACRO_LEF=$(TILE_VIEWS)/vce_tile.lef VIEW_LAYER_RC=$(FLOW_DIR)/vce_top/layer_rc.tcl VIEW_DIR=$(TOP_ECO_VIEWS) \
+	  VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_SDC=$(TOP_ECO_VIEWS)/vce_top.views.sdc KIT_DIR=$(KIT_DIR) \
+	  $(call pnr_script,$(FLOW_DIR)/scripts/top_views.tcl,$(TOP_ECO_VIEWS)/views_$(corner).log) &&) true
+	@grep -h '^view ' $(TOP_ECO_VIEWS)/views_*.log
+	@touch $@
+
+# Picture of the change at the top's west end
+$(IMAGE_DIR)/vce_top_eco.png: $(TOP)/spare_eco.done $(FLOW_DIR)/scripts/picture_eco.tcl
+	@mkdir -p $(IMAGE_DIR)
+	@echo "vce_top: picture of the metal-only change"
+	@PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_FILE=$@ PICTURE_WIDTH=1200 KIT_DIR=$(KIT_DIR) \
+	  PICTURE_XMAX=60 PICTURE_YMIN=90 PICTURE_YMAX=150 \
+	  PICTURE_LEFS="$(TILE_VIEWS)/vce_tile.lef" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit $(FLOW_DIR)/scripts/picture_eco.tcl > $(TOP)/picture_eco.log 2>&1 \
+	  || (tail -5 $(TOP)/picture_eco.log; false)
+	@grep -E '^eco ' $(TOP)/picture_eco.log
+
+# ------------------------------------------------------------------------------
 # Picture
 # ------------------------------------------------------------------------------
 $(IMAGE_DIR)/vce_top_place.png: $(TOP)/place.done
