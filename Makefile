@@ -13,10 +13,10 @@ all: place
 help:
 	@echo "make bench      bench runs on the RTL, as the sign-off runs them"
 	@echo "make depths     bench runs at staging depths 2, 3 and 8"
+	@echo "make eco-bench  bench runs on the RTL and bench with the ECO patch applied"
 	@echo "make synth      synthesis of both levels"
 	@echo "make place      floorplan, scan and placement of both levels"
 	@echo "make own-checks scan shift, reset check, clocks, flat timing and spare distance"
-	@echo "make base-layers BASE_REF=DIR  layers below V1 and placements against another build"
 	@echo "make signoff    both levels to GDS, the sign-off command on each, own checks"
 	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 	@echo "make ci         the checks that every landing runs"
@@ -26,10 +26,10 @@ help:
 # ----------------------------------------------------------------------------
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 include flow/pictures.mk
 include ci.mk
 include scripts/scripts.mk
-include scripts/base_layers.mk
 include handoff.mk
 
 # ----------------------------------------------------------------------------

@@ -367,12 +367,14 @@ handshaken are lost, and no ``uop_done`` is given for the abandoned
 micro-ops. While the core domain is in reset, ``rd_data_ready``,
 ``rd_mask_ready``, ``uop_ready``, ``wr_valid`` and ``uop_done`` are low,
 and ``wr_be`` is zero. The csr domain goes on running. It reads the
-counters as 0 and STATUS as 0, and a counter write is lost. CTRL keeps
-its value.
+counters, STATUS.BUSY and STATUS.HOLD as 0, and a counter write is lost.
+CTRL and STATUS.ERR keep their values, and ERR is set and cleared as in
+normal operation.
 
-A csr reset alone returns CTRL to its reset value at the refusal edge at
-the latest, so micro-ops accepted from then on run in compress. The core domain goes on running, and
-micro-ops already accepted keep their mode. While the csr domain is in
+A csr reset alone returns CTRL and STATUS.ERR to their reset values at
+the refusal edge at the latest, so micro-ops accepted from then on run
+in compress. The core domain goes on running, and micro-ops already
+accepted keep their mode. While the csr domain is in
 reset, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
 ``s_axil_bvalid`` and ``s_axil_rvalid`` are low. A response that was
 pending is dropped.
@@ -393,8 +395,7 @@ tile has four scan chains, ``scan_in[4*t +: 4]`` to
 ----------------
 
 The registers are 32 bits wide and lie at the byte offsets given in the
-table below. An access to any other offset, or to an offset that is
-not a multiple of 4, gets SLVERR, reads as 0 and changes nothing.
+table below.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -414,7 +415,7 @@ not a multiple of 4, gets SLVERR, reads as 0 and changes nothing.
      - STATUS
      - RO
      - 0
-     - Bit 0, BUSY: a micro-op is accepted and not done. Bit 1, HOLD: the pipeline is held by write back-pressure
+     - Bit 0, BUSY: a micro-op is accepted and not done. Bit 1, HOLD: the pipeline is held by write back-pressure. Bit 2, ERR: a request was answered with SLVERR since ERR was last cleared. A read of STATUS clears ERR. Other bits read 0
    * - 0x08
      - OPS
      - RW
@@ -433,10 +434,30 @@ not a multiple of 4, gets SLVERR, reads as 0 and changes nothing.
 
 OPS counts the cycles in which ``uop_done`` is high, ROWS counts the
 cycles in which the unit starts a row, and HOLDS counts the cycles in
-which the pipeline is held. Counters wrap from 0xFFFFFFFF to 0. A write to STATUS gets OKAY and
-changes nothing. A write updates the bytes whose WSTRB bit is set.
-OPS, ROWS, HOLDS and STATUS are reset by core_rst_n, and CTRL by
-csr_rst_n.
+which the pipeline is held. Counters wrap from 0xFFFFFFFF to 0. A write
+updates the bytes whose WSTRB bit is set. OPS, ROWS, HOLDS,
+STATUS.BUSY and STATUS.HOLD are reset by core_rst_n, and CTRL and
+STATUS.ERR by csr_rst_n.
+
+Every request gets OKAY, except those listed below, which get SLVERR
+and change no register other than STATUS.ERR:
+
+- a read of an offset that is not in the table, or not a multiple of 4,
+  which returns 0,
+- a write to such an offset,
+- a write to STATUS.
+
+STATUS.ERR is set at the csr_clk edge at which the slave takes a request
+that it answers with SLVERR. For a write this is the edge that performs
+the write (section 5.2), and for a read it is the edge that takes the
+read address. ERR then stays 1 until a read of STATUS clears it, at the
+edge that takes that read's address. The read returns ERR as it was
+before that edge. No other request clears ERR, and further errors while
+it is 1 leave it at 1.
+
+The SLVERR answer to a STATUS write and STATUS.ERR belong to release
+1.2. Release 1.1 and earlier answered a write to STATUS with OKAY and
+read STATUS bit 2 as 0.
 
 5.2 Handshakes
 --------------
@@ -472,3 +493,9 @@ table below.
      - The running micro-op keeps its mode. A micro-op accepted at a core_clk edge after the edge that completes the write takes the new mode
    * - Micro-op offered during a CTRL write
      - A micro-op accepted at the edge that completes the write takes the old mode
+   * - STATUS read taken at the edge that performs a write answered with SLVERR (to STATUS or to an unmapped offset)
+     - The read returns ERR from before the edge. The error wins over the read's clear, so ERR is 1 after the edge and the next STATUS read reports the error
+   * - STATUS read taken at the edge that performs a write answered with OKAY
+     - The read returns ERR from before the edge, and ERR is 0 after it
+   * - STATUS read while the core domain is in reset
+     - BUSY and HOLD read 0. ERR is returned and cleared as in normal operation

@@ -718,6 +718,28 @@ command's bench stood at 100% of lines and branches at the freeze. A
 later change to ``rtl/`` needs a reason from a report, a review finding
 or a failing test, named in its commit.
 
+The one change after the freeze is a change request on release 1.1 to
+the top's register slave (``vce_top_csr``). A write to STATUS is
+answered with SLVERR instead of OKAY, and STATUS bit 2 becomes ERR, a
+sticky flag that every request answered with SLVERR sets and a read of
+STATUS clears. The interface document gives the behaviour of release
+1.2 (section 5). The change adds one register (``status_error``) with
+its set and clear terms, one term to the write response and one bit to
+the STATUS read value. Nothing else in the RTL changes.
+
+The change is carried as a patch in ``eco/`` (``csr_status_error.patch``,
+RTL and testbench), and ``rtl/`` and ``tb/`` stay as frozen, so that
+make still rebuilds the release's database. ``make eco-sources`` copies
+``rtl/`` and ``tb/`` into the build folder and applies the patch there,
+and fails if it does not apply exactly. The bench, synthesis and
+sign-off of the change (``signoff/vce_top_eco.toml``) use that copy.
+
+The change is made in metal only, on the spare cells of release 1.1
+(section 10), so that no base layer changes. The base layers of
+release 1.1 then stay valid, and only the metal and via masks are drawn
+again. A change that needed new instances would change the base layers
+and call for a full new mask set.
+
 10. Spare cells
 ===============
 
@@ -799,7 +821,11 @@ Every register of the tile, and every register of the top outside the
 spine's data registers (``u_spine.g_spine`` and the previous source beat
 ``u_spine.g_source``), has a spare of each kind within about 25 um. The
 distance is measured in a straight line between cell origins on each
-level's final DEF by ``make spare-distance``, which fails past 25 um.
+level's final DEF by ``make spare-distance``, which fails past 25 um. The
+limit holds for the islands as placed. Once a change puts spares to use,
+the check prints the distances to the spares left unused beside it, and a
+spare flop in use counts as a register: the flop of an island has no
+other flop nearer than the next island, about 30 um away.
 
 - The tile has a grid of 7 by 3 islands over its core, one at the middle
   of each grid cell (``flow/vce_tile/spare_sites.tcl``).
@@ -865,8 +891,6 @@ alone. A metal-only change may therefore redraw V1 and every layer above
 it, and nothing below: no instance may be added, removed, moved, turned
 or given another master, fill, tap and spare cells included. A change
 that lands a V1 on a pin must keep the via's M1 enclosure inside the
-pin's shape. ``make base-layers BASE_REF=DIR`` compares each level's
-final DEF and GDS with those of another build and fails on any such
-difference, so a later change is measured against the layouts of the
-release that it patches.
+pin's shape. The sign-off command's frozen check judges a change
+against the routed database of the release that it patches.
 

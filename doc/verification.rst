@@ -265,7 +265,120 @@ and ``group_stall`` at depths 2, 3 and 8. All twelve runs passed seeds
 1 to 25 at depths 8 and 2, built as the sign-off command builds the
 bench. At commit 10b327b all twelve runs passed seeds 1 to 40.
 
-6. Known weaknesses
+6. Register change of release 1.2
+=================================
+
+Release 1.2 answers a write to STATUS with SLVERR and adds the sticky
+error flag STATUS.ERR (interface, sections 5.1 and 5.3). The bench of
+this change is the frozen bench with the ECO patch applied
+(``eco/csr_status_error.patch``), and it runs on the patched copy that
+``make eco-sources`` writes to ``build/eco/src``. The bench checks every
+write response against the SLVERR rule and every STATUS read against
+its own model of ERR, built from its log of the requests: ERR is set at
+the edge of every request answered with SLVERR, cleared by every STATUS
+read taken after that edge and by every csr reset released after it. A
+STATUS read taken during a csr reset is not checked for ERR. During a
+core reset STATUS must read as ERR alone.
+
+The directed cases are given in the table below. Each case also states
+the ERR value that its STATUS reads must return, apart from the model.
+
+.. list-table:: Directed cases of STATUS.ERR
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Run
+     - Case
+     - Check
+   * - ``axi``
+     - Write of all ones to STATUS
+     - SLVERR, the next STATUS read returns ERR 1, every other register reads as before
+   * - ``axi``
+     - Read of an unmapped offset (0x14), read of a misaligned offset (0x06), write to an unmapped offset (0x14), write to STATUS, each alone
+     - The next STATUS read returns ERR 1 and the one after it returns 0
+   * - ``axi``
+     - OKAY writes and reads with ERR 0, then with ERR 1 and a second error among them
+     - ERR stays 0, then stays 1
+   * - ``axi``
+     - STATUS read taken at the edge that performs a STATUS write, ERR 0 before
+     - The read returns 0, the next returns 1 and the one after 0
+   * - ``axi``
+     - STATUS read taken at the edge that performs a write to an unmapped offset (0x44), ERR 1 before
+     - The read returns 1, the next returns 1 and the one after 0
+   * - ``axi``
+     - STATUS read taken at the edge that performs a CTRL write, ERR 1 before
+     - The read returns 1 and the next returns 0
+   * - ``axi``
+     - Write to an unmapped offset (0x3C), then a csr reset of 12 cycles
+     - The first STATUS read after the reset returns 0
+   * - ``core_reset``
+     - Read of an unmapped offset (0x1C), then a core reset of 24 cycles
+     - A STATUS read during the reset returns 0x4, the next returns 0
+
+Each case that meets at one edge fails unless the bench saw the write
+performed at the edge that took the read address.
+
+The patched bench was also run by hand on five copies of the patched
+RTL, each with one change in ``vce_top_csr.sv``, built with Verilator
+(eco-bench-faults). Every copy failed ``axi``, as the table below
+gives.
+
+.. list-table:: Planted faults of the change
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Fault
+     - Runs failed
+     - First error
+   * - RTL of release 1.1
+     - ``axi``, ``core_reset``
+     - write at 0x04 got bresp 0
+   * - A STATUS read clears ERR even at the edge of a new error
+     - ``axi``
+     - STATUS.ERR 0 at edge 197, expected 1
+   * - No reset of ``status_error``
+     - ``axi``
+     - STATUS.ERR 1 at edge 1019, expected 0
+   * - Every read clears ERR
+     - ``axi``
+     - STATUS.ERR 0 at edge 181, expected 1
+   * - Reads of unmapped offsets do not set ERR
+     - ``axi``, ``core_reset``
+     - STATUS.ERR 0 at edge 105, expected 1
+
+The sign-off command's design, bench, coverage and mutant checks were
+run on the change's configuration (``signoff/vce_top_eco.toml``) in
+eco-bench-signoff-1, and the design and bench checks on the release's
+own configuration in eco-bench-base-1, to show that the frozen bench
+still passes on the frozen RTL. The results are given in the table
+below. The command's draw of 30 and 20 mutants put none on the new
+logic, which is why the planted faults above were run.
+
+.. list-table:: Sign-off runs of the change
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Check
+     - Change (eco-bench-signoff-1)
+     - Release (eco-bench-base-1)
+   * - Bench
+     - 12 runs pass, ``group_cycles`` 24 to 25, ``beat_gaps`` 0
+     - 12 runs pass
+   * - Coverage
+     - 100% of 533 lines and 216 branches
+     - not run
+   * - Mutants, all
+     - 28 of 30 caught, survivors 4 and 26 (proved, section 4)
+     - not run
+   * - Mutants, control
+     - 20 of 20 caught
+     - not run
+
+``make eco-sim`` runs ``axi``, ``core_reset`` and ``csr_reset`` of the
+patched bench in the four-state simulator (eco-sim-1), and all three
+passed. No gate-level run of the change was made.
+
+7. Known weaknesses
 ===================
 
 The items below are open in the verification and are not covered by
@@ -300,3 +413,9 @@ another test.
   the drain check of ``group_stall`` detects it, at depths 2, 3 and 8.
   This was found before this change and was not tried again with the
   exact window.
+- Built with Verilator, the bench's counter history keeps only the core
+  resets when a counter write that counts comes before a later core
+  reset in the same run, and every counter read then fails. The
+  four-state simulator passes the same run. The cause was not traced.
+  No run has such a write, and the case of STATUS.ERR through a core
+  reset stands in ``core_reset`` rather than in ``axi`` for that reason.
