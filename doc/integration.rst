@@ -521,13 +521,15 @@ lengths of the released layouts are given in the table below.
    * - Top, chains 32 to 34
      - ``scan_in[32]`` to ``scan_in[34]``
      - 685
-     - top-route-34
+     - top-route-34, top-eco-4
    * - Top, chain 35
      - ``scan_in[35]``
-     - 686
-     - top-route-34
+     - 687 (686 in release 1.1)
+     - top-eco-4
 
-The unit holds 49,173 scan registers. Loading or unloading every chain
+In release 1.2 the STATUS error register, a spare flop put to use by the
+metal-only change, joins chain 35 ahead of ``csr_reset_n``. The unit holds
+49,174 scan registers (49,173 in release 1.1). Loading or unloading every chain
 takes 1,451 test_clk cycles, 14.5 us at 100 MHz. A chain may invert its
 data from end to end (chains 0 and 32 did in scan-shift-1), and the
 project's scan shift check traces each chain's inversion from the
@@ -612,10 +614,11 @@ they change no pin or view of either level.
 A metal-only change may redraw V1 and every layer above it. It may not
 add, remove, move, turn or change the master of any instance, fill, tap
 and spare cells included, and must keep every shape below V1 as
-released. ``make base-layers BASE_REF=DIR`` checks a changed build
-against the release's build and fails on any such difference. A change
-inside a tile changes all eight copies, and its timing views must be
-written again, one corner a session.
+released. The sign-off command's frozen check judges such a change
+against the routed database of the release that it patches (the top's
+sign-off configuration of the change, ``signoff/vce_top_eco.toml``). A
+change inside a tile changes all eight copies, and its timing views must
+be written again, one corner a session.
 
 12. Known limitations and open items
 =====================================

@@ -146,19 +146,25 @@ for {set bit 0} {[set port [$block findBTerm "scan_in\[$bit\]"]] ne "NULL"} {inc
 }
 close $chain_file
 
-# Spare flops stand off the chains and off the clock tree
+# Spare flops stand off the chains and off the clock tree, their clock on
+# the island's tie, until a change puts one to use as a register
 set registers   0
 set spare_flops 0
+set used_flops  0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-    if {[string match spare_* [$inst getName]]} {
-      incr spare_flops
-    } else {
+    set clock [[$inst findITerm CLK] getNet]
+    if {![string match spare_* [$inst getName]]} {
       incr registers
+    } elseif {$clock ne "NULL" && ![string match spare_*_tie_* [$clock getName]]} {
+      incr registers
+      incr used_flops
+    } else {
+      incr spare_flops
     }
   }
 }
 note "chains   $bit, $chained scan flops of $registers registers, $faults chains with a fault"
-note "spares   $spare_flops spare flops, off the chains"
+note "spares   $spare_flops spare flops off the chains, $used_flops in use as registers"
 close $report

@@ -25,8 +25,12 @@ kinds = [kind for kind in args.kinds.split(",") if kind]
 # ----------------------------------------------------------------------------
 # Components
 # ----------------------------------------------------------------------------
-# Spare cells are named spare_ISLAND_KIND_N. A register is any flip-flop of
-# the kit that is not a spare.
+# Spare cells are named spare_ISLAND_KIND_N. A spare is in use once one of
+# its pins is on a net other than its island's ties, and a spare flop in
+# use counts as a register. A register is any other flip-flop of the kit.
+# The limit holds for the islands as placed; the distances to the spares
+# left unused are printed beside them, since the flop of an island that a
+# change takes has no other flop nearer than the next island.
 register_master = re.compile(r"^(SDFH|DFF|SDFL|ASYNC_DFF)")
 spare_name = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
 component = re.compile(r"^-\s+(\S+)\s+(\S+)\s+.*\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
@@ -41,6 +45,20 @@ unparsed = 0
 
 with open(args.def_file) as handle:
     text = handle.read()
+tie_net = re.compile(r"^spare_\d+_tie_(low|high)$")
+nets = re.search(r"^NETS (\d+) ;(.*?)^END NETS", text, re.M | re.S)
+if not nets:
+    sys.exit(f"spare distance: no NETS in {args.def_file}")
+used = set()
+for entry in re.split(r"^\s*- ", nets.group(2), flags=re.M)[1:]:
+    net = entry.split(None, 1)[0].replace("\\", "")
+    if tie_net.match(net):
+        continue
+    for cell in re.findall(r"\(\s*(\S+)\s+\S+\s*\)", entry.split("+ ROUTED", 1)[0]):
+        cell = cell.replace("\\", "")
+        if spare_name.match(cell):
+            used.add(cell)
+
 match = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
 if not match:
     sys.exit(f"spare distance: no UNITS line in {args.def_file}")
@@ -70,7 +88,8 @@ for entry in entries:
         islands.setdefault(island, set()).add(kind)
         if kind in spares:
             spares[kind].append((name, point))
-        continue
+        if name not in used or kind != "flop":
+            continue
     if register_master.match(master):
         if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.exclude):
             excluded += 1
@@ -86,6 +105,7 @@ lines = []
 failed = False
 lines.append(f"layout    {args.def_file}")
 lines.append(f"registers {len(registers)} measured, {excluded} excluded by {args.exclude}")
+lines.append(f"in use    {len(used)} spare cells{': ' + ' '.join(sorted(used)) if used else ''}")
 lines.append(f"islands   {len(islands)}, spare cells "
              f"{sum(1 for line in entries if spare_name.match(line.split()[1].replace(chr(92), '')))}")
 if not registers:
@@ -96,13 +116,8 @@ if incomplete or not islands:
     lines.append(f"islands without every kind: {sorted(incomplete)}")
     failed = True
 
-lines.append(f"{'kind':<8} {'spares':>6} {'worst_um':>9} {'mean_um':>8}  register at the worst distance")
-for kind in kinds:
-    cells = spares[kind]
-    if not cells:
-        lines.append(f"{kind:<8} {0:>6} {'-':>9} {'-':>8}  no spare of this kind")
-        failed = True
-        continue
+
+def worst_distance(cells):
     worst = (-1.0, "")
     total = 0.0
     for name, (x, y) in registers:
@@ -111,11 +126,31 @@ for kind in kinds:
         if nearest > worst[0]:
             worst = (nearest, name)
     mean = total / len(registers) if registers else 0.0
+    return worst, mean
+
+
+lines.append(f"{'kind':<8} {'spares':>6} {'worst_um':>9} {'mean_um':>8}  register at the worst distance")
+for kind in kinds:
+    cells = spares[kind]
+    if not cells:
+        lines.append(f"{kind:<8} {0:>6} {'-':>9} {'-':>8}  no spare of this kind")
+        failed = True
+        continue
+    worst, mean = worst_distance(cells)
     if worst[0] > args.limit:
         failed = True
     lines.append(f"{kind:<8} {len(cells):>6} {worst[0]:>9.1f} {mean:>8.1f}  {worst[1]}")
-
-lines.append(f"limit     {args.limit:.1f} um in a straight line")
+lines.append(f"limit     {args.limit:.1f} um in a straight line, islands as placed")
+if used:
+    lines.append("unused spares, not judged:")
+    lines.append(f"{'kind':<8} {'unused':>6} {'worst_um':>9} {'mean_um':>8}  register at the worst distance")
+    for kind in kinds:
+        cells = [cell for cell in spares[kind] if cell[0] not in used]
+        if not cells:
+            lines.append(f"{kind:<8} {0:>6} {'-':>9} {'-':>8}  no unused spare of this kind")
+            continue
+        worst, mean = worst_distance(cells)
+        lines.append(f"{kind:<8} {len(cells):>6} {worst[0]:>9.1f} {mean:>8.1f}  {worst[1]}")
 lines.append("SPARE DISTANCE FAIL" if failed else "SPARE DISTANCE PASS")
 report = "\n".join(lines) + "\n"
 sys.stdout.write(report)
