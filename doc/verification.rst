@@ -376,7 +376,9 @@ logic, which is why the planted faults above were run.
 
 ``make eco-sim`` runs ``axi``, ``core_reset`` and ``csr_reset`` of the
 patched bench in the four-state simulator (eco-sim-1), and all three
-passed. No gate-level run of the change was made.
+passed. The sign-off command ran the twelve bench runs on the
+synthesized netlist of the patched RTL and on the changed top's final
+netlist, and all 24 passed (top-eco-signoff-3, within make-signoff-7).
 
 7. Known weaknesses
 ===================

@@ -165,3 +165,33 @@ handoff-3,unit,make handoff (22 files; MANIFEST names 5f8134b; 17 s),-,-,-,-,-,-
 make-signoff-6,unit,make signoff on a second clean clone with an empty build folder (both levels SIGNOFF PASS; records compared; own checks pass; DEFs identical to make-signoff-5's; 3 min 30 s flow; 38 min 52 s in all),0.0,0.0,3.1,0,0,-,214338,5f8134b
 base-layers-4,unit,make base-layers between the builds of make-signoff-6 and make-signoff-5 (same at both levels; 1 min 16 s at 1 thread),-,-,-,-,-,-,-,5f8134b
 ci-5382733,unit,CI on a clean clone with an empty HOME and no other environment (9 passed; 0 failed; 9 min 29 s at 12 threads),-,-,-,-,-,-,-,5382733
+top-eco-1,vce_top,metal-only change on release 1.1's top (the nets of the change routed on M2 to M7; 0 router violations; hold at the new register -69.9 ps fast on the layout's 75 ps csr_clk margin),-,-,-69.9,0,0,-,38010,uncommitted
+top-eco-2,vce_top,metal-only change with a buffer and an XOR gate ahead of the ERR register (layout hold -44.7 ps fast; two tapped nets on M6 and M7),-,-,-44.7,0,0,-,38010,uncommitted
+eco-timing-1,vce_top,sign-off --only timing on top-eco-2 (8 passed; ERR register data hold +18.2 ps func FF; worst top hold +3.1 ps as release 1.1; about 10 min),16.0,0.0,3.1,-,-,-,-,uncommitted
+top-eco-3,vce_top,metal-only change with the changed nets held to M2 to M4 by the router's hook,-,-,-42.9,0,0,-,38010,uncommitted
+eco-frozen-1,vce_top,sign-off --only frozen on top-eco-3 (fail: M1 from the new V1 enclosures; V4 and M5 on three tapped nets rerouted below M5; 29 nets rerouted),-,-,-,-,-,-,-,uncommitted
+top-eco-4,vce_top,metal-only change with the taps moved to copies of the read take; reset and scan enable that lie on M4 and below,-,-,-39.6,0,0,-,38010,uncommitted
+eco-frozen-2,vce_top,sign-off --only frozen on top-eco-4 with V4 to Pad held (pass; 20 of 20; nets_rerouted 30),-,-,-,-,-,-,-,uncommitted
+eco-equiv-1,vce_top,sign-off --only equiv; structure on top-eco-4 against the synthesized patched RTL (pass; 2742 of 2742 registers proved; 42 s),-,-,-,-,-,-,-,uncommitted
+eco-early-1,vce_top,sign-off --early on the synthesized patched RTL (4 passed; 1 min 52 s),-,-,-,-,-,-,-,uncommitted
+release-base-1,unit,make release-base on the working build (22 of 22 hand-off files equal to release 1.1's manifest; GDS with time stamps set to zero) and release-base-fault (the planted checksum fails alone),-,-,-,-,-,-,-,uncommitted
+tile-signoff-6,vce_tile,sign-off whole on tile-route-9 in the working build ahead of the changed top (pass; 28 passed; 19 min),75.3,0.0,6.9,0,0,3875.8,21555,uncommitted
+own-checks-13,unit,own checks on top-eco-4 (scan shift 36 chains pass with chain 35 at 687; reset check on the RTL failed: the patched source list was empty where scripts.mk read it; fixed by the include order),-,-,-,-,-,-,-,uncommitted
+own-checks-14,unit,reset; flat timing; clock and spare-distance checks on top-eco-4 (pass; flat hold +3.6 ps in shift at the slow corner from s_axil_araddr[4] into the ERR register),26.4,0.0,3.6,-,-,-,-,uncommitted
+top-eco-5,vce_top,metal-only change with an XNOR gate and an inverter added to the delay (14 spare cells; 32 nets differ from release 1.1; 0 router violations; layout hold -19.8 ps fast on the 75 ps margin; DEF md5 6ccde7945a51f6665e5a16cf22e50e26),-,-,-19.8,0,0,-,38010,b62adb7
+eco-frozen-3,vce_top,sign-off --only frozen on top-eco-5 (pass; 20 of 20; nets_rerouted 32; cells added; removed; resized; moved 0),-,-,-,-,-,-,-,b62adb7
+top-eco-signoff-1,vce_top,sign-off whole on top-eco-4; stopped when top-eco-5 was drawn under it; not used,-,-,-,-,-,-,-,uncommitted
+eco-bench-base-1,vce_top,sign-off --only design; bench on the release configuration with the frozen RTL and bench (pass; 12 runs),-,-,-,-,-,-,-,uncommitted
+eco-bench-signoff-1,vce_top,sign-off --only lock; design; bench; coverage; mutants on the patched RTL and bench (pass; 12 runs; lines and branches 100%; mutants 28 of 30 and 20 of 20; survivors 4 and 26 as release 1.1),-,-,-,-,-,-,-,uncommitted
+eco-sim-1,vce_top,make eco-sim: axi; core_reset and csr_reset of the patched bench in the four-state simulator (pass),-,-,-,-,-,-,-,uncommitted
+eco-bench-faults,vce_top,patched bench on five hand-planted faults of the patched slave (each fails axi; copies not kept),-,-,-,-,-,-,-,uncommitted
+eco-bench-signoff-2,vce_top,sign-off --only bench; coverage; mutants with another mutant draw (bench and coverage passed; the run ended during the mutants with no verdict; not used),-,-,-,-,-,-,-,uncommitted
+top-eco-signoff-2,vce_top,sign-off whole on top-eco-5 in the working build (30 passed; record failed: no row for vce_top-eco yet; 37 min),15.7,0.0,3.1,0,0,4117.6,38010,ad65817
+release-base-2,unit,make release-base on the clean clone of make-signoff-7 (22 of 22 hand-off files equal to release 1.1's manifest; GDS with time stamps set to zero) and release-base-fault (the planted checksum fails alone; 46 s),-,-,-,-,-,-,-,ad65817
+make-signoff-7,unit,clean clone of ad65817 with an empty build folder: flow of both levels and the change (4 min 17 s at 8 threads; release 1.1's DEFs; change DEF 6ccde7945a51f6665e5a16cf22e50e26) then make signoff --record (tile and changed top SIGNOFF PASS; own checks pass; 58 min 24 s),15.7,0.0,3.1,0,0,-,214338,ad65817
+tile-signoff-7,vce_tile,sign-off whole --record on tile-route-9 (pass; 27 passed; 16 min 37 s at 8 jobs),75.3,0.0,6.9,0,0,3875.8,21555,ad65817
+top-eco-signoff-3,vce_top,sign-off whole --record on top-eco-5 with the frozen table against top-route-34 (pass; 30 passed; frozen 20 of 20; 32 nets rerouted; 40 min 52 s at 8 jobs),15.7,0.0,3.1,0,0,4117.6,38010,ad65817
+own-checks-15,unit,own checks on tile-route-9 and top-eco-5 (pass: 36 chains with chain 35 at 687; reset check on the patched RTL and both netlists; clocks; flat setup +26.4 and hold +6.0 ps; spare distance as placed 23.6 um; 55 s),26.4,0.0,6.0,-,-,-,214338,ad65817
+ci-ad65817,unit,CI on a clean clone with an empty HOME and no other environment (11 passed; 0 failed; 28 min 6 s at 4 threads beside make-signoff-7),-,-,-,-,-,-,-,ad65817
+tile-ir-5,vce_tile,IR maps at 1.25x from tile-signoff-7 (VDD 0.435%; VSS 0.331%; byte for byte tile-ir-4),-,-,-,-,-,-,-,ad65817
+top-ir-10,vce_top,IR maps at 1.25x from top-eco-signoff-3 (VDD 1.690%; VSS 1.861%),-,-,-,-,-,-,-,ad65817

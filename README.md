@@ -13,39 +13,45 @@ needs in [doc/integration.rst](doc/integration.rst).
 
 ![Routed unit: tiles 4 to 7 (mirrored) above the spine strip, tiles 0 to 3 below](doc/images/vce_top_small.png)
 
-**Release 1.1: commit 5f8134b.** Both levels
-carry islands of spare cells, so that a later logic change can be made
-in metal only: 21 islands (378 cells) in the tile and 48 (864 cells) in
-the top, each holding inverters, a buffer, NAND2, NOR2, NAND3, NOR3,
-AOI21, AOI22, OAI21, OAI22, XOR2, XNOR2, a scan flop and tie cells, with
-every register within 25 um of a spare of each kind (specification,
-section 10; [runs/spare_cells.rst](runs/spare_cells.rst)). The layouts
-are tile-route-9 and top-route-34, built by the flow of commit 6ed13c8,
-whose global routing ends with no track over at both levels
-([runs/top_spine_lines.rst](runs/top_spine_lines.rst)). `make signoff`
-on a clean clone of commit 6ed13c8, with an empty build folder, rebuilt
-both levels (8 threads, 3 min 52 s; the DEFs are byte for byte those of
-the earlier builds of that flow), ran the sign-off command whole on the
-tile and then the top with their figures recorded (tile-signoff-5,
-top-signoff-7, SIGNOFF PASS) and the project's own checks (own-checks-12,
-all pass): make-signoff-5, 43 min 58 s in all. At the release commit the
-sign-off command's release runs passed with nothing open and their
-figures compared with the record (tile-release-3, 14 min 19 s;
-top-release-4, 22 min 9 s) and gave the same IR maps and power figures
-as the record runs, and `make handoff` wrote the 22 hand-off files with a manifest
-naming the commit (handoff-3). `make signoff` on a second clean clone,
-of the release commit, rebuilt both levels to the same DEFs (3 min 30 s at 8 threads), gave
-SIGNOFF PASS for both levels with their figures compared with the
-record, and the own checks passed (make-signoff-6, 38 min 52 s in all); `make
-base-layers` found no difference between its build and the first
-(base-layers-4). Release 1.1 is signed off. The first cut of release 1.1,
-commit 0d86487 (top-route-29, whose global routing ended 2 tracks over),
-passed its release runs and is replaced; `git checkout 0d86487` and
-`make signoff` build it again. `make base-layers BASE_REF=DIR` holds a
-later metal-only change to the release's layouts: it fails if any
-instance, fill, tap and spare cells included, or any layer below V1
-differs. The RTL is unchanged (frozen at commit 7e64b7a), and
-`signoff/pending` is empty.
+**Release 1.2.** A change request on the top's AXI4-Lite slave, made
+after release 1.1 in metal only: a write to STATUS gets SLVERR and
+changes nothing, and STATUS bit 2 is ERR, a sticky flag that every
+request answered with SLVERR sets and a read of STATUS clears
+(interface, section 5). The RTL and bench change is a patch in `eco/`
+that make applies to a copy, so the frozen sources still build release
+1.1. The scripted stage `make spare-eco` takes release 1.1's routed top,
+puts 14 of its spare cells to use in islands 01 and 23 beside the slave's
+registers (the ERR register is island 23's spare flop, on a csr_clk leaf
+and in scan chain 35), and routes the changed nets on M2 to M4 with the
+other wiring held (top-eco-5;
+[runs/status_error_eco.rst](runs/status_error_eco.rst), with a
+[picture of the change](doc/images/vce_top_eco.png)). No instance is
+added, removed, moved or given another master, and V4 and every layer
+above are as released: the sign-off command's frozen check, against
+release 1.1's routed top, passed all 20 items with 32 nets rerouted. The
+tile is unchanged. On a clean clone of commit ad65817 with an empty build
+folder, the frozen sources rebuilt release 1.1's hand-off files, all 22
+equal to release 1.1's manifest, the GDS with its time stamps set to zero
+(release-base-2); the flow rebuilt both levels and the change in 4 min 17
+s at 8 threads; and `make signoff` ran the sign-off command whole on the
+tile and then on the changed top with their figures recorded
+(tile-signoff-7, top-eco-signoff-3, SIGNOFF PASS) and the own checks
+(own-checks-15, all pass): make-signoff-7, 58 min 24 s. The release runs at the commit that brings this paragraph, and its
+hand-off, are recorded in the commit after it. The
+project's own base-layer comparison is removed, since the frozen check
+makes it, and `signoff/pending` is empty.
+
+**Release 1.1: commit 5f8134b**, with spare cells in both levels and no
+change on them (tile-route-9, top-route-34;
+[runs/spare_cells.rst](runs/spare_cells.rst)). Its release runs,
+hand-off (handoff-3) and `make signoff` on two clean clones passed
+(make-signoff-5 at 6ed13c8, make-signoff-6 at 5f8134b). The current tree
+builds its layouts as the base of the change (`make final`,
+`make release-base`); to build release 1.1 itself, with its own sign-off
+configuration and hand-off, clone the repository, `git checkout 5f8134b`,
+link `build/` to an empty folder and run `make signoff` and `make
+handoff`. The first cut of release 1.1, commit 0d86487 (top-route-29),
+is replaced and builds again the same way.
 
 **Release 1.0: commit 3a370b8**, with no spare cells and the earlier top
 (tile-route-8, top-route-24; [runs/release_1_0.rst](runs/release_1_0.rst)).
@@ -57,37 +63,38 @@ flow rebuilds the same layouts from the committed files.
 
 The table gives each target with the measured figure and the run that
 made it (records in `runs/`, every run in `runs/runs.csv`). Tile figures
-come from the whole run tile-signoff-5 (layout tile-route-9), top figures
-from top-signoff-7 (layout top-route-34), and unit figures from
-own-checks-12 on both, all within make-signoff-5 on the flow of commit
-6ed13c8.
+come from the whole run tile-signoff-7 (layout tile-route-9), top figures
+from top-eco-signoff-3 (layout top-eco-5, the change on top-route-34),
+and unit figures from own-checks-15 on both, all within make-signoff-7 on
+a clean clone of commit ad65817.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS, 5% OCV, 30 ps, func | slack >= 0 | tile +75.3 ps, top +15.8 ps, flat +25.9 ps | sign-off, own-checks-12 |
-| Hold, every corner, both modes | slack >= 0 | tile +6.9 ps (FF), top +3.1 ps (FF, both modes), flat +6.1 ps (FF, shift) | sign-off, own-checks-12 |
+| Setup, SS, 5% OCV, 30 ps, func | slack >= 0 | tile +75.3 ps, top +15.7 ps, flat +26.4 ps | sign-off, own-checks-15 |
+| Hold, every corner, both modes | slack >= 0 | tile +6.9 ps (FF), top +3.1 ps (FF, both modes), flat +6.0 ps (FF, shift) | sign-off, own-checks-15 |
 | Group of 16 rows, first read to last write | <= 27 cycles | 24 to 25 | bench, both runs |
 | Beat gaps at full rate | 0 | 0 | bench |
 | Byte latency, read to write | <= 10 cycles | 10 worst | bench, every run |
-| Insertion inside a tile | <= 350 ps | 229.3 ps (late, SS); mean 204.2 ps | own-checks-12 |
-| Root to register, core_clk / csr_clk | <= 600 / 710 ps | 512.3 / 547.9 ps | own-checks-12 |
-| Tile clock pins apart (plan) | 10 ps | 1.4 ps SS, 1.1 ps FF, at 262.6 to 264.0 ps (plan 240) | own-checks-12, top-route-34 |
-| Skew within a tile / across the unit | <= 80 / 100 ps | 14.2 / 15.8 ps | own-checks-12 |
-| SLVT share | <= 28% of cells | tile 0.5% (101 of 21,933), top 11.8% (4,587 of 38,874), unit 2.5% (5,395 of 214,338) | own-checks-12 |
-| Tile utilization | 52% | 51.8% at floorplan, 56.3% final, spares counted (sign-off: 56.6%) | tile-route-9, tile-signoff-5 |
+| Insertion inside a tile | <= 350 ps | 229.3 ps (late, SS); mean 204.2 ps | own-checks-15 |
+| Root to register, core_clk / csr_clk | <= 600 / 710 ps | 512.3 / 548.7 ps | own-checks-15 |
+| Tile clock pins apart (plan) | 10 ps | 1.4 ps SS, 1.1 ps FF, at 262.6 to 264.0 ps (plan 240) | own-checks-15, top-route-34 |
+| Skew within a tile / across the unit | <= 80 / 100 ps | 14.2 / 15.8 ps | own-checks-15 |
+| SLVT share | <= 28% of cells | tile 0.5% (101 of 21,933), top 11.8% (4,587 of 38,874), unit 2.5% (5,395 of 214,338) | own-checks-15 |
+| Tile utilization | 52% | 51.8% at floorplan, 56.3% final, spares counted (sign-off: 56.6%) | tile-route-9, tile-signoff-7 |
 | Channels between tiles | <= 12 um | 10.15 um | outline unchanged since top-route-8 |
-| Static IR drop at 1.25x virus power | 0.625% tile, 2.375% top | tile VDD 0.435%, VSS 0.331%; top VDD 1.690%, VSS 1.861% | sign-off, tile-ir-4, top-ir-9 |
+| Static IR drop at 1.25x virus power | 0.625% tile, 2.375% top | tile VDD 0.435%, VSS 0.331%; top VDD 1.690%, VSS 1.861% | sign-off, tile-ir-5, top-ir-10 |
 | Virus power (TT) | | tile 9.63 mW compress; unit 97.7 mW under expand, as the top's check counts it | sign-off |
 | DRC, LVS | no marker beyond a stock block's | clean at both levels | sign-off |
-| Router DRC | zero | 0 at both levels | tile-route-9, top-route-34 |
+| Router DRC | zero | 0 at both levels | tile-route-9, top-eco-5 |
 | Global-route overflow, end of the first route / of the stage | zero | tile 0 / 0 tracks; top 0 / 0 tracks | tile-route-9, top-route-34 |
-| Spare cells within 25 um of every register, each kind | <= 25 um | tile 13.9 um, top 23.6 um (worst kind) | own-checks-12 |
+| Spare cells within 25 um of every register, each kind | <= 25 um | tile 13.9 um, top 23.6 um (worst kind), islands as placed; after the change, top 51.8 um from the ERR register to the nearest unused OAI21 (not judged) | own-checks-15 |
+| Metal-only change against release 1.1 | no instance added, removed, moved or re-mastered; V4 and above as released | 0 cells added, removed, resized or moved; 32 nets rerouted; frozen check 20 of 20 | top-eco-signoff-3 |
 | Coverage, lines and branches | >= 90% | 100% at both levels | sign-off |
-| Mutants caught, all / control | >= 85% / 70% | tile 30 of 30 / 19 of 20; top 28 of 30 / 20 of 20 (survivors 4, 26 and 95 proved invisible at the ports) | sign-off, doc/verification.rst |
+| Mutants caught, all / control | >= 85% / 70% | tile 30 of 30 / 19 of 20; top 28 of 30 / 20 of 20 on the patched RTL (survivors 4, 26 and 95 proved invisible at the ports) | sign-off, doc/verification.rst |
 | Hold buffers, tile / top | | 722 / 3,926 (4,884 / 17,395 in the first pass) | tile-route-9, top-route-34 |
 | Cells, tile (plan 26,000) | estimate | 18,305 synthesized, 21,555 final with 378 spare cells besides | tile sign-off, tile-route-9 |
-| Cells, top (plan 12,000) | estimate | 8,192 synthesized, 38,010 final with 864 spare cells besides | top sign-off, top-route-34 |
-| Cells, unit (plan about 220,000) | estimate | 210,450 final, 214,338 with the spares | own-checks-12 |
+| Cells, top (plan 12,000) | estimate | 8,190 synthesized from the patched RTL, 38,010 final with 864 spare cells besides, 14 of them in use | top-eco-signoff-3, top-eco-5 |
+| Cells, unit (plan about 220,000) | estimate | 210,450 final, 214,338 with the spares | own-checks-15 |
 | Outline | goal on die area | tile 135.0 x 54.0 um (7,290 um2, goal 7,300); unit 582.768 x 178.2 um (103,849 um2, goal 103,900), strip 61.56 um | sign-off |
 
 The tile is smaller than planned at every staging depth, so
@@ -104,8 +111,9 @@ spares in [runs/top_spine_lines.rst](runs/top_spine_lines.rst), and what
 the spare cells changed in [runs/spare_cells.rst](runs/spare_cells.rst).
 
 IR maps at 1.25 times virus power, coloured from no drop (blue) to the
-level's limit (red), drawn from the IR checks of tile-signoff-5 and
-top-signoff-7 (tile-ir-4, top-ir-9):
+level's limit (red), drawn from the IR checks of tile-signoff-7 and
+top-eco-signoff-3 (tile-ir-5, top-ir-10; the tile's maps are byte for
+byte release 1.1's, and the top's worst drops are the same):
 
 | Map | Worst drop at 1.25x | Limit |
 |---|---|---|
@@ -121,25 +129,45 @@ self-checking bench with coverage and mutants, every survivor killed or
 proved invisible at the ports; RTL of both levels, frozen; constraints of
 both modes; synthesis, floorplan, power grid, scan, placement, clock
 trees, routing, the extracted-layout stage and GDS of both levels; spare
-cells in both levels with their distance check and the base-layer
-comparison for metal-only changes; global routing with no track over at
-both levels; whole sign-off of both levels with the spares; the
-project's own scan shift (36 chains), four-state reset, clock, SLVT,
-flat-timing and spare-distance checks; IR maps of both levels; `make
-signoff`, the hand-off views (`make handoff`), release 1.0 and release
-1.1.
+cells in both levels with their distance check; global routing with no
+track over at both levels; the STATUS error change request (RTL and
+bench as a patch in `eco/`, and the metal-only change on release 1.1's
+top with its frozen check); whole sign-off of the tile and the changed
+top; the project's own scan shift (36 chains), four-state reset, clock,
+SLVT, flat-timing and spare-distance checks; IR maps of both levels;
+`make signoff`, the hand-off views (`make handoff`), releases 1.0, 1.1
+and 1.2.
 
 Open, and noticed:
 
 - The top's spare cells are 10.5% of its synthesized cells, not about
   2%: its control registers are scattered over the western strip, the
   bands and the channels, and an island within 25 um of each takes 48
-  islands. No spare has been used in a trial change.
+  islands.
+- After the change, the ERR register (island 23's flop, at the strip's
+  north-west corner) has no unused spare flop, inverter, buffer, NAND2,
+  AOI22, OAI21, XOR2 or XNOR2 within 25 um: the nearest unused OAI21 is
+  51.8 um away, the others 33.4 to 34.4 um (own-checks-15). The 25 um
+  reach is judged for the islands as placed; islands 01 and 23 have 15
+  and 7 spare cells left.
+- The sign-off command's mutant draws of the changed configuration put
+  no mutant on the new logic. Five faults planted by hand in copies of
+  the patched slave each failed the bench's `axi` run, but those copies
+  are not kept, so no committed check shows the bench catching a fault
+  in the new logic (doc/verification.rst, section 6).
+- Built with Verilator, the bench's counter history keeps only the core
+  resets when a counting counter write comes before a later core reset
+  in the same run; no run has such a write, and the four-state simulator
+  passes it. The cause was not traced.
+- `designs/vce_top_eco.json` names the patched copy under `build/eco/src`,
+  so the changed configuration's bench needs `BUILD` left at its default.
+- The change taps numbered nets of release 1.1's netlist, each checked
+  against its driving gate; it applies to that database alone.
 - The top's worst hold slack at sign-off is +3.1 ps (FF, both modes,
   from `u_tile_7/up_data[75]` into the spine's source register
-  `u_spine.g_source[7].chunk[75]`), and the unit's in flat timing +6.1 ps
+  `u_spine.g_source[7].chunk[75]`), and the unit's in flat timing +6.0 ps
   (shift, FF, from `rd_data_valid[7]` into `u_start.data_queued[7][4]`;
-  own-checks-12). Sign-off's extraction takes such paths from the tiles
+  own-checks-15; +6.1 ps in release 1.1). Sign-off's extraction takes such paths from the tiles
   into the spine about 10 ps slower than the layout's own, so the flow
   repairs hold into the spine's registers with 12 ps of margin and 8 ps
   elsewhere; a margin of 12 ps everywhere cost 3.6 ps of setup at an
@@ -167,7 +195,8 @@ Open, and noticed:
 - The sign-off command's RTL check of the earlier tops' final netlists
   rested on 20,000 random cycles, not a proof, for 2 of their 19,818
   compare points (`u_pointer.row_offset[54]` and `[55]`; noted by
-  top-signoff-4 and top-signoff-5); top-signoff-7 noted none.
+  top-signoff-4 and top-signoff-5); top-signoff-7 and top-eco-signoff-3
+  noted none.
 - Release 1.0's README gave the tile's SLVT share as 1.2%, the share of
   its synthesized netlist; its own checks gave 0.5% (115 of 21,716 cells)
   on the routed tile. The figures above are each checked against the
@@ -180,25 +209,27 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
-checks, the tile flow through global placement with its landing checks,
-the equivalence of that netlist to the RTL, the sign-off command's early
-checks on both levels, and the floorplan and scan check with its planted
-fault. A clean clone at commit 1ec89c2 (the flow of release 1.1), run
-with an empty HOME and no other environment, gave 9 passed, 0 failed in
-9 min 22 s with 12 threads (ci-1ec89c2), and a clean clone at commit
-5382733, after the release runs, the same in 9 min 29 s (ci-5382733);
-later commits change run records and documents only. Other targets:
+checks on the release's RTL and again on the patched RTL of the change,
+the tile flow through global placement with its landing checks, the
+equivalence of that netlist to the RTL, the sign-off command's early
+checks on both levels and on the changed top's netlist, and the
+floorplan and scan check with its planted fault. A clean clone at commit ad65817, run with an empty HOME and no other
+environment, gave 11 passed, 0 failed in 28 min 6 s with 4 threads,
+beside a sign-off run (ci-ad65817); later commits change run records and
+documents only. Other targets:
 
 | Target | What it builds |
 |---|---|
-| `make signoff` | both levels to GDS, the sign-off command whole on the tile and then the top, and the own checks; fails if any step failed |
-| `make handoff` | GDS, routed database and DEF, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of both levels in `build/handoff/`, with a manifest of checksums and the commit |
-| `make bench`, `make bench-fault` | the bench runs on the RTL, as the sign-off command runs them, and the bench on a planted fault |
+| `make signoff` | both levels to GDS, release 1.1's top among them, the metal-only change on that top, the sign-off command whole on the tile and then the changed top, and the own checks; fails if any step failed |
+| `make handoff` | GDS, routed database and DEF, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of the tile and the changed top in `build/handoff/`, with a manifest of checksums and the commit |
+| `make spare-eco`, `make views-top-eco` | the metal-only change on release 1.1's top, and its abstract and timing views |
+| `make eco-sources`, `make synth-eco` | the copy of the RTL and bench with the patch of `eco/` applied, and the synthesis of that RTL |
+| `make release-base`, `make release-base-fault` | release 1.1's hand-off files rebuilt and compared with its manifest, and the comparison on a planted checksum |
+| `make bench`, `make eco-bench`, `make eco-sim`, `make bench-fault` | the bench runs on the release's RTL and on the patched RTL, as the sign-off command runs them, the patched bench in the four-state simulator, and the bench on a planted fault |
 | `make depths` | the bench at staging depths 2, 3 and 8 |
-| `make synth`, `make place`, `make cts`, `make route`, `make eco-top`, `make final` | the layout stages of both levels |
+| `make synth`, `make place`, `make cts`, `make route`, `make eco-top`, `make final` | the layout stages of both levels (release 1.1's layouts) |
 | `make views`, `make pictures` | the abstract and timing views of both levels, and the layout, unit and clock pictures |
-| `make own-checks`, `make own-faults` | scan shift, reset check, clocks, flat timing and spare distance, and their planted faults |
-| `make base-layers BASE_REF=DIR`, `make base-layers-trials` | each level's instances and layers below V1 against another build, and the comparison's trials on bad copies |
+| `make own-checks`, `make own-faults` | scan shift, reset check, clocks, flat timing and spare distance on the tile and the changed top, and their planted faults |
 | `make ir-maps` | IR maps of both levels at 1.25 times virus power, from their sign-off runs |
 | `make check-floorplan` | the floorplan and scan check on both placed levels |
 | `make check-bumps` | that the top's sign-off sources match the grid step's bump list |
@@ -220,6 +251,7 @@ simulation and equivalence tools listed with their versions and steps in
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/` | bench, reference model, formal proofs, depth runs, planted faults |
+| `eco/` | the change request on release 1.1 as a patch of the RTL and bench, and its make include |
 | `constraints/` | SDC of each level and mode |
 | `flow/`, `tools/` | layout flow by stage, and the tool layer |
 | `signoff/` | sign-off configurations, locked limits, pending items |
