@@ -563,7 +563,8 @@ and shift modes were signed off.
 The hand-off views of both levels are GDS, the routed database and DEF,
 LEF, Liberty for the slow, typical and fast corners, the netlist, SPEF
 and the SDC of each mode. ``make handoff`` builds them from the routed
-databases into ``build/handoff/vce_tile`` and ``build/handoff/vce_top``,
+databases into ``build/handoff/vce_tile`` and ``build/handoff/vce_top``
+(from release 1.2 on, the top with the metal-only change of section 11),
 and writes ``build/handoff/MANIFEST``, which lists every file with its
 SHA-256 checksum under the commit that built it. Built again from the
 same commit, every file but the GDS comes out byte for byte the same; the
@@ -611,6 +612,15 @@ flops are off the clock trees and the scan chains. They are in the
 netlists, the GDS, the timing models' leakage and the power figures, and
 they change no pin or view of either level.
 
+Release 1.2 puts 14 of the top's spares to use for the STATUS error
+change (interface, section 5): 11 in island 23 and 3 in island 01, at the
+strip's west end. Island 23's spare flop holds STATUS.ERR, on a leaf of
+csr_clk's tree and in scan chain 35 (section 9.1). The change redraws M1
+(the enclosures of new V1 cuts on cell pins), V1, M2, V2, M3, V3 and M4;
+V4 and every layer above are as in release 1.1, and no pin or port
+changes. The top's LEF and timing models are written again from the
+changed layout.
+
 A metal-only change may redraw V1 and every layer above it. It may not
 add, remove, move, turn or change the master of any instance, fill, tap
 and spare cells included, and must keep every shape below V1 as
@@ -627,14 +637,16 @@ The items below are open at hand-off. Layout figures are those of the
 named runs and move with every new layout.
 
 - The top's worst hold slack at sign-off is +3.1 ps (FF, both modes,
-  top-signoff-7), from ``u_tile_7/up_data[75]`` into the spine's source
-  register, and the unit's in flat timing +6.1 ps (shift, FF, from
-  ``rd_data_valid[7]`` into ``u_start.data_queued[7][4]``, own-checks-12).
+  top-eco-signoff-3), from ``u_tile_7/up_data[75]`` into the spine's
+  source register, and the unit's in flat timing +6.0 ps (shift, FF, from
+  ``rd_data_valid[7]`` into ``u_start.data_queued[7][4]``, own-checks-15).
 - The top's global routing ends with no track over at the flow's placer
   seed (top-route-34); another draw of the placer packed the spine's data
   registers by one tile row and ended 209 tracks over, so a change that
   moves the top's placement must be judged at global routing again.
-- The spare cells have not been used in a trial change.
+- After the change of release 1.2, the STATUS error register at the
+  strip's north-west corner has no unused spare of eight kinds within
+  25 um (51.8 um to the nearest unused OAI21, own-checks-15).
 - The top's IR analysis models each tile's current at the middle of its
   supply pins (section 8.2).
 - The tile clock pins are reached 22.6 to 24.0 ps later than the plan's

@@ -195,3 +195,6 @@ own-checks-15,unit,own checks on tile-route-9 and top-eco-5 (pass: 36 chains wit
 ci-ad65817,unit,CI on a clean clone with an empty HOME and no other environment (11 passed; 0 failed; 28 min 6 s at 4 threads beside make-signoff-7),-,-,-,-,-,-,-,ad65817
 tile-ir-5,vce_tile,IR maps at 1.25x from tile-signoff-7 (VDD 0.435%; VSS 0.331%; byte for byte tile-ir-4),-,-,-,-,-,-,-,ad65817
 top-ir-10,vce_top,IR maps at 1.25x from top-eco-signoff-3 (VDD 1.690%; VSS 1.861%),-,-,-,-,-,-,-,ad65817
+tile-release-4,vce_tile,sign-off --release at 0809a28 (pass; record compared 18 of 18; tile-route-9; 12 min 1 s at 14 jobs),75.3,0.0,6.9,0,0,3875.8,21555,0809a28
+top-eco-release-1,vce_top,sign-off --release of the changed top at 0809a28 (pass; 31 passed; record compared 19 of 19; frozen 20 of 20; top-eco-5; 25 min 30 s at 14 jobs),15.7,0.0,3.1,0,0,4117.6,38010,0809a28
+handoff-4,unit,make views-top-eco and make handoff at 0809a28 (22 files; MANIFEST names 0809a28; the tile's ten files equal release 1.1's by checksum and its GDS with time stamps set to zero),-,-,-,-,-,-,-,0809a28

@@ -12,7 +12,10 @@ the first cut of release 1.1 (commit 0d86487, the first that carried
 their sign-off records). Its top ended global routing 2 tracks over, so
 the top was drawn again: top-route-34, flow of commit 6ed13c8, whose
 global routing ends with none over (section 3 and runs/top_spine_lines.rst).
-Release 1.1 is tile-route-9 and top-route-34 (section 5).
+Release 1.1 is tile-route-9 and top-route-34 (section 5). The project's
+base-layer comparison that this record describes was removed at release
+1.2, since the sign-off command's frozen check makes that check
+(runs/status_error_eco.rst, section 7).
 
 1. Islands
 ==========

@@ -298,6 +298,17 @@ CI on a clean clone of commit ad65817, with an empty HOME and no other
 environment, gave 11 passed, 0 failed in 28 min 6 s at 4 threads
 (ci-ad65817), beside make-signoff-7.
 
+Release 1.2 is commit 0809a28, which differs from ad65817 in records and
+documents only. In the same clone, after ``git pull``, the release runs
+passed with nothing open and their figures compared with the record:
+tile-release-4 (SIGNOFF PASS, 28 passed, record 18 of 18, 12 min 1 s)
+and top-eco-release-1 (SIGNOFF PASS, 31 passed, record 19 of 19, 25 min
+30 s). ``make handoff`` wrote 22 files with a manifest naming 0809a28
+(handoff-4), kept as ``runs/release_1_2.manifest`` with its GDS checksums
+without time stamps (``runs/release_1_2_gds.manifest``), the base of any
+later change. The tile's ten files but the GDS equal release 1.1's by
+checksum, and its GDS with the time stamps set to zero.
+
 7. Checks removed, and what was not checked
 ===========================================
 

@@ -13,7 +13,7 @@ needs in [doc/integration.rst](doc/integration.rst).
 
 ![Routed unit: tiles 4 to 7 (mirrored) above the spine strip, tiles 0 to 3 below](doc/images/vce_top_small.png)
 
-**Release 1.2.** A change request on the top's AXI4-Lite slave, made
+**Release 1.2: commit 0809a28.** A change request on the top's AXI4-Lite slave, made
 after release 1.1 in metal only: a write to STATUS gets SLVERR and
 changes nothing, and STATUS bit 2 is ERR, a sticky flag that every
 request answered with SLVERR sets and a read of STATUS clears
@@ -36,10 +36,16 @@ equal to release 1.1's manifest, the GDS with its time stamps set to zero
 s at 8 threads; and `make signoff` ran the sign-off command whole on the
 tile and then on the changed top with their figures recorded
 (tile-signoff-7, top-eco-signoff-3, SIGNOFF PASS) and the own checks
-(own-checks-15, all pass): make-signoff-7, 58 min 24 s. The release runs at the commit that brings this paragraph, and its
-hand-off, are recorded in the commit after it. The
-project's own base-layer comparison is removed, since the frozen check
-makes it, and `signoff/pending` is empty.
+(own-checks-15, all pass): make-signoff-7, 58 min 24 s. At the release
+commit the sign-off command's release runs passed with nothing open and
+their figures compared with the record (tile-release-4, 12 min 1 s;
+top-eco-release-1, 25 min 30 s), and `make handoff` wrote the 22 hand-off
+files with a manifest naming the commit (handoff-4, kept as
+`runs/release_1_2.manifest`). The tile's hand-off files are release
+1.1's: ten of eleven by checksum, and the GDS with its time stamps set to
+zero. Release 1.2 is signed off. The project's own base-layer comparison
+is removed, since the frozen check makes it, and `signoff/pending` is
+empty.
 
 **Release 1.1: commit 5f8134b**, with spare cells in both levels and no
 change on them (tile-route-9, top-route-34;
