@@ -198,3 +198,4 @@ top-ir-10,vce_top,IR maps at 1.25x from top-eco-signoff-3 (VDD 1.690%; VSS 1.861
 tile-release-4,vce_tile,sign-off --release at 0809a28 (pass; record compared 18 of 18; tile-route-9; 12 min 1 s at 14 jobs),75.3,0.0,6.9,0,0,3875.8,21555,0809a28
 top-eco-release-1,vce_top,sign-off --release of the changed top at 0809a28 (pass; 31 passed; record compared 19 of 19; frozen 20 of 20; top-eco-5; 25 min 30 s at 14 jobs),15.7,0.0,3.1,0,0,4117.6,38010,0809a28
 handoff-4,unit,make views-top-eco and make handoff at 0809a28 (22 files; MANIFEST names 0809a28; the tile's ten files equal release 1.1's by checksum and its GDS with time stamps set to zero),-,-,-,-,-,-,-,0809a28
+ci-443af19,unit,CI on a clean clone with an empty HOME and no other environment (11 passed; 0 failed; 15 min 58 s at 12 threads),-,-,-,-,-,-,-,443af19

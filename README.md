@@ -221,8 +221,9 @@ equivalence of that netlist to the RTL, the sign-off command's early
 checks on both levels and on the changed top's netlist, and the
 floorplan and scan check with its planted fault. A clean clone at commit ad65817, run with an empty HOME and no other
 environment, gave 11 passed, 0 failed in 28 min 6 s with 4 threads,
-beside a sign-off run (ci-ad65817); later commits change run records and
-documents only. Other targets:
+beside a sign-off run (ci-ad65817), and a clean clone at commit 443af19,
+after the release runs, the same in 15 min 58 s with 12 threads
+(ci-443af19); later commits change run records only. Other targets:
 
 | Target | What it builds |
 |---|---|
