@@ -128,12 +128,41 @@ anew, so the first runs showed which layers the change needs:
      - frozen check passed (eco-frozen-3); release 1.2
 
 In top-eco-5, 32 nets differ from release 1.1: the 14 new nets of the
-change, 14 released nets that gained or lost a pin, the two spare islands'
+change, 15 released nets that gained or lost a pin, the two spare islands'
 tie nets, and one neighbour (``net20891``) that the router moved on M2
-and M3 to make way. No other wire moved. The masks that differ are M1
-(the enclosures of the new V1 cuts on cell pins), V1, M2, V2, M3, V3 and
-M4. V4 and every layer above, and every layer below V1, are as released.
-The route took about 20 seconds and ended with no violation.
+and M3 to make way. No other wire moved. The table lists them.
+
+.. list-table:: Nets that differ from release 1.1 (top-eco-5)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Kind
+     - Nets
+   * - New nets of the change
+     - ``eco_write_status_n``, ``eco_write_error_next``, ``eco_error_set_n``,
+       ``eco_read_status_n``, ``eco_error_clear``, ``eco_error_next``,
+       ``eco_error_next_n``, ``eco_status_error_next``,
+       ``eco_status_error_delayed``, ``eco_status_error_later``,
+       ``eco_status_error_d_n``, ``eco_status_error_d``,
+       ``eco_status_error_n``, ``eco_read_data_2``
+   * - Released nets that gained a pin
+     - ``_09252_``, ``_09256_``, ``_09261_``, ``_09269_`` (write decode and
+       fire), ``net56532`` (delayed read take), ``_09273_``, ``_09274_``,
+       ``_08091_`` (read decodes and take), ``net55867`` (reset),
+       ``_08100_`` (old read data bit 2), ``net21783`` (scan enable),
+       ``clknet_leaf_1__03840_`` (csr_clk leaf), ``net55899`` (scan chain
+       35 ahead of ``csr_reset_n``)
+   * - Released nets that lost their load
+     - ``_09262_``, ``_08101_``
+   * - Spare tie nets
+     - ``spare_23_tie_low``, ``spare_01_tie_low``
+   * - Neighbour moved by the router
+     - ``net20891``
+
+The masks that differ are M1 (the enclosures of the new V1 cuts on cell
+pins), V1, M2, V2, M3, V3 and M4. V4 and every layer above, and every
+layer below V1, are as released. The stage took about 25 seconds, and
+its route ended with no violation.
 
 4. Timing of the new logic
 ==========================
@@ -307,7 +336,9 @@ and top-eco-release-1 (SIGNOFF PASS, 31 passed, record 19 of 19, 25 min
 (handoff-4), kept as ``runs/release_1_2.manifest`` with its GDS checksums
 without time stamps (``runs/release_1_2_gds.manifest``), the base of any
 later change. The tile's ten files but the GDS equal release 1.1's by
-checksum, and its GDS with the time stamps set to zero.
+checksum, and its GDS with the time stamps set to zero. The IR maps
+drawn again from the release runs are byte for byte those of the record
+runs, and the power is the same (tile 9.63 mW, unit 97.68 mW).
 
 7. Checks removed, and what was not checked
 ===========================================

@@ -119,7 +119,8 @@ the spare cells changed in [runs/spare_cells.rst](runs/spare_cells.rst).
 IR maps at 1.25 times virus power, coloured from no drop (blue) to the
 level's limit (red), drawn from the IR checks of tile-signoff-7 and
 top-eco-signoff-3 (tile-ir-5, top-ir-10; the tile's maps are byte for
-byte release 1.1's, and the top's worst drops are the same):
+byte release 1.1's, and the top's worst drops are the same). Drawn again
+from the release runs, all four are byte for byte the same:
 
 | Map | Worst drop at 1.25x | Limit |
 |---|---|---|
