@@ -28,7 +28,6 @@ layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Hooks of the top's layout that hold laypnr's own commands
 TOP_LAYOUT_TOOL_VARS := PRE_GLOBAL_ROUTE_TCL=$(TOOLS_DIR)/layout_noise.tcl
-ECO_LAYOUT_TOOL_VARS := ECO_LAYERS_TCL=$(TOOLS_DIR)/eco_layers.tcl
 
 # $(call pnr_script,SCRIPT,LOG) runs one script in a session of its own
 pnr_script = $(PNR_EXE) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
