@@ -13,7 +13,6 @@ all: place
 help:
 	@echo "make bench      bench runs on the RTL, as the sign-off runs them"
 	@echo "make depths     bench runs at staging depths 2, 3 and 8"
-	@echo "make eco-bench  bench runs on the RTL and bench with the ECO patch applied"
 	@echo "make synth      synthesis of both levels"
 	@echo "make place      floorplan, scan and placement of both levels"
 	@echo "make own-checks scan shift, reset check, clocks, flat timing and spare distance"
@@ -26,7 +25,6 @@ help:
 # ----------------------------------------------------------------------------
 include tools/tools.mk
 include flow/flow.mk
-include eco/eco.mk
 include flow/pictures.mk
 include ci.mk
 include scripts/scripts.mk

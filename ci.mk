@@ -7,19 +7,14 @@ CI_TILE_DEF   := $(CI_DIR)/vce_tile_gp.def
 CI_FAULT_DEF  := $(CI_DIR)/fault_clock_pin.def
 FLOORPLAN     := KIT_DIR=$(KIT_DIR) openroad -no_init -no_splash -exit $(ROOT_DIR)/scripts/check_floorplan.tcl
 
-.PHONY: ci ci-bench ci-bench-eco ci-early-tile ci-early-top ci-early-top-eco ci-floorplan ci-floorplan-fault
-ci: ci-bench ci-bench-eco flow-ci equiv-tile equiv-tile-fault ci-early-tile ci-early-top ci-early-top-eco \
-    ci-floorplan ci-floorplan-fault
+.PHONY: ci ci-bench ci-early-tile ci-early-top ci-floorplan ci-floorplan-fault
+ci: ci-bench flow-ci equiv-tile equiv-tile-fault ci-early-tile ci-early-top ci-floorplan ci-floorplan-fault
 
 # ----------------------------------------------------------------------------
 # Bench on the RTL, with mutants and, since the RTL freeze, coverage
 # ----------------------------------------------------------------------------
 ci-bench:
 	signoff run signoff/vce_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_DIR)/bench
-
-# The same on the RTL and bench of the change request, patched into a copy
-ci-bench-eco: eco-sources
-	signoff run signoff/vce_top_eco.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_DIR)/bench_eco
 
 # ----------------------------------------------------------------------------
 # Tile after global placement
@@ -58,9 +53,6 @@ ci-floorplan-fault: $(CI_TILE_DEF)
 # ----------------------------------------------------------------------------
 ci-early-top: synth-top
 	signoff run signoff/vce_top.toml --early $(TOP_NETLIST) -j $(THREADS) --out $(CI_DIR)/early_top
-
-ci-early-top-eco: synth-eco
-	signoff run signoff/vce_top_eco.toml --early $(ECO_SYNTH)/vce_top.v -j $(THREADS) --out $(CI_DIR)/early_top_eco
 
 # ----------------------------------------------------------------------------
 # Floorplan checks of the full placement

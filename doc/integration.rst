@@ -625,8 +625,8 @@ A metal-only change may redraw V1 and every layer above it. It may not
 add, remove, move, turn or change the master of any instance, fill, tap
 and spare cells included, and must keep every shape below V1 as
 released. The sign-off command's frozen check judges such a change
-against the routed database of the release that it patches (the top's
-sign-off configuration of the change, ``signoff/vce_top_eco.toml``). A
+against the routed database of the release that it patches (as the
+top's sign-off configuration of the change did at release 1.2). A
 change inside a tile changes all eight copies, and its timing views must
 be written again, one corner a session.
 

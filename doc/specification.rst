@@ -727,18 +727,18 @@ STATUS clears. The interface document gives the behaviour of release
 its set and clear terms, one term to the write response and one bit to
 the STATUS read value. Nothing else in the RTL changes.
 
-The change is carried as a patch in ``eco/`` (``csr_status_error.patch``,
-RTL and testbench), and ``rtl/`` and ``tb/`` stay as frozen, so that
-make still rebuilds the release's database. ``make eco-sources`` copies
-``rtl/`` and ``tb/`` into the build folder and applies the patch there,
-and fails if it does not apply exactly. The bench, synthesis and
-sign-off of the change (``signoff/vce_top_eco.toml``) use that copy.
+Release 1.2 carried the change as a patch of the RTL and testbench,
+applied to a copy in the build folder, and made it in metal only on the
+spare cells of release 1.1 (section 10), so that the base layers of
+release 1.1 stayed valid and only the metal and via masks were drawn
+again.
 
-The change is made in metal only, on the spare cells of release 1.1
-(section 10), so that no base layer changes. The base layers of
-release 1.1 then stay valid, and only the metal and via masks are drawn
-again. A change that needed new instances would change the base layers
-and call for a full new mask set.
+Release 1.3 is a new base-layer release, so the change request of
+release 1.2 is taken into ``rtl/`` and ``tb/`` exactly as its patch made
+it. The testbench is locked at that state: every file under ``tb/``
+must equal the locked copy, which the sign-off command compares. The
+change to ``rtl/`` brings no other edit, and the netlist and layout of
+both levels are built again from it.
 
 10. Spare cells
 ===============

@@ -269,10 +269,12 @@ bench. At commit 10b327b all twelve runs passed seeds 1 to 40.
 =================================
 
 Release 1.2 answers a write to STATUS with SLVERR and adds the sticky
-error flag STATUS.ERR (interface, sections 5.1 and 5.3). The bench of
-this change is the frozen bench with the ECO patch applied
-(``eco/csr_status_error.patch``), and it runs on the patched copy that
-``make eco-sources`` writes to ``build/eco/src``. The bench checks every
+error flag STATUS.ERR (interface, sections 5.1 and 5.3). In release 1.2
+the bench of this change was the frozen bench with the change's patch
+applied to a copy in the build folder. From release 1.3 the patch is
+taken into ``tb/`` and ``rtl/`` as it stood, and ``tb/`` is locked at that
+state. The runs below named eco-* ran on the patched copy of release
+1.2, whose files equal the present ones. The bench checks every
 write response against the SLVERR rule and every STATUS read against
 its own model of ERR, built from its log of the requests: ERR is set at
 the edge of every request answered with SLVERR, cleared by every STATUS
@@ -347,7 +349,7 @@ gives.
      - STATUS.ERR 0 at edge 105, expected 1
 
 The sign-off command's design, bench, coverage and mutant checks were
-run on the change's configuration (``signoff/vce_top_eco.toml``) in
+run on the change's configuration of release 1.2 in
 eco-bench-signoff-1, and the design and bench checks on the release's
 own configuration in eco-bench-base-1, to show that the frozen bench
 still passes on the frozen RTL. The results are given in the table
@@ -374,7 +376,7 @@ logic, which is why the planted faults above were run.
      - 20 of 20 caught
      - not run
 
-``make eco-sim`` runs ``axi``, ``core_reset`` and ``csr_reset`` of the
+Release 1.2's ``make eco-sim`` ran ``axi``, ``core_reset`` and ``csr_reset`` of the
 patched bench in the four-state simulator (eco-sim-1), and all three
 passed. The sign-off command ran the twelve bench runs on the
 synthesized netlist of the patched RTL and on the changed top's final

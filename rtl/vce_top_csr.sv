@@ -107,7 +107,7 @@ module vce_top_csr
     if (!rst_n)
       write_error <= 1'b0;
     else if (write_fire)
-      write_error <= ~write_mapped;
+      write_error <= ~write_mapped | (write_address == OFFSET_STATUS);
   end
 
   assign s_axil_bresp = {write_error, 1'b0};
@@ -167,6 +167,7 @@ module vce_top_csr
   logic        read_pending_next;
   logic        read_error;
   logic        read_clk;
+  logic        status_error;
 
   assign read_take         = s_axil_arvalid & s_axil_arready;
   assign read_mapped       = is_mapped(s_axil_araddr);
@@ -175,7 +176,7 @@ module vce_top_csr
   always_comb begin
     case (s_axil_araddr)
       OFFSET_CTRL:   read_value = {31'd0, ctrl_mode};
-      OFFSET_STATUS: read_value = {30'd0, status_hold, status_busy};
+      OFFSET_STATUS: read_value = {29'd0, status_error, status_hold, status_busy};
       OFFSET_OPS:    read_value = ops_count;
       OFFSET_ROWS:   read_value = rows_count;
       OFFSET_HOLDS:  read_value = holds_count;
@@ -201,6 +202,24 @@ module vce_top_csr
   end
 
   assign s_axil_rresp = {read_error, 1'b0};
+
+  // --------------------------------------------------------------------------
+  // STATUS.ERR
+  // --------------------------------------------------------------------------
+  logic error_set;
+  logic error_clear;
+
+  // A new error at the edge of a STATUS read stays set, since that read
+  // returns the flag from before the edge.
+  assign error_set   = (write_fire & (~write_mapped | write_address == OFFSET_STATUS)) | (read_take & ~read_mapped);
+  assign error_clear = read_take & (s_axil_araddr == OFFSET_STATUS);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      status_error <= 1'b0;
+    else
+      status_error <= error_set | (status_error & ~error_clear);
+  end
 
   // Registers are sampled at the edge that takes the read address
   vce_clock_gate u_read_gate (

@@ -32,10 +32,8 @@ own_database = $(if $(filter routed,$(OWN_STAGE)),$(1)/6_final.odb,$(shell \
   done; \
   echo $(1)/$$last))
 
-# The released top is the metal-only change on its spare cells, whose final
-# database stands apart from the stages of the release that it patches.
 TILE_DB := $(call own_database,$(TILE_RESULTS))
-TOP_DB  := $(if $(filter routed,$(OWN_STAGE)),$(ECO_RESULTS)/6_final.odb,$(call own_database,$(TOP_RESULTS)))
+TOP_DB  := $(call own_database,$(TOP_RESULTS))
 
 # $(call own_need,LEVEL,DATABASE) stops a recipe that has no database
 own_need = test -f $(2) || { echo "$@: no $(if $(filter routed,$(OWN_STAGE)),routed )database of $(1) ($(2))"; exit 1; }
@@ -106,7 +104,7 @@ scan-shift-top: own-export-tile own-export-top
 # ==============================================================================
 RESET_DIR    := $(OWN_BUILD)/reset_xcheck
 RESET_ORDERS := both core_first csr_first
-RESET_RTL    := $(ECO_TOP_SOURCES) $(ROOT_DIR)/tb/kit_cells.sv
+RESET_RTL    := $(TOP_SOURCES) $(ROOT_DIR)/tb/kit_cells.sv
 
 # $(call reset_xcheck,SIMULATE,FILES,OUT_DIR) is one shell command, which runs
 # every order and fails unless each passes.
@@ -122,7 +120,7 @@ reset_xcheck = { mkdir -p $(3) && failed=0 && for order in $(RESET_ORDERS); do \
 .PHONY: reset-xcheck reset-xcheck-rtl reset-xcheck-netlist
 reset-xcheck: reset-xcheck-rtl reset-xcheck-netlist
 
-reset-xcheck-rtl: eco-sources
+reset-xcheck-rtl:
 	@echo "vce_top: reset check on the RTL"
 	@$(call reset_xcheck,simulate,$(RESET_RTL),$(RESET_DIR)/rtl)
 
@@ -303,6 +301,6 @@ ir-maps:
 	@for net in VDD VSS; do \
 	  python3 $(ROOT_DIR)/scripts/ir_map.py $(BUILD)/signoff/vce_tile/ir/$$net.voltage.csv --net $$net \
 	    --supply 0.7 --limit 0.625 --pixel 0.25 --out $(ROOT_DIR)/doc/images/vce_tile_ir_$$net.png || exit 1; \
-	  python3 $(ROOT_DIR)/scripts/ir_map.py $(BUILD)/signoff/vce_top-eco/ir/$$net.voltage.csv --net $$net \
+	  python3 $(ROOT_DIR)/scripts/ir_map.py $(BUILD)/signoff/vce_top/ir/$$net.voltage.csv --net $$net \
 	    --supply 0.7 --limit 2.375 --pixel 1.0 --out $(ROOT_DIR)/doc/images/vce_top_ir_$$net.png || exit 1; \
 	done

@@ -13,51 +13,39 @@ needs in [doc/integration.rst](doc/integration.rst).
 
 ![Routed unit: tiles 4 to 7 (mirrored) above the spine strip, tiles 0 to 3 below](doc/images/vce_top_small.png)
 
-**Release 1.2: commit 0809a28.** A change request on the top's AXI4-Lite slave, made
+**Release 1.3 is in progress:** a new base-layer release that carries
+release 1.2's STATUS error change in the RTL and must bring the unit's
+virus power 10% below release 1.2's, to 87.9 mW or less, with every
+other target held. At this commit `rtl/` and `tb/` hold the change
+exactly as release 1.2's patch made it, and `tb/` equals the locked
+bench. The patch, the changed top's configuration and the metal-only
+stage have left the tree. The layouts are built again from this RTL, and
+the figures below remain release 1.2's until release 1.3's runs replace
+them.
+
+**Release 1.2: commit 0809a28.** The STATUS error change request made
 after release 1.1 in metal only: a write to STATUS gets SLVERR and
 changes nothing, and STATUS bit 2 is ERR, a sticky flag that every
 request answered with SLVERR sets and a read of STATUS clears
-(interface, section 5). The RTL and bench change is a patch in `eco/`
-that make applies to a copy, so the frozen sources still build release
-1.1. The scripted stage `make spare-eco` takes release 1.1's routed top,
-puts 14 of its spare cells to use in islands 01 and 23 beside the slave's
-registers (the ERR register is island 23's spare flop, on a csr_clk leaf
-and in scan chain 35), and routes the changed nets on M2 to M4 with the
-other wiring held (top-eco-5;
-[runs/status_error_eco.rst](runs/status_error_eco.rst), with a
-[picture of the change](doc/images/vce_top_eco.png)). No instance is
-added, removed, moved or given another master, and V4 and every layer
-above are as released: the sign-off command's frozen check, against
-release 1.1's routed top, passed all 20 items with 32 nets rerouted. The
-tile is unchanged. On a clean clone of commit ad65817 with an empty build
-folder, the frozen sources rebuilt release 1.1's hand-off files, all 22
-equal to release 1.1's manifest, the GDS with its time stamps set to zero
-(release-base-2); the flow rebuilt both levels and the change in 4 min 17
-s at 8 threads; and `make signoff` ran the sign-off command whole on the
-tile and then on the changed top with their figures recorded
-(tile-signoff-7, top-eco-signoff-3, SIGNOFF PASS) and the own checks
-(own-checks-15, all pass): make-signoff-7, 58 min 24 s. At the release
-commit the sign-off command's release runs passed with nothing open and
-their figures compared with the record (tile-release-4, 12 min 1 s;
-top-eco-release-1, 25 min 30 s), and `make handoff` wrote the 22 hand-off
-files with a manifest naming the commit (handoff-4, kept as
-`runs/release_1_2.manifest`). The tile's hand-off files are release
-1.1's: ten of eleven by checksum, and the GDS with its time stamps set to
-zero. Release 1.2 is signed off. The project's own base-layer comparison
-is removed, since the frozen check makes it, and `signoff/pending` is
-empty.
+(interface, section 5). Its stage put 14 spare cells of release 1.1's
+routed top to use and held V4 and every layer above as released
+(top-eco-5; [runs/status_error_eco.rst](runs/status_error_eco.rst)). Its
+`make signoff` on a clean clone (make-signoff-7), release runs
+(tile-release-4, top-eco-release-1) and hand-off (handoff-4, kept as
+`runs/release_1_2.manifest`) passed. To build it again, clone the
+repository, `git checkout 0809a28`, link `build/` to an empty folder and
+run `make signoff` and `make handoff`: its flow rebuilds release 1.1's
+layouts, applies the patch to a copy and makes the change on them.
 
 **Release 1.1: commit 5f8134b**, with spare cells in both levels and no
 change on them (tile-route-9, top-route-34;
 [runs/spare_cells.rst](runs/spare_cells.rst)). Its release runs,
 hand-off (handoff-3) and `make signoff` on two clean clones passed
-(make-signoff-5 at 6ed13c8, make-signoff-6 at 5f8134b). The current tree
-builds its layouts as the base of the change (`make final`,
-`make release-base`); to build release 1.1 itself, with its own sign-off
-configuration and hand-off, clone the repository, `git checkout 5f8134b`,
-link `build/` to an empty folder and run `make signoff` and `make
-handoff`. The first cut of release 1.1, commit 0d86487 (top-route-29),
-is replaced and builds again the same way.
+(make-signoff-5 at 6ed13c8, make-signoff-6 at 5f8134b). To build it
+again, clone the repository, `git checkout 5f8134b`, link `build/` to an
+empty folder and run `make signoff` and `make handoff`. The first cut of
+release 1.1, commit 0d86487 (top-route-29), is replaced and builds again
+the same way.
 
 **Release 1.0: commit 3a370b8**, with no spare cells and the earlier top
 (tile-route-8, top-route-24; [runs/release_1_0.rst](runs/release_1_0.rst)).
@@ -137,15 +125,18 @@ proved invisible at the ports; RTL of both levels, frozen; constraints of
 both modes; synthesis, floorplan, power grid, scan, placement, clock
 trees, routing, the extracted-layout stage and GDS of both levels; spare
 cells in both levels with their distance check; global routing with no
-track over at both levels; the STATUS error change request (RTL and
-bench as a patch in `eco/`, and the metal-only change on release 1.1's
-top with its frozen check); whole sign-off of the tile and the changed
-top; the project's own scan shift (36 chains), four-state reset, clock,
+track over at both levels; the STATUS error change request (in release
+1.2 a patch and a metal-only change on release 1.1's top with its frozen
+check, and now in `rtl/` and `tb/`); whole sign-off of the tile and of
+release 1.2's changed top; the project's own scan shift (36 chains), four-state reset, clock,
 SLVT, flat-timing and spare-distance checks; IR maps of both levels;
 `make signoff`, the hand-off views (`make handoff`), releases 1.0, 1.1
 and 1.2.
 
 Open, and noticed:
+
+- Release 1.3: the layouts of both levels are not yet built again from
+  the RTL with the change, and the power recovery has not started.
 
 - The top's spare cells are 10.5% of its synthesized cells, not about
   2%: its control registers are scattered over the western strip, the
@@ -165,11 +156,8 @@ Open, and noticed:
 - Built with Verilator, the bench's counter history keeps only the core
   resets when a counting counter write comes before a later core reset
   in the same run; no run has such a write, and the four-state simulator
-  passes it. The cause was not traced.
-- `designs/vce_top_eco.json` names the patched copy under `build/eco/src`,
-  so the changed configuration's bench needs `BUILD` left at its default.
-- The change taps numbered nets of release 1.1's netlist, each checked
-  against its driving gate; it applies to that database alone.
+  passes it. The cause was not traced. The bench is locked for release
+  1.3.
 - The top's worst hold slack at sign-off is +3.1 ps (FF, both modes,
   from `u_tile_7/up_data[75]` into the spine's source register
   `u_spine.g_source[7].chunk[75]`), and the unit's in flat timing +6.0 ps
@@ -216,28 +204,20 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
-checks on the release's RTL and again on the patched RTL of the change,
-the tile flow through global placement with its landing checks, the
-equivalence of that netlist to the RTL, the sign-off command's early
-checks on both levels and on the changed top's netlist, and the
-floorplan and scan check with its planted fault. A clean clone at commit ad65817, run with an empty HOME and no other
-environment, gave 11 passed, 0 failed in 28 min 6 s with 4 threads,
-beside a sign-off run (ci-ad65817), and a clean clone at commit 443af19,
-after the release runs, the same in 15 min 58 s with 12 threads
-(ci-443af19); later commits change run records only. Other targets:
+checks on the RTL, the tile flow through global placement with its
+landing checks, the equivalence of that netlist to the RTL, the sign-off
+command's early checks on both levels, and the floorplan and scan check
+with its planted fault. Other targets:
 
 | Target | What it builds |
 |---|---|
-| `make signoff` | both levels to GDS, release 1.1's top among them, the metal-only change on that top, the sign-off command whole on the tile and then the changed top, and the own checks; fails if any step failed |
-| `make handoff` | GDS, routed database and DEF, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of the tile and the changed top in `build/handoff/`, with a manifest of checksums and the commit |
-| `make spare-eco`, `make views-top-eco` | the metal-only change on release 1.1's top, and its abstract and timing views |
-| `make eco-sources`, `make synth-eco` | the copy of the RTL and bench with the patch of `eco/` applied, and the synthesis of that RTL |
-| `make release-base`, `make release-base-fault` | release 1.1's hand-off files rebuilt and compared with its manifest, and the comparison on a planted checksum |
-| `make bench`, `make eco-bench`, `make eco-sim`, `make bench-fault` | the bench runs on the release's RTL and on the patched RTL, as the sign-off command runs them, the patched bench in the four-state simulator, and the bench on a planted fault |
+| `make signoff` | both levels to GDS, the sign-off command whole on the tile and then the top, and the own checks; fails if any step failed |
+| `make handoff` | GDS, routed database and DEF, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of the tile and the top in `build/handoff/`, with a manifest of checksums and the commit |
+| `make bench`, `make bench-fault` | the bench runs on the RTL, as the sign-off command runs them, and the bench on a planted fault |
 | `make depths` | the bench at staging depths 2, 3 and 8 |
-| `make synth`, `make place`, `make cts`, `make route`, `make eco-top`, `make final` | the layout stages of both levels (release 1.1's layouts) |
+| `make synth`, `make place`, `make cts`, `make route`, `make eco-top`, `make final` | the layout stages of both levels |
 | `make views`, `make pictures` | the abstract and timing views of both levels, and the layout, unit and clock pictures |
-| `make own-checks`, `make own-faults` | scan shift, reset check, clocks, flat timing and spare distance on the tile and the changed top, and their planted faults |
+| `make own-checks`, `make own-faults` | scan shift, reset check, clocks, flat timing and spare distance on the tile and the top, and their planted faults |
 | `make ir-maps` | IR maps of both levels at 1.25 times virus power, from their sign-off runs |
 | `make check-floorplan` | the floorplan and scan check on both placed levels |
 | `make check-bumps` | that the top's sign-off sources match the grid step's bump list |
@@ -259,7 +239,6 @@ simulation and equivalence tools listed with their versions and steps in
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/` | bench, reference model, formal proofs, depth runs, planted faults |
-| `eco/` | the change request on release 1.1 as a patch of the RTL and bench, and its make include |
 | `constraints/` | SDC of each level and mode |
 | `flow/`, `tools/` | layout flow by stage, and the tool layer |
 | `signoff/` | sign-off configurations, locked limits, pending items |
