@@ -419,7 +419,23 @@ another test.
   exact window.
 - Built with Verilator, the bench's counter history keeps only the core
   resets when a counter write that counts comes before a later core
-  reset in the same run, and every counter read then fails. The
-  four-state simulator passes the same run. The cause was not traced.
-  No run has such a write, and the case of STATUS.ERR through a core
-  reset stands in ``core_reset`` rather than in ``axi`` for that reason.
+  reset in the same run, and every read of that counter then fails. A
+  write to one counter also enters the history of another counter that
+  gets a write of its own later. The four-state simulator passes the same
+  runs. The cause is in how Verilator 5.046 compiles the bench, not in
+  the RTL, whose read values are the same in both simulators.
+  ``build_counter_history`` appends to arrays of queues by a variable
+  index (``set_edge[which].push_back``, and the same for ``set_from``,
+  ``set_value``, ``set_write`` and ``set_known``). Verilator builds each
+  such statement on a temporary queue of its own, cleared once per call
+  and never loaded from the element, and copies that temporary over the
+  element after every append. Each history therefore holds what its last
+  append statement gathered, carried across the loop over the counters.
+  Verilator's issue tracker has this pattern open as "Variable index into
+  queue array" and as a report on ``push_back`` into an array of queues.
+  ``tests/cases/queue_array_push.sv`` holds the pattern alone, and
+  ``make queue-case`` runs it: the four-state simulator passes it and
+  Verilator fails it. The bench is locked, so the case stays a listed
+  miss. No bench run has such a write, and the case of STATUS.ERR
+  through a core reset stands in ``core_reset`` rather than in ``axi``
+  for that reason.
