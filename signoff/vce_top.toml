@@ -222,3 +222,41 @@ reason = "Bits 63 to 6 of a micro-op are reserved and ignored by the unit (inter
 what   = "constant_output"
 names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "The register slave answers OKAY or SLVERR only (interface, section 5), so bit 0 of both responses is always 0"
+
+# ----------------------------------------------------------------------------
+# Planted faults of the STATUS error logic
+# ----------------------------------------------------------------------------
+# Each patch changes vce_top_csr.sv alone, and the bench's axi run must fail.
+[[fault]]
+patch = "tests/faults/status_release_1_1.patch"       # release 1.1: a STATUS write gets OKAY and STATUS has no ERR bit
+fails = "bench:run/test=axi"
+[[fault]]
+patch = "tests/faults/status_clear_wins.patch"       # a STATUS read clears ERR at the edge at which a new error sets it
+fails = "bench:run/test=axi"
+[[fault]]
+patch = "tests/faults/status_no_reset.patch"       # ERR has no csr reset
+fails = "bench:run/test=axi"
+[[fault]]
+patch = "tests/faults/status_any_read_clears.patch"       # every read clears ERR
+fails = "bench:run/test=axi"
+[[fault]]
+patch = "tests/faults/status_unmapped_read.patch"       # an unmapped read gets SLVERR but does not set ERR
+fails = "bench:run/test=axi"
+[[fault]]
+patch = "tests/faults/status_write_okay.patch"       # a STATUS write gets OKAY
+fails = "bench:run/test=axi"
+[[fault]]
+patch = "tests/faults/status_write_ctrl.patch"       # a STATUS write also loads CTRL
+fails = "bench:run/test=axi"
+[[fault]]
+patch = "tests/faults/status_write_no_set.patch"       # a STATUS write gets SLVERR but does not set ERR
+fails = "bench:run/test=axi"
+[[fault]]
+patch = "tests/faults/status_unmapped_write.patch"       # an unmapped write gets SLVERR but does not set ERR
+fails = "bench:run/test=axi"
+[[fault]]
+patch = "tests/faults/status_read_after_edge.patch"       # a STATUS read returns ERR from after its own edge
+fails = "bench:run/test=axi"
+[[fault]]
+patch = "tests/faults/status_bit_missing.patch"       # STATUS bit 2 always reads 0
+fails = "bench:run/test=axi"
