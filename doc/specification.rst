@@ -781,6 +781,10 @@ drive the longer wire of a change. The table below gives an island.
      - XOR2x2_ASAP7_75t_L, XNOR2x2_ASAP7_75t_L
      - 1 each
      - parity, compare and count terms
+   * - delay
+     - HB4xp67_ASAP7_75t_L
+     - 1
+     - hold delay ahead of a new register
    * - flop
      - SDFHx1_ASAP7_75t_L
      - 1
@@ -790,7 +794,10 @@ drive the longer wire of a change. The table below gives an island.
      - 1 each
      - held inputs
 
-An island is 18 cells in two rows, about 4.5 um wide. The tile's
+An island is 19 cells in two rows, about 4.3 um wide. The delay cell
+came with release 1.3: the hold repair of release 1.2's change spent an
+XOR2, an XNOR2, an inverter and a buffer of one island as delay, so a
+change now has a delay cell of its own and keeps its logic spares. The tile's
 synthesis maps its three-input terms to AND and OR cells, so NAND3 and
 NOR3 come from the kit's x1 drive like NAND2 and NOR2. All spares are
 LVT, and the XOR and XNOR cells are the x2 drive, which is smaller than
@@ -819,13 +826,12 @@ them as placed. Instance names are ``spare_NN_KIND_N`` and tie nets
 
 Every register of the tile, and every register of the top outside the
 spine's data registers (``u_spine.g_spine`` and the previous source beat
-``u_spine.g_source``), has a spare of each kind within about 25 um. The
-distance is measured in a straight line between cell origins on each
-level's final DEF by ``make spare-distance``, which fails past 25 um. The
-limit holds for the islands as placed. Once a change puts spares to use,
-the check prints the distances to the spares left unused beside it, and a
-spare flop in use counts as a register: the flop of an island has no
-other flop nearer than the next island, about 30 um away.
+``u_spine.g_source``), has an unused spare of each kind within about
+25 um. The distance is measured in a straight line between cell origins
+on each level's final DEF by ``make spare-distance``, which fails past
+25 um. A spare counts as in use, and not as a spare, once one of its pins
+is on a net other than its island's ties, and a spare flop in use counts
+as a register.
 
 - The tile has a grid of 7 by 3 islands over its core, one at the middle
   of each grid cell (``flow/vce_tile/spare_sites.tcl``).

@@ -196,12 +196,12 @@ flat-timing: own-export-tile own-export-top
 # ------------------------------------------------------------------------------
 # Spare cells
 # ------------------------------------------------------------------------------
-# Every register has a spare of each kind within SPARE_LIMIT um in a straight
-# line, measured on the DEF beside each level's database. The top's spine
+# Every register has an unused spare of each kind within SPARE_LIMIT um in a
+# straight line, measured on the DEF beside each level's database. The top's spine
 # data registers and previous source beat stand over the whole strip and are
 # left out.
 SPARE_DIR     := $(OWN_BUILD)/spare_distance
-SPARE_KINDS   := inv,buf,nand2,nor2,nand3,nor3,aoi21,aoi22,oai21,oai22,xor2,xnor2,flop,tiehi,tielo
+SPARE_KINDS   := inv,buf,nand2,nor2,nand3,nor3,aoi21,aoi22,oai21,oai22,xor2,xnor2,delay,flop,tiehi,tielo
 SPARE_LIMIT   := 25
 SPARE_EXCLUDE := --exclude 'u_spine.g_spine*' --exclude 'u_spine.g_source*'
 
@@ -281,14 +281,24 @@ spare-distance-fault:
 	  inside && /^ *- spare_/ && !/^ *- spare_(00|06|14|20)_/ { dropped++; next } { print } \
 	  END { print dropped > "/dev/stderr" }' $(TILE_DB:.odb=.def) \
 	  > $(FAULT_DIR)/spare_distance/body.def 2> $(FAULT_DIR)/spare_distance/dropped.txt
-	@test "$$(cat $(FAULT_DIR)/spare_distance/dropped.txt)" -eq 306 \
-	  || { echo "$@: not 17 islands of 18 cells dropped"; exit 1; }
-	@awk -v dropped=306 '/^COMPONENTS [0-9]+ ;/ { $$2 -= dropped } { print }' $(FAULT_DIR)/spare_distance/body.def \
+	@test "$$(cat $(FAULT_DIR)/spare_distance/dropped.txt)" -eq 323 \
+	  || { echo "$@: not 17 islands of 19 cells dropped"; exit 1; }
+	@awk -v dropped=323 '/^COMPONENTS [0-9]+ ;/ { $$2 -= dropped } { print }' $(FAULT_DIR)/spare_distance/body.def \
 	  > $(FAULT_DIR)/spare_distance/vce_tile.def
 	@! ( $(call spare_distance,$(FAULT_DIR)/spare_distance/vce_tile.def,$(FAULT_DIR)/spare_distance/vce_tile.rpt,) )
 	@grep -E '^SPARE DISTANCE FAIL' $(FAULT_DIR)/spare_distance/vce_tile.rpt > /dev/null \
 	  && awk '$$3 ~ /^[0-9.]+$$/ && $$3 > $(SPARE_LIMIT) { over++ } END { exit !over }' $(FAULT_DIR)/spare_distance/vce_tile.rpt \
 	  || { echo "$@: no kind past the limit"; exit 1; }
+	@echo "vce_tile: spare distance with all but the corner islands in use"
+	@awk '/^NETS/ { inside = 1 } /^END NETS/ { inside = 0 } \
+	  inside && /^ *- spare_[0-9]+_tie_low/ && !/^ *- spare_(00|06|14|20)_/ { sub(/_tie_low/, "_taken"); taken++ } { print } \
+	  END { print taken > "/dev/stderr" }' $(TILE_DB:.odb=.def) \
+	  > $(FAULT_DIR)/spare_distance/vce_tile_used.def 2> $(FAULT_DIR)/spare_distance/taken.txt
+	@test "$$(cat $(FAULT_DIR)/spare_distance/taken.txt)" -eq 17 || { echo "$@: not 17 tie nets taken"; exit 1; }
+	@! ( $(call spare_distance,$(FAULT_DIR)/spare_distance/vce_tile_used.def,$(FAULT_DIR)/spare_distance/vce_tile_used.rpt,) )
+	@grep -q '^in use    306 spare cells' $(FAULT_DIR)/spare_distance/vce_tile_used.rpt \
+	  && awk '$$3 ~ /^[0-9.]+$$/ && $$3 > $(SPARE_LIMIT) { over++ } END { exit !over }' $(FAULT_DIR)/spare_distance/vce_tile_used.rpt \
+	  || { echo "$@: the spares in use were not left out"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # IR maps at 1.25 times virus power

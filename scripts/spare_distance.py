@@ -28,9 +28,8 @@ kinds = [kind for kind in args.kinds.split(",") if kind]
 # Spare cells are named spare_ISLAND_KIND_N. A spare is in use once one of
 # its pins is on a net other than its island's ties, and a spare flop in
 # use counts as a register. A register is any other flip-flop of the kit.
-# The limit holds for the islands as placed; the distances to the spares
-# left unused are printed beside them, since the flop of an island that a
-# change takes has no other flop nearer than the next island.
+# The limit holds for the spares left unused, so that every register keeps
+# a spare of each kind within reach after a change.
 register_master = re.compile(r"^(SDFH|DFF|SDFL|ASYNC_DFF)")
 spare_name = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
 component = re.compile(r"^-\s+(\S+)\s+(\S+)\s+.*\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
@@ -129,28 +128,18 @@ def worst_distance(cells):
     return worst, mean
 
 
-lines.append(f"{'kind':<8} {'spares':>6} {'worst_um':>9} {'mean_um':>8}  register at the worst distance")
+lines.append(f"{'kind':<8} {'unused':>6} {'worst_um':>9} {'mean_um':>8}  register at the worst distance")
 for kind in kinds:
-    cells = spares[kind]
+    cells = [cell for cell in spares[kind] if cell[0] not in used]
     if not cells:
-        lines.append(f"{kind:<8} {0:>6} {'-':>9} {'-':>8}  no spare of this kind")
+        lines.append(f"{kind:<8} {0:>6} {'-':>9} {'-':>8}  no unused spare of this kind")
         failed = True
         continue
     worst, mean = worst_distance(cells)
     if worst[0] > args.limit:
         failed = True
     lines.append(f"{kind:<8} {len(cells):>6} {worst[0]:>9.1f} {mean:>8.1f}  {worst[1]}")
-lines.append(f"limit     {args.limit:.1f} um in a straight line, islands as placed")
-if used:
-    lines.append("unused spares, not judged:")
-    lines.append(f"{'kind':<8} {'unused':>6} {'worst_um':>9} {'mean_um':>8}  register at the worst distance")
-    for kind in kinds:
-        cells = [cell for cell in spares[kind] if cell[0] not in used]
-        if not cells:
-            lines.append(f"{kind:<8} {0:>6} {'-':>9} {'-':>8}  no unused spare of this kind")
-            continue
-        worst, mean = worst_distance(cells)
-        lines.append(f"{kind:<8} {len(cells):>6} {worst[0]:>9.1f} {mean:>8.1f}  {worst[1]}")
+lines.append(f"limit     {args.limit:.1f} um in a straight line to an unused spare of each kind")
 lines.append("SPARE DISTANCE FAIL" if failed else "SPARE DISTANCE PASS")
 report = "\n".join(lines) + "\n"
 sys.stdout.write(report)

@@ -23,6 +23,7 @@ set ::spare_content {
   oai22  OAI22x1_ASAP7_75t_L  1
   xor2   XOR2x2_ASAP7_75t_L   1
   xnor2  XNOR2x2_ASAP7_75t_L  1
+  delay  HB4xp67_ASAP7_75t_L  1
   flop   SDFHx1_ASAP7_75t_L   1
   tiehi  TIEHIx1_ASAP7_75t_L  1
   tielo  TIELOx1_ASAP7_75t_L  1
