@@ -12,7 +12,7 @@ own_limit   := timeout $(OWN_TIMEOUT)
 
 .PHONY: own-checks own-faults
 own-checks: scan-shift reset-xcheck clock-check flat-timing spare-distance
-own-faults: scan-shift-fault reset-xcheck-fault clock-check-fault flat-timing-fault spare-distance-fault
+own-faults: scan-shift-fault reset-xcheck-fault clock-check-fault flat-timing-fault spare-distance-fault power-breakdown-fault
 
 # ------------------------------------------------------------------------------
 # Databases
@@ -299,6 +299,35 @@ spare-distance-fault:
 	@grep -q '^in use    306 spare cells' $(FAULT_DIR)/spare_distance/vce_tile_used.rpt \
 	  && awk '$$3 ~ /^[0-9.]+$$/ && $$3 > $(SPARE_LIMIT) { over++ } END { exit !over }' $(FAULT_DIR)/spare_distance/vce_tile_used.rpt \
 	  || { echo "$@: the spares in use were not left out"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Virus power by class of cell
+# ------------------------------------------------------------------------------
+# From the power check of each level's sign-off run, with that run's netlist.
+# The classes must add up to the run's own figure for the level's cells.
+POWER_DIR      := $(OWN_BUILD)/power
+POWER_TILE_RUN ?= $(BUILD)/signoff/vce_tile
+POWER_TOP_RUN  ?= $(BUILD)/signoff/vce_top
+
+# $(call power_breakdown,LEVEL,RUN,CSV)
+power_breakdown = python3 $(SCRIPTS_DIR)/power_breakdown.py --level $(1) --instances $(2)/power/instances.tsv \
+  --netlist $(2)/layout/final.v --report $(2)/report.json --csv $(3)
+
+.PHONY: power-breakdown power-breakdown-fault
+power-breakdown:
+	@mkdir -p $(POWER_DIR)
+	@$(call power_breakdown,tile,$(POWER_TILE_RUN),$(POWER_DIR)/vce_tile.csv)
+	@$(call power_breakdown,top,$(POWER_TOP_RUN),$(POWER_DIR)/vce_top.csv)
+
+# The tile's table without its registers' rows must fail the sum
+power-breakdown-fault:
+	@echo "vce_tile: power breakdown with the registers left out"
+	@mkdir -p $(FAULT_DIR)/power/power
+	@cp $(POWER_TILE_RUN)/report.json $(FAULT_DIR)/power/
+	@mkdir -p $(FAULT_DIR)/power/layout && cp $(POWER_TILE_RUN)/layout/final.v $(FAULT_DIR)/power/layout/
+	@grep -v -P '\tSDFH' $(POWER_TILE_RUN)/power/instances.tsv > $(FAULT_DIR)/power/power/instances.tsv
+	@! $(call power_breakdown,tile,$(FAULT_DIR)/power,$(FAULT_DIR)/power/vce_tile.csv) > $(FAULT_DIR)/power/check.log 2>&1
+	@grep -q "classes sum to" $(FAULT_DIR)/power/check.log || { cat $(FAULT_DIR)/power/check.log; echo "$@: not the sum that failed"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # IR maps at 1.25 times virus power
