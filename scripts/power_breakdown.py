@@ -152,14 +152,14 @@ def classify(level, instances):
             kind = 'clock tree buffers'
         elif is_register(master):
             kind = 'registers'
+        elif base.startswith('hold'):
+            kind = 'hold buffers'
+        elif base.startswith(('input', 'output', 'port_buffer')):
+            kind = 'port buffers'
         elif base.startswith('spine_tap'):
             kind = 'spine taps'
         elif name in spine:
             kind = 'spine trunk repeaters'
-        elif base.startswith(('input', 'output', 'port_buffer')):
-            kind = 'port buffers'
-        elif base.startswith('hold'):
-            kind = 'hold buffers'
         elif base.startswith(('rebuffer', 'split', 'load_slew', 'max_length', 'max_cap', 'wire')):
             kind = 'timing and slew repair buffers'
         elif name in network:
@@ -173,9 +173,46 @@ def classify(level, instances):
 
 
 # ------------------------------------------------------------------------------
+# Register clock pins
+# ------------------------------------------------------------------------------
+ACTIVITY = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}')
+
+
+def read_activity(path):
+    """Transitions a second of each pin, as the power check set them."""
+    rates = {}
+    for line in open(path):
+        match = ACTIVITY.match(line)
+        if match:
+            rates[match.group(1).replace('\\', '')] = float(match.group(2))
+    if not rates:
+        sys.exit(f'power_breakdown: no activity read from {path}')
+    return rates
+
+
+def clock_pin_energy(registers, rates):
+    """Internal energy of one clock transition of a register, in joules.
+
+    Taken from the registers whose clock runs while data, scan input and
+    output stand still: their internal power is their clock pin's alone.
+    """
+    samples = []
+    for name, internal in registers:
+        clock = rates.get(name + '.CLK', 0.0)
+        still = all(rates.get(name + pin, 0.0) == 0.0 for pin in ('.D', '.SI', '.QN', '.Q'))
+        if clock > 1e8 and still:
+            samples.append(internal / clock)
+    if len(samples) < 5:
+        sys.exit(f'power_breakdown: {len(samples)} registers with a running clock and still data, too few to '
+                 f'price a clock pin')
+    samples.sort()
+    return samples[len(samples) // 2], len(samples)
+
+
+# ------------------------------------------------------------------------------
 # Table
 # ------------------------------------------------------------------------------
-ORDER = ['registers', 'clock tree buffers', 'clock gates', 'rotating network logic', 'other logic',
+ORDER = ['register clock pins (estimate)', 'registers', 'clock tree buffers', 'clock gates', 'rotating network logic', 'other logic',
          'spine taps', 'spine trunk repeaters', 'timing and slew repair buffers', 'hold buffers',
          'port buffers', 'tie cells', 'spare cells', 'physical cells']
 
@@ -186,6 +223,7 @@ def main():
     parser.add_argument('--instances', required=True, help='power/instances.tsv of a sign-off run')
     parser.add_argument('--netlist', required=True, help='final netlist of the same layout')
     parser.add_argument('--report', required=True, help='report.json of the same run')
+    parser.add_argument('--activity', required=True, help='activity/activity.tcl of the same run')
     parser.add_argument('--csv', help='write the table here as well')
     args = parser.parse_args()
 
@@ -193,7 +231,9 @@ def main():
     classes = classify(args.level, instances)
     figures = json.load(open(args.report))['figures']
 
+    rates = read_activity(args.activity)
     sums = defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+    register_internal = []
     unknown = []
     lines = open(args.instances).read().splitlines()
     if not lines or not lines[0].startswith('instance\tcell\tinternal_w'):
@@ -217,6 +257,8 @@ def main():
                 continue
         else:
             kind = classes[name]
+        if kind == 'registers':
+            register_internal.append((name, internal / 1e3))
         entry = sums[kind]
         entry[0] += 1
         entry[1] += internal
@@ -224,6 +266,12 @@ def main():
         entry[3] += leakage
     if unknown:
         sys.exit(f'power_breakdown: {len(unknown)} instances not in the netlist, first {unknown[:3]}')
+
+    # The registers' clock pins come out of their internal power
+    energy, still = clock_pin_energy(register_internal, rates)
+    pins = sum(rates.get(name + '.CLK', 0.0) for name, _ in register_internal) * energy * 1e3
+    sums['register clock pins (estimate)'] = [len(register_internal), pins, 0.0, 0.0]
+    sums['registers'][1] -= pins
 
     total = [sum(entry[i] for entry in sums.values()) for i in range(4)]
     order = ORDER + sorted(k for k in sums if k not in ORDER)
@@ -240,7 +288,8 @@ def main():
     own_internal = total[1] - sums['tiles (macros)'][1] if 'tiles (macros)' in sums else total[1]
     own_switching = total[2] - sums['tiles (macros)'][2] if 'tiles (macros)' in sums else total[2]
     own_leakage = total[3] - sums['tiles (macros)'][3] if 'tiles (macros)' in sums else total[3]
-    rows.append(('level own cells', sum(e[0] for k, e in sums.items() if k != 'tiles (macros)'),
+    rows.append(('level own cells', sum(e[0] for k, e in sums.items()
+                                        if k not in ('tiles (macros)', 'register clock pins (estimate)')),
                  f'{own_internal:.3f}', f'{own_switching:.3f}', f'{own_leakage:.4f}',
                  f'{own_internal + own_switching + own_leakage:.3f}', '100.0'))
 
@@ -254,6 +303,8 @@ def main():
     width = [max(len(str(row[i])) for row in rows) for i in range(len(rows[0]))]
     for row in rows:
         print('  '.join(str(v).ljust(width[i]) if i == 0 else str(v).rjust(width[i]) for i, v in enumerate(row)))
+    print(f'clock pins: {energy * 1e15:.3f} fJ a transition, from {still} registers with a running clock '
+          f'and still data; the registers row holds the rest of their power')
     print(f'run: power {figures["power_mw"]:.3f} mW, macros {macro:.3f} mW, internal '
           f'{figures["internal_power_mw"]:.3f}, switching {figures["switching_power_mw"]:.3f}, leakage '
           f'{figures["leakage_power_mw"]:.4f}, clock group {figures["clock_power_mw"]:.3f}, sequential group '

@@ -311,7 +311,7 @@ POWER_TOP_RUN  ?= $(BUILD)/signoff/vce_top
 
 # $(call power_breakdown,LEVEL,RUN,CSV)
 power_breakdown = python3 $(SCRIPTS_DIR)/power_breakdown.py --level $(1) --instances $(2)/power/instances.tsv \
-  --netlist $(2)/layout/final.v --report $(2)/report.json --csv $(3)
+  --netlist $(2)/layout/final.v --report $(2)/report.json --activity $(2)/activity/activity.tcl --csv $(3)
 
 .PHONY: power-breakdown power-breakdown-fault
 power-breakdown:
@@ -319,13 +319,14 @@ power-breakdown:
 	@$(call power_breakdown,tile,$(POWER_TILE_RUN),$(POWER_DIR)/vce_tile.csv)
 	@$(call power_breakdown,top,$(POWER_TOP_RUN),$(POWER_DIR)/vce_top.csv)
 
-# The tile's table without its registers' rows must fail the sum
+# The tile's table without the rows of its source buffer must fail the sum
 power-breakdown-fault:
-	@echo "vce_tile: power breakdown with the registers left out"
+	@echo "vce_tile: power breakdown with the source buffer's registers left out"
 	@mkdir -p $(FAULT_DIR)/power/power
 	@cp $(POWER_TILE_RUN)/report.json $(FAULT_DIR)/power/
 	@mkdir -p $(FAULT_DIR)/power/layout && cp $(POWER_TILE_RUN)/layout/final.v $(FAULT_DIR)/power/layout/
-	@grep -v -P '\tSDFH' $(POWER_TILE_RUN)/power/instances.tsv > $(FAULT_DIR)/power/power/instances.tsv
+	@mkdir -p $(FAULT_DIR)/power/activity && cp $(POWER_TILE_RUN)/activity/activity.tcl $(FAULT_DIR)/power/activity/
+	@grep -v '^u_read\.g_source' $(POWER_TILE_RUN)/power/instances.tsv > $(FAULT_DIR)/power/power/instances.tsv
 	@! $(call power_breakdown,tile,$(FAULT_DIR)/power,$(FAULT_DIR)/power/vce_tile.csv) > $(FAULT_DIR)/power/check.log 2>&1
 	@grep -q "classes sum to" $(FAULT_DIR)/power/check.log || { cat $(FAULT_DIR)/power/check.log; echo "$@: not the sum that failed"; exit 1; }
 
