@@ -718,7 +718,7 @@ command's bench stood at 100% of lines and branches at the freeze. A
 later change to ``rtl/`` needs a reason from a report, a review finding
 or a failing test, named in its commit.
 
-The one change after the freeze is a change request on release 1.1 to
+Two changes follow the freeze. The first is a change request on release 1.1 to
 the top's register slave (``vce_top_csr``). A write to STATUS is
 answered with SLVERR instead of OKAY, and STATUS bit 2 becomes ERR, a
 sticky flag that every request answered with SLVERR sets and a read of
@@ -737,8 +737,21 @@ Release 1.3 is a new base-layer release, so the change request of
 release 1.2 is taken into ``rtl/`` and ``tb/`` exactly as its patch made
 it. The testbench is locked at that state: every file under ``tb/``
 must equal the locked copy, which the sign-off command compares. The
-change to ``rtl/`` brings no other edit, and the netlist and layout of
-both levels are built again from it.
+netlist and layout of both levels are built again from it.
+
+The second change is release 1.3's power recovery in the tile's network
+(``vce_tile_network``), whose reason is the power report of release 1.2
+(``runs/power_recovery.rst``, section 1). Under the compress virus the
+tile's 1,024 chunk registers were clocked in 84% of cycles while their
+outputs changed in 3%, since a chunk that covers no byte of the tile
+loads zero, and all eight chunks' rotators followed the spine's data,
+although a chunk covers bytes of the tile only when its range starts in
+the tile's slice or the slice before it. Each chunk register's clock gate
+now opens only while the chunk covers a byte or the register still holds
+bytes from its last load (one register a chunk, ``chunk_live``, reset to
+1), and the first level of each rotator gives zero for a chunk that does
+not start that near. The tile's outputs are unchanged in every cycle, and
+the locked bench passes.
 
 10. Spare cells
 ===============

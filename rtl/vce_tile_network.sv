@@ -48,6 +48,8 @@ module vce_tile_network
   logic [LANES-1:0][LANE_BYTES-1:0]      chunk_cover;
   logic [LANE_BYTES-1:0]                 any_cover;
   logic [LANE_BYTES-1:0]                 next_row;
+  logic [LANES-1:0]                      chunk_near;
+  logic [LANES-1:0]                      chunk_any;
 
   assign own_offset    = spine_offset[7*tile_id +: 7];
   assign expand_rotate = 4'd0 - own_offset[3:0];
@@ -69,14 +71,34 @@ module vce_tile_network
     logic [LANE_BYTES-1:0]           compress_cover;
     logic [LANE_BYTES-1:0]           expand_cover;
 
+    logic [2:0]                      start_slice;
+    logic                            shift_first;
+    logic                            keep_first;
+
     assign chunk_start  = spine_offset[7*i +: 7] - {tile_id, 4'b0000};
     assign chunk_length = spine_count[5*i +: 5];
     assign rotate       = (spine_mode == MODE_EXPAND) ? expand_rotate : chunk_start[3:0];
 
-    // Four-level rotator, byte j takes chunk byte j - rotate
-    assign level[0] = spine_data[LANE_BYTES*8*i +: LANE_BYTES*8];
+    // A chunk of at most 16 bytes covers bytes of the tile only when its
+    // range starts in the tile's slice or in the slice before it. The test
+    // looks at the offsets' slice bits alone, so that it stays short.
+    assign start_slice   = (spine_mode == MODE_EXPAND) ? 3'(i) - own_offset[6:4]
+                                                       : 3'd0 - chunk_start[6:4];
+    assign chunk_near[i] = (start_slice == 3'd0) || (start_slice == 3'd1);
 
-    for (genvar s = 0; s < 4; s++) begin : g_level
+    // Four-level rotator, byte j takes chunk byte j - rotate. The first
+    // level gives zero for a chunk that is not near, so that the rotator
+    // of a chunk that the tile drops does not follow the spine's data.
+    assign level[0]    = spine_data[LANE_BYTES*8*i +: LANE_BYTES*8];
+    assign shift_first = chunk_near[i] & rotate[0];
+    assign keep_first  = chunk_near[i] & ~rotate[0];
+
+    for (genvar j = 0; j < LANE_BYTES; j++) begin : g_first
+      assign level[1][j] = (level[0][(j - 1) & (LANE_BYTES - 1)] & {8{shift_first}})
+                         | (level[0][j] & {8{keep_first}});
+    end
+
+    for (genvar s = 1; s < 4; s++) begin : g_level
       for (genvar j = 0; j < LANE_BYTES; j++) begin : g_byte
         assign level[s+1][j] = rotate[s] ? level[s][(j - (1 << s)) & (LANE_BYTES - 1)]
                                          : level[s][j];
@@ -91,6 +113,14 @@ module vce_tile_network
 
     // A range that passes byte 127 comes back in at byte 0
     assign compress_cover = (from_start & inside_end) | (end_sum[7] ? below_end : '0);
+
+    // Whether the chunk covers any byte, without the byte decode: it starts
+    // in the tile's slice and has a byte, or it passes byte 127 by one or
+    // more. In expand it takes slice O or, unless O is a slice's first byte,
+    // the slice after it.
+    assign chunk_any[i] = (spine_mode == MODE_EXPAND)
+                        ? (start_slice == 3'd0) || (start_slice == 3'd1 && own_offset[3:0] != 4'd0)
+                        : (chunk_start[6:4] == 3'd0 && chunk_length != 5'd0) || (end_sum[7] && end_sum[3:0] != 4'd0);
 
     for (genvar j = 0; j < LANE_BYTES; j++) begin : g_cover
       assign expand_cover[j]    = expand_source[j][6:4] == 3'(i);
@@ -135,14 +165,24 @@ module vce_tile_network
       stage6_valid <= spine_valid;
   end
 
-  // One gate per chunk keeps each gate next to its own rotator
+  // One gate per chunk keeps each gate next to its own rotator. A chunk that
+  // covers no byte loads zero, so its register is loaded only while the
+  // chunk covers a byte or still holds bytes from its last load.
   for (genvar i = 0; i < LANES; i++) begin : g_stage6_chunk
     logic                       chunk_clk;
+    logic                       chunk_live;
     logic [LANE_BYTES-1:0][7:0] chunk_bytes;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        chunk_live <= 1'b1;
+      else if (stage6_load)
+        chunk_live <= chunk_any[i];
+    end
 
     vce_clock_gate u_chunk_gate (
       .clk       (clk),
-      .enable    (stage6_load),
+      .enable    (stage6_load & (chunk_live | chunk_any[i])),
       .scan_en   (scan_en),
       .gated_clk (chunk_clk)
     );
