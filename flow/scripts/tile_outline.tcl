@@ -40,9 +40,14 @@ set aspect      $::env(TILE_ASPECT)
 set margin      $::env(TILE_MARGIN)
 
 # The die holds the aspect ratio and the core, inside the margin, holds the
-# utilization: rows are added until the core is large enough.
+# utilization: rows are added until the core is large enough. TILE_ROWS
+# keeps a released outline instead, which must still hold the utilization.
 set needed_area [expr {$cell_area / $utilization}]
-set rows [expr {int(sqrt($needed_area / $aspect) / $row_height)}]
+if {[info exists ::env(TILE_ROWS)]} {
+  set rows $::env(TILE_ROWS)
+} else {
+  set rows [expr {int(sqrt($needed_area / $aspect) / $row_height)}]
+}
 while 1 {
   set core_height [expr {$rows * $row_height}]
   set die_height  [expr {$core_height + 2 * $margin}]
@@ -50,6 +55,10 @@ while 1 {
   set core_width  [expr {$die_width - 2 * $margin}]
   if {$core_width * $core_height >= $needed_area} {
     break
+  }
+  if {[info exists ::env(TILE_ROWS)]} {
+    error [format "tile outline: %d rows leave %.1f%% utilization, over %s%%" $rows \
+             [expr {100.0 * $cell_area / ($core_width * $core_height)}] $::env(TILE_UTILIZATION)]
   }
   incr rows
 }
