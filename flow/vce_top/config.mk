@@ -88,6 +88,7 @@ export TEST_CLOCK_BUFFER      = BUFx4f_ASAP7_75t_L
 # rows (spine_trees.tcl).
 export SPINE_TAP_CELL         = BUFx4f_ASAP7_75t_L
 export SPINE_TRUNK_MARGIN     = 4
+export SPINE_TRUNK_LAYER      = M6
 
 # The lines are closer where the top's other nets leave more horizontal
 # tracks: rows of one placement row, and nets of up to 40 pins counted.
@@ -125,6 +126,12 @@ export HOLD_CELLS          = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASA
 # Setup repair on the global routes took out 10,700 buffers, hold buffers
 # among them, and hold repair then reached its cap with 3,200 ends open.
 export SKIP_BUFFER_REMOVAL = 1
+
+# Buffers with more setup slack than they need go to the smallest drive on
+# the global routes, in ps (drive_recover.tcl). Sign-off's extraction took
+# paths up to 10 ps slower than the global routes' estimate.
+export DRIVE_RECOVER_SLACK  = 60
+export DRIVE_RECOVER_MARGIN = 25
 
 # ------------------------------------------------------------------------------
 # Routing and finishing

@@ -28,8 +28,43 @@ puts "Place repair: test_clk buffered to [llength $loads] loads"
 # and the trunks are buffered for slew and load before setup repair.
 source $::env(FLOW_DIR)/vce_top/spine_trees.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The trunks are buffered on the wire values of SPINE_TRUNK_LAYER, which
+# carries them, and not on the kit's mean signal wire, on which the repair
+# cut every trunk each 44 um: about 14 buffers a bit where slew at sign-off
+# needs four, and the distribution drew 9.6 mW of the top's 20.6 mW under
+# the expand virus (runs/power_recovery.rst).
+set_wire_rc -signal -layer $::env(SPINE_TRUNK_LAYER)
 estimate_parasitics -placement
 repair_design
+source $::env(SET_RC_TCL)
 detailed_placement
+
+# Setup repair after this point rebuilt the trunks in short steps again,
+# with more buffers than before, where they had slack in hand. The trees
+# are held as they are now, nets and buffers.
+set spine_nets  {}
+set spine_cells {}
+foreach root $bit_roots {
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend spine_nets [$net getName]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        lappend spine_cells [$inst getName]
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+}
+set_dont_touch [get_nets $spine_nets]
+set_dont_touch [get_cells $spine_cells]
+puts "Place repair: spine_data trees held, [llength $spine_cells] buffers on [llength $spine_nets] nets"
 
 source $::env(FLOW_DIR)/scripts/place_repair.tcl
