@@ -168,7 +168,7 @@ $(TILE)/cts.done: $(TILE)/cts.sig
 # ------------------------------------------------------------------------------
 $(TILE)/grt.sig: $(TILE)/cts.done FORCE
 	@$(STAMP) $@ $(TILE_RESULTS)/4_cts.odb $(TILE_RESULTS)/4_cts.sdc $(TILE_CONFIG) \
-	  $(FLOW_DIR)/scripts/grt_repair.tcl $(FLOW_DIR)/scripts/stage_report.tcl \
+	  $(FLOW_DIR)/scripts/grt_repair.tcl $(FLOW_DIR)/scripts/drive_recover.tcl $(FLOW_DIR)/scripts/stage_report.tcl \
 	  value="$(PNR_EXE) $(DONT_USE_CELLS)"
 
 $(TILE)/grt.done: $(TILE)/grt.sig
@@ -366,7 +366,7 @@ $(TOP)/cts.done: $(TOP)/cts.sig
 $(TOP)/grt.sig: $(TOP)/cts.done FORCE
 	@$(STAMP) $@ $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_CONFIG) $(TOOLS_DIR)/layout_noise.tcl \
 	  $(FLOW_DIR)/vce_top/grt_balance.tcl $(FLOW_DIR)/vce_top/clock_balance.tcl $(FLOW_DIR)/vce_top/clock_arrival.tcl \
-	  $(FLOW_DIR)/scripts/grt_repair.tcl $(FLOW_DIR)/scripts/stage_report.tcl \
+	  $(FLOW_DIR)/scripts/grt_repair.tcl $(FLOW_DIR)/scripts/drive_recover.tcl $(FLOW_DIR)/scripts/stage_report.tcl \
 	  value="$(PNR_EXE) $(DONT_USE_CELLS)"
 
 $(TOP)/grt.done: $(TOP)/grt.sig

@@ -29,6 +29,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
 
+# Buffers with setup slack to spare go to the smallest drive, where the
+# level sets DRIVE_RECOVER_SLACK
+if {[info exists ::env(DRIVE_RECOVER_SLACK)]} {
+  estimate_parasitics -global_routing
+  source $::env(FLOW_DIR)/scripts/drive_recover.tcl
+  detailed_placement
+}
+
 # Last route from scratch. The incremental updates reroute only the nets
 # that the repairs touched and their neighbours, which at the top left a
 # few edges one track over the adjusted capacity around the hold buffers.
