@@ -193,3 +193,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "Scan registers replace plain ones after the floorplan and are stitched by location after global placement. The RTL ties scan_out low."
+
+# ----------------------------------------------------------------------------
+# Virus power
+# ----------------------------------------------------------------------------
+# Release 1.3 brings the unit to 87.9 mW or less under its virus, 10% below
+# release 1.2's 97.68 mW. Each tile counts eight times at the top: 8.5 mW
+# leaves the top's own cells 19.9 mW.
+[[goal]]
+figure = "power_mw"
+max = 8.5

@@ -224,6 +224,15 @@ names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "The register slave answers OKAY or SLVERR only (interface, section 5), so bit 0 of both responses is always 0"
 
 # ----------------------------------------------------------------------------
+# Virus power
+# ----------------------------------------------------------------------------
+# The unit under the expand virus, the eight tiles with their own runs'
+# power, at most 87.9 mW: 10% below release 1.2's 97.68 mW.
+[[goal]]
+figure = "power_mw"
+max = 87.9
+
+# ----------------------------------------------------------------------------
 # Planted faults of the STATUS error logic
 # ----------------------------------------------------------------------------
 # Each patch changes vce_top_csr.sv alone, and the bench's axi run must fail.
