@@ -163,6 +163,7 @@ export ECO_SETUP_MARGIN          = 5
 export ECO_HOLD_MARGIN           = 8
 export ECO_REGISTER_HOLD_MARGIN  = 12
 export ECO_REGISTER_HOLD_CELLS   = u_spine.*
+export ECO_TILE_HOLD_MARGIN      = 16
 
 # ------------------------------------------------------------------------------
 # Final database

@@ -143,8 +143,22 @@ if {[llength $register_pins] == 0} {
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
 unset_clock_uncertainty -hold $register_pins
-puts [format "ECO hold margin %.1f ps, %.1f ps at %d register clock pins" \
-        $::env(ECO_HOLD_MARGIN) $::env(ECO_REGISTER_HOLD_MARGIN) [llength $register_pins]]
+
+# Paths into the tiles get ECO_TILE_HOLD_MARGIN the same way, at the tiles'
+# clock pins. Sign-off's extraction takes the tiles' clock trunk and taps
+# about 16 ps slower at the fast corner than this stage's does (top-route-35:
+# the tile clock pin at 204.4 ps against 188.1 ps), so the ports' paths into
+# the tiles, launched against the registers' mean arrival, missed hold there
+# by up to 3.4 ps with the margin above.
+set tile_pins [get_pins -quiet u_tile_*/clk]
+if {[llength $tile_pins] != 8} {
+  error "eco: [llength $tile_pins] tile clock pins found, not 8"
+}
+set_clock_uncertainty -hold [expr {[dict get $hold_uncertainty core_clk] + $::env(ECO_TILE_HOLD_MARGIN) - $::env(ECO_HOLD_MARGIN)}] $tile_pins
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
+unset_clock_uncertainty -hold $tile_pins
+puts [format "ECO hold margin %.1f ps, %.1f ps at %d register clock pins, %.1f ps at the tiles' clock pins" \
+        $::env(ECO_HOLD_MARGIN) $::env(ECO_REGISTER_HOLD_MARGIN) [llength $register_pins] $::env(ECO_TILE_HOLD_MARGIN)]
 set_dont_use $::env(HOLD_CELLS)
 eco_figures repaired
 
