@@ -11,7 +11,11 @@ def   = "build/flow/vce_tile/orfs/results/asap7/vce_tile/base/6_final.def"
 gds   = "build/flow/vce_tile/orfs/results/asap7/vce_tile/base/6_final.gds"
 
 [power]
-workload = "test=virus_compress"
+# The worse virus for the tile. Up to release 1.2 that was compress (9.84
+# against 9.72 mW, tile-power-1); release 1.3's chunk gating saves more
+# under compress, and its tile draws 8.20 mW under expand against 8.13 mW
+# (tile-recover-6, tile-signoff-8).
+workload = "test=virus_expand"
 
 # ----------------------------------------------------------------------------
 # Modes
