@@ -688,7 +688,7 @@ tile drops 0.35% and 0.26% at 9.63 mW (tile-signoff-4), its worst VDD
 point a port buffer on the south edge, and the top 1.27% and 1.49% at
 97.4 mW (top-signoff-5). In release 1.1 the tile repeats those figures
 (tile-signoff-5) and the top drops 1.35% and 1.49% at 97.7 mW
-(top-signoff-7).
+(top-signoff-7). Release 1.3's figures stand in section 8.1.
 
 The power virus streams random data with a fresh 50% mask every beat
 through all lanes, once in compress and once in expand. The worse of
@@ -706,6 +706,20 @@ along each tile's north edge and a grid refined there. The tile's
 highest drops lie instead along rows near the south edge at its east
 end, 0.39% against 0.5% (tile-ir-1), and the tile's grid is uniform.
 Which cells sit under those rows was not traced.
+
+8.1 Virus power of release 1.3
+------------------------------
+
+Release 1.3 must draw 10% less than release 1.2 under the virus, 87.9 mW
+or less for the unit as the top's check counts it, and each level's
+sign-off configuration holds a goal on its power: 8.5 mW for the tile
+and 87.9 mW for the unit. The cuts and their causes are given in
+``runs/power_recovery.rst``. With the chunk gating of section 9 the tile
+saves more under compress than under expand, and draws 8.20 mW under
+expand against 8.13 mW under compress (tile-signoff-9, tile-signoff-8),
+so expand is now the tile's workload as well as the top's. The top's own
+cells draw @TOPEXP@ mW under expand and 17.66 mW under compress
+(top-signoff-9, top-recover-4).
 
 9. RTL freeze
 =============
@@ -865,9 +879,9 @@ as a register.
   global routing there, so the first strip column stands in the first
   strap gap instead.
 
-The sizes and worst distances of the layouts of release 1.1 are given
-in the table below (tile-route-9, top-route-34, own-checks-12). The worst
-distance is the largest over the 15 kinds.
+The sizes and worst distances of the layouts of release 1.3 are given
+in the table below (tile-route-10, top-route-38, own-checks-16). The
+worst distance is the largest over the 16 kinds.
 
 .. list-table:: Spare cells by level
    :header-rows: 1
@@ -880,18 +894,18 @@ distance is the largest over the 15 kinds.
      - Worst distance
    * - vce_tile
      - 21
-     - 378
-     - 2.1% of 18,305
-     - 13.9 um (xor2)
+     - 399
+     - 2.2% of 18,408
+     - 13.6 um (xor2)
    * - vce_top
      - 48
-     - 864
-     - 10.5% of 8,200
-     - 23.6 um (aoi22, flop)
+     - 912
+     - 11.1% of 8,190
+     - 21.8 um (xor2)
    * - Unit
      - 216
-     - 3,888
-     - 2.5% of 154,640
+     - 4,104
+     - 2.6% of 155,454
      - 
 
 The tile's spares come to about 2% of its synthesized cells. The top's

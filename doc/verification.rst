@@ -148,6 +148,35 @@ whole chunk on the spine, and every tile's merge covers only the first
 ``count`` bytes of a chunk. In expand, ``up_data`` is loaded from the
 data queue before the window uses it.
 
+3.1 Release 1.3's draws
+-----------------------
+
+The RTL of release 1.3 moved the sign-off command's draws. In the whole
+runs of release 1.3 (tile-signoff-9, top-signoff-9) the tile's bench
+caught 30 of 30 mutants and 19 of 20 in control logic, and the top's 29
+of 30 and 16 of 20. The bench is locked, so no survivor could get a
+better test, and each stands below with its reason.
+
+.. list-table:: Survivors of release 1.3's draws
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - Tile 96, top 4
+     - ``~carry_alone`` dropped from ``carry_take_next`` in ``vce_tile_write.sv``
+     - The survivor of earlier draws, proved to change nothing under the spine rules (section 4, ``carry_tile``)
+   * - Top 97, top 106
+     - The chunk clock gate's enable forced on, by ``chunk_length != 0`` stuck at 1 in ``chunk_any`` (tile 0) or ``chunk_any[0]`` stuck at 1 (tile 3)
+     - Invisible at the ports by construction: the register then loads in every valid cycle, as in release 1.2, and loads zero when the chunk covers no byte; only the power changes
+   * - Top 100, top 103
+     - ``chunk_live`` without its reset to 1 (tiles 2 and 3)
+     - Not seen because the bench starts every register at zero, so ``chunk_live`` and the chunk register agree from the start. From another start the register can hold bytes that the merge then takes. The sign-off command's gate-level runs start the final netlist from three random states and from all ones and pass, so the layout's reset holds; the RTL bench cannot show the mutant
+
+Tile 90 and top 25 and 96 were set aside by the command, and tile 9 was
+proved equivalent by it.
+
 4. Proofs
 =========
 
@@ -347,6 +376,44 @@ gives.
    * - Reads of unmapped offsets do not set ERR
      - ``axi``, ``core_reset``
      - STATUS.ERR 0 at edge 105, expected 1
+
+From release 1.3 those five faults and six more are kept as patches of
+``vce_top_csr.sv`` in ``tests/faults/status_*.patch``, and the top's
+sign-off configuration lists each as a planted fault that must fail the
+bench's ``axi`` run. The sign-off command's faults check plants each in a
+copy of the project and runs the bench; all eleven failed ``axi`` as
+planted, with the first errors of the table above for the first five
+(faults-1). The six more are given in the table below.
+
+.. list-table:: Further planted faults of the change
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Fault
+     - Runs failed
+     - First error
+   * - A STATUS write gets OKAY, and still sets ERR
+     - ``axi``
+     - write at 0x04 got bresp 0
+   * - A STATUS write also loads CTRL
+     - ``axi``
+     - CTRL read at edge 81 gave 00000001, expected 0
+   * - A STATUS write gets SLVERR but does not set ERR
+     - ``axi``
+     - STATUS.ERR 0 at edge 77, expected 1
+   * - An unmapped write gets SLVERR but does not set ERR
+     - ``axi``
+     - STATUS.ERR 0 at edge 117, expected 1
+   * - A STATUS read returns ERR from after its own edge
+     - ``axi``
+     - STATUS.ERR 1 at edge 193, expected 0
+   * - STATUS bit 2 always reads 0
+     - ``axi``, ``core_reset``
+     - STATUS.ERR 0 at edge 77, expected 1
+
+The fault without a reset of ``status_error`` is caught only by the
+STATUS read after the csr reset near the end of ``axi``, since the
+simulator starts every register at 0 in these runs.
 
 The sign-off command's design, bench, coverage and mutant checks were
 run on the change's configuration of release 1.2 in

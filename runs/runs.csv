@@ -199,3 +199,39 @@ tile-release-4,vce_tile,sign-off --release at 0809a28 (pass; record compared 18 
 top-eco-release-1,vce_top,sign-off --release of the changed top at 0809a28 (pass; 31 passed; record compared 19 of 19; frozen 20 of 20; top-eco-5; 25 min 30 s at 14 jobs),15.7,0.0,3.1,0,0,4117.6,38010,0809a28
 handoff-4,unit,make views-top-eco and make handoff at 0809a28 (22 files; MANIFEST names 0809a28; the tile's ten files equal release 1.1's by checksum and its GDS with time stamps set to zero),-,-,-,-,-,-,-,0809a28
 ci-443af19,unit,CI on a clean clone with an empty HOME and no other environment (11 passed; 0 failed; 15 min 58 s at 12 threads),-,-,-,-,-,-,-,443af19
+ci-landing-1,unit,make ci on the working build after the STATUS error change entered rtl/ and tb/ (lock 3 of 3; bench; mutants; flow; early checks; floorplan fault; passed; 9 min 47 s at 6 threads),-,-,-,-,-,-,-,87e23f4
+verilator-queue-1,vce_top,counter history traced in scratch copies of the bench: Verilator 5.046 keeps only the last append of an array of queues by variable index (the four-state simulator passes; bench locked),-,-,-,-,-,-,-,uncommitted
+queue-case-1,vce_top,make queue-case (four-state simulator passes; Verilator fails; a listed miss),-,-,-,-,-,-,-,190d111
+faults-1,vce_top,sign-off --only faults with eleven planted faults of the STATUS error logic (11 of 11 failed the bench's axi run as planted; 535 s),-,-,-,-,-,-,-,uncommitted
+bench-recover-1,vce_top,sign-off --only design and bench on the tile RTL with the chunk gate from the slice bits (16 of 16),-,-,-,-,-,-,-,uncommitted
+bench-recover-2,vce_top,sign-off --only design and bench on the tile RTL with far rotators at zero (16 of 16),-,-,-,-,-,-,-,uncommitted
+bench-recover-3,vce_top,sign-off --only design and bench on release 1.3's tile RTL (16 of 16),-,-,-,-,-,-,-,uncommitted
+tile-recover-1,vce_tile,tile flow and power check alone: chunk gate from the byte decode (8.645 mW),45.8,0.0,2.1,0,-,3889.0,21578,uncommitted
+tile-recover-2,vce_tile,as tile-recover-1 with a clock tree of BUFx4f and BUFx6f (8.730 mW; 485 tree buffers),-,-,-,-,-,-,-,uncommitted
+tile-recover-3,vce_tile,tile flow and power check alone: chunk gate from the slice bits (8.897 mW; global route 1 track over at the end of the stage),62.4,0.0,3.0,1,-,3892.0,21633,uncommitted
+tile-recover-4,vce_tile,as tile-recover-3 with far rotators at zero (8.359 mW; 193 rows),67.3,0.0,1.6,0,-,3868.5,21386,uncommitted
+tile-recover-5,vce_tile,release 1.3's tile RTL (8.163 mW; 193 rows; over the die-area goal),69.0,0.0,5.0,0,-,3901.5,21659,uncommitted
+tile-recover-6,vce_tile,power check alone under the expand virus on tile-route-10 (8.197 mW; compress 8.135 mW),-,-,-,-,-,-,-,uncommitted
+top-recover-1,vce_top,release 1.3's RTL with release 1.2's flow on tile-recover-1 (setup -23.7 ps; not power-checked),-23.7,-48.1,7.6,0,-,4067.5,37429,uncommitted
+top-recover-2,vce_top,trunks on M6 values and held; drive recovery stopped twice (a method name; clock buffers taken for data buffers: the stage refused setup -67.8 and hold -78.6 ps),-,-,-,-,-,-,-,uncommitted
+top-recover-3,vce_top,as top-recover-2 with the clock network traced (1621 buffers to BUFx2) on tile-recover-3; power check alone 19.013 mW of the top's own cells,5.4,0.0,8.1,0,-,-,-,uncommitted
+top-spine-trials,vce_top,placement-only experiments on release 1.1's top: trunk cut length by wire values and hold of the trees (M6 values and held: -0.86 mW at placement; M6 values not held: +1.3 mW; 44 um steps held at BUFx2: spine_data -7 ps),-,-,-,-,-,-,-,uncommitted
+top-drive-whatif,vce_top,what-if on release 1.2's signed-off top: 9574 buffers over 60 ps to BUFx2 kept 25 ps (-1.05 mW; setup unchanged),-,-,-,-,-,-,-,uncommitted
+top-recover-power-1,vce_top,the router's repair_timing -recover_power on a global-route database in a scratch session (17005 buffers out; 8188 in; 31611 resized; setup 14.5 ps short; not used),-14.5,-,-,-,-,-,-,uncommitted
+tile-route-10,vce_tile,final (release 1.3's RTL; 192 rows; 21 islands of 19 cells),70.0,0.0,-1.7,0,0,3893.6,21648,56166bd
+top-route-35,vce_top,final (trunks on M6 values and held; drive recovery 2157 buffers; ECO hold 8 and 12 ps),43.6,0.0,6.9,0,0,-,-,7a2caf4
+top-seed3-1,vce_top,global route at placer seed 3 with release 1.3's flow (3 tracks over at the end of the first route and of the stage; setup +8.6 ps at the stage),8.6,0.0,1.3,3,-,-,-,7a2caf4
+tile-signoff-8,vce_tile,sign-off whole --record on tile-route-10 under the compress virus (pass; 27 passed; 8.135 mW; 10 min),76.4,0.0,7.7,0,0,3893.6,22047,897b81e
+top-signoff-8,vce_top,sign-off whole --record on top-route-35 (slack failed: hold -2.4 and -3.4 ps at FF from rd_data into the tiles; top's own cells 18.974 mW; stopped after 40 min),-,-,-2.4,0,-,-,-,897b81e
+top-route-36,vce_top,ECO hold with 20 ps at the tiles' clock pins (2161 new cells; flow setup +11.9 ps; not signed off),11.9,0.0,7.0,0,0,-,-,uncommitted
+top-route-37,vce_top,ECO hold with 14 ps at the tiles' clock pins (1518 new cells; sign-off --only slack: setup +27.1 and hold +1.3 ps),26.2,0.0,7.0,0,0,-,-,uncommitted
+top-route-38,vce_top,final: ECO hold with 16 ps at the tiles' clock pins (1681 new cells; sign-off --only slack: setup +27.1 and hold +2.3 ps),24.6,0.0,7.0,0,0,3520.2,30254,f39cd68
+top-recover-4,vce_top,power check alone under the compress virus on top-route-38 (top's own cells 17.663 mW; expand stays the top's workload),-,-,-,-,-,-,-,uncommitted
+tile-signoff-9,vce_tile,sign-off whole --record on tile-route-10 under the expand virus (pass; 27 passed; 8.197 mW; 12 min 54 s),76.4,0.0,7.7,0,0,3893.6,22047,bc33046
+own-checks-16,unit,own checks on tile-route-10 and top-route-38 (pass: 36 chains; reset check; clocks; flat setup +7.8 and hold +8.6 ps; spare distance to unused spares 13.6 and 21.8 um; 39 s),7.8,0.0,8.6,-,-,-,207542,bc33046
+own-faults-2,unit,make own-faults (each check fails on its planted fault; the spare distance with 17 islands in use; the power breakdown without the source buffer's rows; 14 s),-,-,-,-,-,-,-,bc33046
+top-signoff-9,vce_top,sign-off whole --record on top-route-38 (pass; 30 passed; unit 84.527 mW; top's own cells 18.954 mW; faults 11 of 11; 29 min 6 s at 10 jobs),27.1,0.0,2.3,0,0,3520.2,30254,bc33046
+tile-ir-6,vce_tile,IR maps at 1.25x from tile-signoff-9 (VDD 0.279%; VSS 0.291%),-,-,-,-,-,-,-,bc33046
+top-ir-11,vce_top,IR maps at 1.25x from top-signoff-9 (VDD 1.378%; VSS 1.597%),-,-,-,-,-,-,-,bc33046
+power-breakdown-1,unit,make power-breakdown on tile-signoff-9 and top-signoff-9 (tile 8.197 mW; top's own cells 18.954 mW; classes add up to both),-,-,-,-,-,-,-,bc33046
+pictures-13,unit,make pictures on tile-route-10 and top-route-38 (layout; routed; small; units; clock),-,-,-,-,-,-,-,bc33046

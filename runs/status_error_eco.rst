@@ -11,7 +11,9 @@ in ``eco/`` that make applies to a copy, so that the frozen sources still
 build release 1.1 (specification, section 9). The layout change is made
 in metal only on release 1.1's spare cells by the scripted stage
 ``make spare-eco`` (``flow/vce_top/spare_eco.tcl``). The tile is
-unchanged.
+unchanged. The patch, the stage, its picture and the targets named here
+stand in release 1.2's commit 0809a28; release 1.3 carries the change in
+``rtl/`` and ``tb/`` and builds new base layers (``runs/power_recovery.rst``).
 
 1. Base
 =======

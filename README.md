@@ -13,15 +13,34 @@ needs in [doc/integration.rst](doc/integration.rst).
 
 ![Routed unit: tiles 4 to 7 (mirrored) above the spine strip, tiles 0 to 3 below](doc/images/vce_top_small.png)
 
-**Release 1.3 is in progress:** a new base-layer release that carries
-release 1.2's STATUS error change in the RTL and must bring the unit's
-virus power 10% below release 1.2's, to 87.9 mW or less, with every
-other target held. At this commit `rtl/` and `tb/` hold the change
-exactly as release 1.2's patch made it, and `tb/` equals the locked
-bench. The patch, the changed top's configuration and the metal-only
-stage have left the tree. The layouts are built again from this RTL, and
-the figures below remain release 1.2's until release 1.3's runs replace
-them.
+**Release 1.3: power recovery on new base layers.** Release 1.3
+carries release 1.2's STATUS error change in the RTL and draws 84.53 mW
+under the expand virus, as the top's sign-off counts the unit, against
+release 1.2's 97.68 mW: 13.5% less, where 10% (87.9 mW) was required. Each
+tile draws 8.20 mW (9.63 mW), and the top's own cells 18.95 mW
+(20.65 mW). The cuts follow a breakdown of release 1.2's power by class
+of cell ([runs/power_recovery.rst](runs/power_recovery.rst)):
+
+- The tile's 1,024 chunk registers are clocked only while their chunk
+  covers a byte of the tile or still holds one, and the rotators of
+  chunks that cannot reach the tile stand at zero (an RTL change after
+  the freeze, with the power report as its reason; specification,
+  section 9).
+- The spine's trunks are buffered on M6's wire values, which carry them,
+  and then held: 7,200 repeaters and 4,096 taps, against 15,321 and
+  4,096.
+- Buffers with more than 60 ps of setup slack go to the smallest drive
+  at the top's global routes (2,157).
+
+Both levels were signed off whole with their figures recorded on the
+working build at commit bc33046 (tile-signoff-9, SIGNOFF PASS, 27 passed;
+top-signoff-9, SIGNOFF PASS, 30 passed), with the own checks
+(own-checks-16, all pass). The testbench is locked and passes; every
+island of spare cells gained a hold-delay cell; the top's configuration
+plants eleven faults of the STATUS error logic, and the bench fails on
+each. The top's global routing ends with no track over at the flow's
+placer seed and 3 tracks over at seed 3 (top-seed3-1). `signoff/pending`
+is empty. The release runs and hand-off of release 1.3 are still to come.
 
 **Release 1.2: commit 0809a28.** The STATUS error change request made
 after release 1.1 in metal only: a write to STATUS gets SLVERR and
@@ -57,121 +76,119 @@ flow rebuilds the same layouts from the committed files.
 
 The table gives each target with the measured figure and the run that
 made it (records in `runs/`, every run in `runs/runs.csv`). Tile figures
-come from the whole run tile-signoff-7 (layout tile-route-9), top figures
-from top-eco-signoff-3 (layout top-eco-5, the change on top-route-34),
-and unit figures from own-checks-15 on both, all within make-signoff-7 on
-a clean clone of commit ad65817.
+come from the whole run tile-signoff-9 (layout tile-route-10), top
+figures from top-signoff-9 (layout top-route-38), and unit figures from
+own-checks-16 on both, all on the working build at commit bc33046.
+Release 1.2's figures follow in brackets where they moved.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS, 5% OCV, 30 ps, func | slack >= 0 | tile +75.3 ps, top +15.7 ps, flat +26.4 ps | sign-off, own-checks-15 |
-| Hold, every corner, both modes | slack >= 0 | tile +6.9 ps (FF), top +3.1 ps (FF, both modes), flat +6.0 ps (FF, shift) | sign-off, own-checks-15 |
+| Virus power, unit under expand, as the top's check counts it (TT) | 87.9 mW, 10% under release 1.2 | 84.53 mW (97.68) | top-signoff-9 |
+| Virus power, tile (its worse virus, now expand) / top's own cells | goal 8.5 mW / | 8.20 mW (9.63, compress) / 18.95 mW (20.65) | tile-signoff-9, top-signoff-9 |
+| Setup, SS, 5% OCV, 30 ps, func | slack >= 0 | tile +76.4 ps, top +27.1 ps, flat +7.8 ps (+75.3, +15.7, +26.4) | sign-off, own-checks-16 |
+| Hold, every corner, both modes | slack >= 0 | tile +7.7 ps (FF), top +3.3 ps (FF, func) and +2.3 ps (FF, shift), flat +8.6 ps (FF) (+6.9, +3.1, +6.0) | sign-off, own-checks-16 |
 | Group of 16 rows, first read to last write | <= 27 cycles | 24 to 25 | bench, both runs |
 | Beat gaps at full rate | 0 | 0 | bench |
 | Byte latency, read to write | <= 10 cycles | 10 worst | bench, every run |
-| Insertion inside a tile | <= 350 ps | 229.3 ps (late, SS); mean 204.2 ps | own-checks-15 |
-| Root to register, core_clk / csr_clk | <= 600 / 710 ps | 512.3 / 548.7 ps | own-checks-15 |
-| Tile clock pins apart (plan) | 10 ps | 1.4 ps SS, 1.1 ps FF, at 262.6 to 264.0 ps (plan 240) | own-checks-15, top-route-34 |
-| Skew within a tile / across the unit | <= 80 / 100 ps | 14.2 / 15.8 ps | own-checks-15 |
-| SLVT share | <= 28% of cells | tile 0.5% (101 of 21,933), top 11.8% (4,587 of 38,874), unit 2.5% (5,395 of 214,338) | own-checks-15 |
-| Tile utilization | 52% | 51.8% at floorplan, 56.3% final, spares counted (sign-off: 56.6%) | tile-route-9, tile-signoff-7 |
+| Insertion inside a tile | <= 350 ps | 232.4 ps (late, SS); mean 206.3 ps | own-checks-16 |
+| Root to register, core_clk / csr_clk | <= 600 / 710 ps | 513.0 / 548.7 ps | own-checks-16 |
+| Tile clock pins apart (plan) | 10 ps | 1.2 ps SS, 1.1 ps FF, at 260.6 to 261.8 ps (plan 240) | own-checks-16, top-route-38 |
+| Skew within a tile / across the unit | <= 80 / 100 ps | 21.6 / 31.4 ps (14.2 / 15.8) | own-checks-16 |
+| SLVT share | <= 28% of cells | tile 1.0% (216 of 22,047), top 2.5% (770 of 31,166), unit 1.2% (2,498 of 207,542) | own-checks-16 |
+| Tile utilization | 52% | 51.2% at floorplan, 56.5% final, spares counted (sign-off: 56.9%) | tile-route-10, tile-signoff-9 |
 | Channels between tiles | <= 12 um | 10.15 um | outline unchanged since top-route-8 |
-| Static IR drop at 1.25x virus power | 0.625% tile, 2.375% top | tile VDD 0.435%, VSS 0.331%; top VDD 1.690%, VSS 1.861% | sign-off, tile-ir-5, top-ir-10 |
-| Virus power (TT) | | tile 9.63 mW compress; unit 97.7 mW under expand, as the top's check counts it | sign-off |
+| Static IR drop at 1.25x virus power | 0.625% tile, 2.375% top | tile VDD 0.279%, VSS 0.291%; top VDD 1.378%, VSS 1.597% | sign-off, tile-ir-6, top-ir-11 |
 | DRC, LVS | no marker beyond a stock block's | clean at both levels | sign-off |
-| Router DRC | zero | 0 at both levels | tile-route-9, top-eco-5 |
-| Global-route overflow, end of the first route / of the stage | zero | tile 0 / 0 tracks; top 0 / 0 tracks | tile-route-9, top-route-34 |
-| Spare cells within 25 um of every register, each kind | <= 25 um | tile 13.9 um, top 23.6 um (worst kind), islands as placed; after the change, top 51.8 um from the ERR register to the nearest unused OAI21 (not judged) | own-checks-15 |
-| Metal-only change against release 1.1 | no instance added, removed, moved or re-mastered; V4 and above as released | 0 cells added, removed, resized or moved; 32 nets rerouted; frozen check 20 of 20 | top-eco-signoff-3 |
+| Router DRC | zero | 0 at both levels | tile-route-10, top-route-38 |
+| Global-route overflow, end of the first route / of the stage | zero | tile 0 / 0 tracks; top 0 / 0 tracks at the flow's seed, 3 / 3 at seed 3 | tile-route-10, top-route-38, top-seed3-1 |
+| Spare cells: an unused one of each kind within 25 um of every register | <= 25 um | tile 13.6 um, top 21.8 um (worst kind, xor2); 16 kinds, a hold-delay cell among them | own-checks-16 |
 | Coverage, lines and branches | >= 90% | 100% at both levels | sign-off |
-| Mutants caught, all / control | >= 85% / 70% | tile 30 of 30 / 19 of 20; top 28 of 30 / 20 of 20 on the patched RTL (survivors 4, 26 and 95 proved invisible at the ports) | sign-off, doc/verification.rst |
-| Hold buffers, tile / top | | 722 / 3,926 (4,884 / 17,395 in the first pass) | tile-route-9, top-route-34 |
-| Cells, tile (plan 26,000) | estimate | 18,305 synthesized, 21,555 final with 378 spare cells besides | tile sign-off, tile-route-9 |
-| Cells, top (plan 12,000) | estimate | 8,190 synthesized from the patched RTL, 38,010 final with 864 spare cells besides, 14 of them in use | top-eco-signoff-3, top-eco-5 |
-| Cells, unit (plan about 220,000) | estimate | 210,450 final, 214,338 with the spares | own-checks-15 |
+| Mutants caught, all / control | >= 85% / 70% | tile 30 of 30 / 19 of 20; top 29 of 30 / 16 of 20 (survivors in doc/verification.rst, section 7) | sign-off |
+| Planted faults of the STATUS error logic | each fails the bench | 11 of 11 | top-signoff-9 |
+| Hold buffers, tile / top | | 696 / 4,275 (722 / 3,926) | tile-signoff-9, top-signoff-9 |
+| Cells, tile (plan 26,000) | estimate | 18,408 synthesized, 21,648 final with 399 spare cells besides | tile sign-off, tile-route-10 |
+| Cells, top (plan 12,000) | estimate | 8,190 synthesized, 30,254 final with 912 spare cells besides (38,010) | top-signoff-9, top-route-38 |
+| Cells, unit (plan about 220,000) | estimate | 203,438 final, 207,542 with the spares | own-checks-16 |
 | Outline | goal on die area | tile 135.0 x 54.0 um (7,290 um2, goal 7,300); unit 582.768 x 178.2 um (103,849 um2, goal 103,900), strip 61.56 um | sign-off |
 
 The tile is smaller than planned at every staging depth, so
-`STAGE_DEPTH` is 8, the depth nearest the plan. The top holds 29,547
-buffers (top-route-34): 4,096 taps and the trunk repeaters of the
+`STAGE_DEPTH` is 8, the depth nearest the plan. The top holds 21,811
+buffers (top-route-38): 4,096 taps and 7,200 trunk repeaters of the
 `spine_data` trees, which carry the 1,024-bit row to all eight tiles,
-4,132 buffers of timing repair, 3,926 hold buffers, the port buffers
-and the clock trees; that is why it comes to three times its planned
-cells. How hold came down from about 56,000 buffers to
-about 10,000 is in [runs/hold_closure.rst](runs/hold_closure.rst), how
-the top's global routing came to zero overflow in
+about 4,460 buffers of timing repair, 4,275 hold buffers, the port
+buffers and the clock trees; that is why it comes to more than twice its
+planned cells. How hold came down from about 56,000 buffers to about
+10,000 is in [runs/hold_closure.rst](runs/hold_closure.rst), how the
+top's global routing came to zero overflow in
 [runs/top_global_route.rst](runs/top_global_route.rst) and again with the
-spares in [runs/top_spine_lines.rst](runs/top_spine_lines.rst), and what
-the spare cells changed in [runs/spare_cells.rst](runs/spare_cells.rst).
+spares in [runs/top_spine_lines.rst](runs/top_spine_lines.rst), what the
+spare cells changed in [runs/spare_cells.rst](runs/spare_cells.rst), and
+where the power went and what cut it in
+[runs/power_recovery.rst](runs/power_recovery.rst).
 
 IR maps at 1.25 times virus power, coloured from no drop (blue) to the
-level's limit (red), drawn from the IR checks of tile-signoff-7 and
-top-eco-signoff-3 (tile-ir-5, top-ir-10; the tile's maps are byte for
-byte release 1.1's, and the top's worst drops are the same). Drawn again
-from the release runs, all four are byte for byte the same:
+level's limit (red), drawn from the IR checks of tile-signoff-9 and
+top-signoff-9 (tile-ir-6, top-ir-11):
 
 | Map | Worst drop at 1.25x | Limit |
 |---|---|---|
-| [tile VDD](doc/images/vce_tile_ir_VDD.png) | 0.435% (3.04 mV) | 0.625% |
-| [tile VSS](doc/images/vce_tile_ir_VSS.png) | 0.331% (2.31 mV) | 0.625% |
-| [top VDD](doc/images/vce_top_ir_VDD.png) | 1.690% (11.83 mV) | 2.375% |
-| [top VSS](doc/images/vce_top_ir_VSS.png) | 1.861% (13.02 mV) | 2.375% |
+| [tile VDD](doc/images/vce_tile_ir_VDD.png) | 0.279% (1.95 mV) | 0.625% |
+| [tile VSS](doc/images/vce_tile_ir_VSS.png) | 0.291% (2.04 mV) | 0.625% |
+| [top VDD](doc/images/vce_top_ir_VDD.png) | 1.378% (9.64 mV) | 2.375% |
+| [top VSS](doc/images/vce_top_ir_VSS.png) | 1.597% (11.18 mV) | 2.375% |
 
 ## Closed and open
 
 Closed: specification, interface and design review; reference model and
-self-checking bench with coverage and mutants, every survivor killed or
-proved invisible at the ports; RTL of both levels, frozen; constraints of
-both modes; synthesis, floorplan, power grid, scan, placement, clock
-trees, routing, the extracted-layout stage and GDS of both levels; spare
-cells in both levels with their distance check; global routing with no
-track over at both levels; the STATUS error change request (in release
-1.2 a patch and a metal-only change on release 1.1's top with its frozen
-check, and now in `rtl/` and `tb/`); whole sign-off of the tile and of
-release 1.2's changed top; the project's own scan shift (36 chains), four-state reset, clock,
-SLVT, flat-timing and spare-distance checks; IR maps of both levels;
+self-checking bench with coverage and mutants, every survivor killed,
+proved invisible at the ports or listed with its reason; RTL of both
+levels, with the STATUS error change request (release 1.2: a patch and a
+metal-only change on release 1.1's top; release 1.3: in `rtl/` and `tb/`)
+and the tile's power gating; constraints of both modes; synthesis,
+floorplan, power grid, scan, placement, clock trees, routing, the
+extracted-layout stage and GDS of both levels; spare cells in both levels
+with a hold-delay cell in every island and their distance check; global
+routing with no track over at both levels; the power recovery to
+84.53 mW; whole sign-off of both levels; the project's own scan shift
+(36 chains), four-state reset, clock, SLVT, flat-timing and
+spare-distance checks, and the power breakdown; IR maps of both levels;
 `make signoff`, the hand-off views (`make handoff`), releases 1.0, 1.1
 and 1.2.
 
 Open, and noticed:
 
-- Release 1.3: the layouts of both levels are not yet built again from
-  the RTL with the change, and the power recovery has not started.
-
-- The top's spare cells are 10.5% of its synthesized cells, not about
+- Release 1.3's `make signoff` on a clean clone, its release runs and its
+  hand-off are still to come.
+- Sign-off's extraction takes the tiles' clock trunk and taps about
+  16 ps slower at the fast corner than the flow's extracted-layout stage
+  does (top-signoff-8: the tile clock pin at 204.4 against 188.1 ps). The
+  stage now repairs hold on paths into the tiles with 16 ps, and into the
+  spine's registers with 12 ps, where sign-off alone would need less; the
+  two extractions are not correlated. The top's worst hold at sign-off is
+  +2.3 ps (FF, shift, `scan_in[16]` into `u_tile_4/scan_in[0]`).
+- The flat timing's setup slack is +7.8 ps (`rd_data_valid[0]` into tile
+  0's `rd_data_ready`, own-checks-16), against +26.4 ps in release 1.2.
+- Built with Verilator, the bench's counter history keeps only the core
+  resets when a counting counter write comes before a later core reset
+  in the same run. The cause is Verilator's build of the bench's appends
+  to an array of queues by a variable index, not the RTL
+  (doc/verification.rst, section 7); `make queue-case` keeps the pattern
+  alone and fails in Verilator. No bench run has such a write, and the
+  bench is locked.
+- Top mutants 100 and 103 (`chunk_live` without its reset) survive
+  because the bench starts every register at zero; 97 and 106 change only
+  power (doc/verification.rst, section 3.1).
+- The tile's pins moved along their edges with release 1.3's RTL, as the
+  pin placer orders them by the placement; the top follows them. The
+  outline, the power grid and the pins' edges and count are unchanged.
+- The top's spare cells are 11.1% of its synthesized cells, not about
   2%: its control registers are scattered over the western strip, the
   bands and the channels, and an island within 25 um of each takes 48
   islands.
-- After the change, the ERR register (island 23's flop, at the strip's
-  north-west corner) has no unused spare flop, inverter, buffer, NAND2,
-  AOI22, OAI21, XOR2 or XNOR2 within 25 um: the nearest unused OAI21 is
-  51.8 um away, the others 33.4 to 34.4 um (own-checks-15). The 25 um
-  reach is judged for the islands as placed; islands 01 and 23 have 15
-  and 7 spare cells left.
-- The sign-off command's mutant draws of the changed configuration put
-  no mutant on the new logic. Five faults planted by hand in copies of
-  the patched slave each failed the bench's `axi` run, but those copies
-  are not kept, so no committed check shows the bench catching a fault
-  in the new logic (doc/verification.rst, section 6).
-- Built with Verilator, the bench's counter history keeps only the core
-  resets when a counting counter write comes before a later core reset
-  in the same run; no run has such a write, and the four-state simulator
-  passes it. The cause was not traced. The bench is locked for release
-  1.3.
-- The top's worst hold slack at sign-off is +3.1 ps (FF, both modes,
-  from `u_tile_7/up_data[75]` into the spine's source register
-  `u_spine.g_source[7].chunk[75]`), and the unit's in flat timing +6.0 ps
-  (shift, FF, from `rd_data_valid[7]` into `u_start.data_queued[7][4]`;
-  own-checks-15; +6.1 ps in release 1.1). Sign-off's extraction takes such paths from the tiles
-  into the spine about 10 ps slower than the layout's own, so the flow
-  repairs hold into the spine's registers with 12 ps of margin and 8 ps
-  elsewhere; a margin of 12 ps everywhere cost 3.6 ps of setup at an
-  input ([runs/top_spine_lines.rst](runs/top_spine_lines.rst), section 5).
-- The top's global routing is clean at the flow's placer seed; another
-  draw (seed 3) packed the spine's data registers by one tile row and
-  ended 209 tracks over. A change that moves the top's placement must be
-  judged at global routing again
-  ([runs/top_spine_lines.rst](runs/top_spine_lines.rst), section 6).
+- The top's global routing is clean at the flow's placer seed and ended
+  3 tracks over at seed 3 (top-seed3-1); release 1.2's top ended 209
+  over at seed 3. A change that moves the top's placement must be judged
+  at global routing again.
 - The `spine_data` trees are drawn by the flow's own script after
   placement; later repairs may buffer their trunks and size their taps, but
   a change to the tile's pin order or to the strip would need the script's
@@ -179,19 +196,20 @@ Open, and noticed:
 - The sign-off IR check draws each tile's current at the middle of its
   supply pins; an M7 pair over each tile column's middle serves that
   model more than the real tile.
-- The tile clock pins are reached 22.6 to 24.0 ps later than the plan's
-  240 ps (top-route-34); the port-to-register caps hold.
-- Mutants 4 and 26 of the top's draw and 95 of the tile's survive the
+- The tile clock pins are reached 20.6 to 21.8 ps later than the plan's
+  240 ps (top-route-38); the port-to-register caps hold.
+- The `~carry_alone` mutant (top 4 and tile 96 in release 1.3's draws,
+  top 4 and tile 95 before) and top 26 of release 1.2's draw survive the
   bench and are proved invisible at the ports by formal proofs run
-  outside make; the proof of 4 and 95 assumes the specification's spine
+  outside make; the proof of the first assumes the specification's spine
   rules, which only the bench shows the top to keep. The bench checks
   write-stall latency against the interface's bound, which is far looser
   than the design's two cycles.
 - The sign-off command's RTL check of the earlier tops' final netlists
   rested on 20,000 random cycles, not a proof, for 2 of their 19,818
   compare points (`u_pointer.row_offset[54]` and `[55]`; noted by
-  top-signoff-4 and top-signoff-5); top-signoff-7 and top-eco-signoff-3
-  noted none.
+  top-signoff-4 and top-signoff-5); top-signoff-7, top-eco-signoff-3 and
+  top-signoff-9 noted none.
 - Release 1.0's README gave the tile's SLVT share as 1.2%, the share of
   its synthesized netlist; its own checks gave 0.5% (115 of 21,716 cells)
   on the routed tile. The figures above are each checked against the
@@ -217,8 +235,10 @@ with its planted fault. Other targets:
 | `make depths` | the bench at staging depths 2, 3 and 8 |
 | `make synth`, `make place`, `make cts`, `make route`, `make eco-top`, `make final` | the layout stages of both levels |
 | `make views`, `make pictures` | the abstract and timing views of both levels, and the layout, unit and clock pictures |
-| `make own-checks`, `make own-faults` | scan shift, reset check, clocks, flat timing and spare distance on the tile and the top, and their planted faults |
+| `make own-checks`, `make own-faults` | scan shift, reset check, clocks, flat timing and spare distance on the tile and the top, and their planted faults (the power breakdown's among them) |
 | `make ir-maps` | IR maps of both levels at 1.25 times virus power, from their sign-off runs |
+| `make power-breakdown` | virus power of both levels by class of cell, from their sign-off runs |
+| `make queue-case` | the bench's queue pattern alone in both simulators (fails in Verilator, a listed miss) |
 | `make check-floorplan` | the floorplan and scan check on both placed levels |
 | `make check-bumps` | that the top's sign-off sources match the grid step's bump list |
 
