@@ -466,26 +466,27 @@ measured figures are given in the table below.
      - Runs
    * - Top
      - 1.9% (2.375%)
-     - 1.35% / 1.49%
-     - 1.690% / 1.861%
-     - top-signoff-7, top-ir-9
+     - 1.10% / 1.28%
+     - 1.378% / 1.597%
+     - top-signoff-9, top-ir-11
    * - Tile
      - 0.5% (0.625%)
-     - 0.35% / 0.26%
-     - 0.435% / 0.331%
-     - tile-signoff-5, tile-ir-4
+     - 0.22% / 0.23%
+     - 0.279% / 0.291%
+     - tile-signoff-9, tile-ir-6
    * - Sum
      - 2.4% (3.0%)
-     - 1.70% / 1.75%
-     - 2.125% / 2.192%
+     - 1.32% / 1.51%
+     - 1.657% / 1.888%
      -
 
-The top's figure is taken under the expand virus, at 97.7 mW for the
-unit as the check counts it (top-signoff-7). The tile's is taken under the
-compress virus, the worse virus for a tile, at 9.63 mW (tile-signoff-5).
+The top's figure is taken under the expand virus, at 84.53 mW for the
+unit as the check counts it (top-signoff-9). The tile's is taken under
+the expand virus too, the worse virus for release 1.3's tile, at 8.20 mW
+(tile-signoff-9); up to release 1.2 the tile's worse virus was compress.
 
 The top's analysis does not see inside the tiles. It counts each tile
-at the power of the tile's own sign-off run (9.628 mW) and draws that
+at the power of the tile's own sign-off run (8.197 mW) and draws that
 current at the middle of each of the tile's M6 supply pins, from where
 it flows along the 0.288 um strap to the nearest M7 strap of the top.
 One extra M7 pair runs over the middle of each tile column to take that
@@ -516,21 +517,22 @@ lengths of the released layouts are given in the table below.
      - Run
    * - Tile ``t`` (t = 0 to 7), four chains
      - ``scan_in[4t]`` to ``scan_in[4t+3]``, same bits of ``scan_out``
-     - 1,451
-     - tile-route-9
-   * - Top, chains 32 to 34
-     - ``scan_in[32]`` to ``scan_in[34]``
+     - 1,453
+     - tile-route-10
+   * - Top, chains 32 and 34
+     - ``scan_in[32]``, ``scan_in[34]``
      - 685
-     - top-route-34, top-eco-4
-   * - Top, chain 35
-     - ``scan_in[35]``
-     - 687 (686 in release 1.1)
-     - top-eco-4
+     - top-route-38
+   * - Top, chains 33 and 35
+     - ``scan_in[33]``, ``scan_in[35]``
+     - 686
+     - top-route-38
 
-In release 1.2 the STATUS error register, a spare flop put to use by the
-metal-only change, joins chain 35 ahead of ``csr_reset_n``. The unit holds
-49,174 scan registers (49,173 in release 1.1). Loading or unloading every chain
-takes 1,451 test_clk cycles, 14.5 us at 100 MHz. A chain may invert its
+In release 1.2 the STATUS error register was a spare flop put to use by
+the metal-only change, on chain 35; in release 1.3 it is a register of
+the netlist, stitched like the others. The unit holds 49,238 scan
+registers (49,174 in release 1.2). Loading or unloading every chain
+takes 1,453 test_clk cycles, 14.5 us at 100 MHz. A chain may invert its
 data from end to end (chains 0 and 32 did in scan-shift-1), and the
 project's scan shift check traces each chain's inversion from the
 layout.
@@ -564,7 +566,7 @@ The hand-off views of both levels are GDS, the routed database and DEF,
 LEF, Liberty for the slow, typical and fast corners, the netlist, SPEF
 and the SDC of each mode. ``make handoff`` builds them from the routed
 databases into ``build/handoff/vce_tile`` and ``build/handoff/vce_top``
-(from release 1.2 on, the top with the metal-only change of section 11),
+(release 1.2 handed off the top with the metal-only change of section 11),
 and writes ``build/handoff/MANIFEST``, which lists every file with its
 SHA-256 checksum under the commit that built it. Built again from the
 same commit, every file but the GDS comes out byte for byte the same; the
@@ -636,26 +638,25 @@ be written again, one corner a session.
 The items below are open at hand-off. Layout figures are those of the
 named runs and move with every new layout.
 
-- The top's worst hold slack at sign-off is +3.1 ps (FF, both modes,
-  top-eco-signoff-3), from ``u_tile_7/up_data[75]`` into the spine's
-  source register, and the unit's in flat timing +6.0 ps (shift, FF, from
-  ``rd_data_valid[7]`` into ``u_start.data_queued[7][4]``, own-checks-15).
+- The top's worst hold slack at sign-off is +2.3 ps (FF, shift,
+  top-signoff-9), from ``scan_in[16]`` into ``u_tile_4/scan_in[0]``, and
+  the unit's in flat timing +8.6 ps (FF, own-checks-16). The unit's flat
+  setup slack is +7.8 ps, from ``rd_data_valid[0]`` into tile 0.
 - The top's global routing ends with no track over at the flow's placer
-  seed (top-route-34); another draw of the placer packed the spine's data
-  registers by one tile row and ended 209 tracks over, so a change that
-  moves the top's placement must be judged at global routing again.
-- After the change of release 1.2, the STATUS error register at the
-  strip's north-west corner has no unused spare of eight kinds within
-  25 um (51.8 um to the nearest unused OAI21, own-checks-15).
+  seed (top-route-38) and 3 tracks over at seed 3 (top-seed3-1), so a
+  change that moves the top's placement must be judged at global routing
+  again.
 - The top's IR analysis models each tile's current at the middle of its
   supply pins (section 8.2).
-- The tile clock pins are reached 22.6 to 24.0 ps later than the plan's
-  240 ps (top-route-34). The port-to-register limits hold.
+- The tile clock pins are reached 20.6 to 21.8 ps later than the plan's
+  240 ps (top-route-38). The port-to-register limits hold.
 - test_clk's insertion has not been reported, and capture is not timed
   (sections 4.1 and 9.2).
 - The scan shift check and the four-state reset check run at zero delay,
   without timed simulation.
-- Mutants 4 and 26 of the top's draw and 95 of the tile's are shown
-  invisible at the ports by formal proofs; the proof of 4 and 95 assumes
-  the spine rules of the specification, which only the bench shows the
-  top to keep.
+- The ``~carry_alone`` mutant (top 4 and tile 96 in release 1.3's draws)
+  and top 26 of release 1.2's draw are shown invisible at the ports by
+  formal proofs; the proof of the first assumes the spine rules of the
+  specification, which only the bench shows the top to keep. Top mutants
+  100 and 103 (``chunk_live`` without its reset) survive because the
+  bench starts every register at zero (verification, section 3.1).

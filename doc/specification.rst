@@ -718,7 +718,7 @@ and 87.9 mW for the unit. The cuts and their causes are given in
 saves more under compress than under expand, and draws 8.20 mW under
 expand against 8.13 mW under compress (tile-signoff-9, tile-signoff-8),
 so expand is now the tile's workload as well as the top's. The top's own
-cells draw @TOPEXP@ mW under expand and 17.66 mW under compress
+cells draw 18.95 mW under expand and 17.66 mW under compress
 (top-signoff-9, top-recover-4).
 
 9. RTL freeze
