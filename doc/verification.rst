@@ -502,7 +502,10 @@ another test.
   queue array" and as a report on ``push_back`` into an array of queues.
   ``tests/cases/queue_array_push.sv`` holds the pattern alone, and
   ``make queue-case`` runs it: the four-state simulator passes it and
-  Verilator fails it. The bench is locked, so the case stays a listed
-  miss. No bench run has such a write, and the case of STATUS.ERR
+  Verilator fails it. The distribution's older Verilator (5.032, in
+  ``/usr/bin``) fails the case as well, and with it the bench's
+  ``csr_reset`` and ``axi`` runs fail their counter reads (ci-r13-1), so
+  CI puts the machine's tools in ``/usr/local/bin`` first. The bench is
+  locked, so the case stays a listed miss. No bench run has such a write, and the case of STATUS.ERR
   through a core reset stands in ``core_reset`` rather than in ``axi``
   for that reason.

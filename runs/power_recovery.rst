@@ -282,6 +282,11 @@ buffers change.
 2.5 Judged and not cut
 ----------------------
 
+- Smaller drives in the tile, which has about 75 ps of setup slack: its
+  timing-repair buffers draw 0.06 mW of internal power, the rest of their
+  0.63 mW is the switching of the nets they drive, and all but about 200
+  of its logic cells are at the smallest drive already. Drive recovery is
+  set at the top alone.
 - Tile clock trees with smaller buffers (BUFx4f and BUFx6f in place of
   BUFx12f, tile-recover-2): 485 buffers against 275 and 0.09 mW more, since
   the tree's power is the wire and the registers' pins, not the buffers.
@@ -406,7 +411,9 @@ The top's trials ran the whole top flow on the tile of the line named.
 Release 1.3's layouts are tile-route-10 and top-route-38, signed off
 whole with their figures recorded (tile-signoff-9, top-signoff-9, SIGNOFF
 PASS) on the working build at commit bc33046, with the own checks
-(own-checks-16). The table below gives the figures that the cuts moved.
+(own-checks-16). The trials were judged on power and timing; IR drop,
+DRC and LVS were judged on the final layouts alone. The table below
+gives the figures that the cuts moved.
 
 .. list-table:: Before and after
    :header-rows: 1

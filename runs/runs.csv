@@ -235,3 +235,4 @@ tile-ir-6,vce_tile,IR maps at 1.25x from tile-signoff-9 (VDD 0.279%; VSS 0.291%)
 top-ir-11,vce_top,IR maps at 1.25x from top-signoff-9 (VDD 1.378%; VSS 1.597%),-,-,-,-,-,-,-,bc33046
 power-breakdown-1,unit,make power-breakdown on tile-signoff-9 and top-signoff-9 (tile 8.197 mW; top's own cells 18.954 mW; classes add up to both),-,-,-,-,-,-,-,bc33046
 pictures-13,unit,make pictures on tile-route-10 and top-route-38 (layout; routed; small; units; clock),-,-,-,-,-,-,-,bc33046
+ci-r13-1,unit,CI on a clean clone of 1425218 with only /usr/bin and /bin on the path (the distribution's Verilator 5.032: bench csr_reset and axi failed their counter reads; stopped),-,-,-,-,-,-,-,1425218

@@ -173,8 +173,10 @@ Open, and noticed:
   in the same run. The cause is Verilator's build of the bench's appends
   to an array of queues by a variable index, not the RTL
   (doc/verification.rst, section 7); `make queue-case` keeps the pattern
-  alone and fails in Verilator. No bench run has such a write, and the
-  bench is locked.
+  alone and fails in Verilator. No bench run has such a write under
+  Verilator 5.046, but the distribution's older 5.032 in `/usr/bin` fails
+  the `csr_reset` and `axi` runs' counter reads, so CI puts
+  `/usr/local/bin` first. The bench is locked.
 - Top mutants 100 and 103 (`chunk_live` without its reset) survive
   because the bench starts every register at zero; 97 and 106 change only
   power (doc/verification.rst, section 3.1).
