@@ -456,58 +456,73 @@ gives the figures that the cuts moved.
      - 0.5% / 11.8% / 2.5%
      - 1.0% / 2.5% / 1.2%
 
-The breakdown of release 1.3 by class is given below, the tile under
-its workload, now expand, and the top's own cells under expand.
+The breakdown by class before and after is given below, each level
+under the expand virus, the tile's workload from release 1.3 and the
+top's throughout. Release 1.2's tile was run under expand for this
+table by the power check alone (tile-r12-expand-1); under compress it
+drew 9.63 mW.
 
-.. list-table:: Release 1.3 by class, mW (tile-signoff-9, top-signoff-9)
+.. list-table:: By class under the expand virus, mW (tile-r12-expand-1, tile-signoff-9, top-eco-release-1, top-signoff-9)
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 36 16 16 16 16
 
    * - Class
-     - Tile, release 1.3
-     - Top, release 1.2
-     - Top, release 1.3
+     - Tile, 1.2
+     - Tile, 1.3
+     - Top, 1.2
+     - Top, 1.3
    * - Register clock pins (estimate)
+     - 2.115
      - 1.560
      - 2.268
      - 2.269
    * - Registers, the rest
+     - 1.866
      - 1.932
      - 0.994
      - 1.032
    * - Clock tree buffers and gates
+     - 1.253
      - 0.909
      - 1.959
      - 1.711
    * - Rotating network logic
+     - 1.695
      - 1.229
-     - 
-     - 
+     -  
+     -  
    * - Other logic
+     - 0.930
      - 0.892
      - 0.834
      - 0.794
    * - Spine taps
-     - 
+     -  
+     -  
      - 1.939
      - 3.266
    * - Spine trunk repeaters
-     - 
+     -  
+     -  
      - 7.846
      - 5.505
    * - Timing and slew repair buffers
+     - 0.614
      - 0.653
      - 3.231
      - 2.708
    * - Hold buffers
+     - 0.277
      - 0.294
      - 0.400
      - 0.582
    * - Port buffers
+     - 0.778
      - 0.726
      - 1.175
      - 1.085
    * - Level's own cells
+     - 9.528
      - 8.197
      - 20.648
      - 18.954

@@ -236,3 +236,6 @@ top-ir-11,vce_top,IR maps at 1.25x from top-signoff-9 (VDD 1.378%; VSS 1.597%),-
 power-breakdown-1,unit,make power-breakdown on tile-signoff-9 and top-signoff-9 (tile 8.197 mW; top's own cells 18.954 mW; classes add up to both),-,-,-,-,-,-,-,bc33046
 pictures-13,unit,make pictures on tile-route-10 and top-route-38 (layout; routed; small; units; clock),-,-,-,-,-,-,-,bc33046
 ci-r13-1,unit,CI on a clean clone of 1425218 with only /usr/bin and /bin on the path (the distribution's Verilator 5.032: bench csr_reset and axi failed their counter reads; stopped),-,-,-,-,-,-,-,1425218
+tile-r12-expand-1,vce_tile,power check alone under the expand virus on release 1.2's tile (tile-route-9; 9.528 mW),-,-,-,-,-,-,-,1f0d39f
+ci-154b2ab,unit,CI on a clean clone with an empty HOME and only /usr/bin and /bin on the path (9 passed; 0 failed; 15 min 41 s at 4 threads beside make-signoff-8),-,-,-,-,-,-,-,154b2ab
+make-signoff-8,unit,clean clone of 1425218 with an empty build folder: flow of both levels (3 min at 8 threads; DEFs equal to tile-route-10 and top-route-38) then make signoff (tile SIGNOFF PASS 28 passed with record 18 of 18 in 12 min 39 s; top SIGNOFF PASS 31 passed with record 19 of 19 in 34 min 45 s; own checks pass; 50 min 56 s),27.1,0.0,2.3,0,0,-,207542,1425218

@@ -39,8 +39,15 @@ top-signoff-9, SIGNOFF PASS, 30 passed), with the own checks
 island of spare cells gained a hold-delay cell; the top's configuration
 plants eleven faults of the STATUS error logic, and the bench fails on
 each. The top's global routing ends with no track over at the flow's
-placer seed and 3 tracks over at seed 3 (top-seed3-1). `signoff/pending`
-is empty. The release runs and hand-off of release 1.3 are still to come.
+placer seed and 3 tracks over at seed 3 (top-seed3-1). On a clean clone
+of commit 1425218 with an empty build folder, `make signoff` rebuilt both
+layouts byte for byte (the same DEFs), and the sign-off command passed
+whole on each with its record compared (tile 28 passed, record 18 of 18;
+top 31 passed, record 19 of 19) and the own checks passed:
+make-signoff-8, 50 min 56 s, 3 min of it the flow at 8 threads. CI on a
+clean clone of commit 154b2ab with an empty HOME passed 9 of 9 in
+15 min 41 s at 4 threads (ci-154b2ab). `signoff/pending` is empty. The
+release runs and hand-off of release 1.3 follow at this commit.
 
 **Release 1.2: commit 0809a28.** The STATUS error change request made
 after release 1.1 in metal only: a write to STATUS gets SLVERR and
@@ -157,8 +164,8 @@ and 1.2.
 
 Open, and noticed:
 
-- Release 1.3's `make signoff` on a clean clone, its release runs and its
-  hand-off are still to come.
+- Release 1.3's release runs and hand-off are still to come at this
+  commit.
 - Sign-off's extraction takes the tiles' clock trunk and taps about
   16 ps slower at the fast corner than the flow's extracted-layout stage
   does (top-signoff-8: the tile clock pin at 204.4 against 188.1 ps). The
