@@ -588,3 +588,36 @@ spare-distance check judges every register's reach to an unused spare of
 each of the 16 kinds: 13.6 um in the tile and 21.8 um at the top at
 worst (own-checks-16), and it fails with 17 of the tile's islands taken
 (own-faults-2).
+
+9. Sign-off and release
+=======================
+
+The runs of the release are given in the table below. Every run at both
+levels ended SIGNOFF PASS with nothing open.
+
+.. list-table:: Sign-off and release runs
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Run
+     - What
+     - Verdict and time
+   * - tile-signoff-9, top-signoff-9
+     - whole, with --record, on the working build at commit bc33046
+     - PASS, 27 and 30 passed; 12 min 54 s and 29 min 6 s
+   * - make-signoff-8
+     - clean clone of commit 1425218 with an empty build folder: the flow of both levels (the same DEFs), then the sign-off command whole on each with the record compared, and the own checks
+     - PASS, 28 and 31 passed, records 18 of 18 and 19 of 19; 50 min 56 s in all
+   * - ci-154b2ab
+     - CI on a clean clone with an empty HOME
+     - 9 passed, 0 failed; 15 min 41 s at 4 threads
+   * - tile-release-5, top-release-5
+     - --release at commit dd4d273, on the clean clone of make-signoff-8
+     - PASS, 28 and 31 passed, records compared; 9 min 54 s and 23 min 11 s
+   * - handoff-5
+     - ``make handoff`` at dd4d273
+     - 22 files, kept as ``runs/release_1_3.manifest``
+
+The IR maps and the power breakdown drawn again from the release runs
+are the same as those of tile-signoff-9 and top-signoff-9: the maps byte
+for byte, the unit at 84.527 mW and each tile at 8.197 mW.

@@ -239,3 +239,7 @@ ci-r13-1,unit,CI on a clean clone of 1425218 with only /usr/bin and /bin on the 
 tile-r12-expand-1,vce_tile,power check alone under the expand virus on release 1.2's tile (tile-route-9; 9.528 mW),-,-,-,-,-,-,-,1f0d39f
 ci-154b2ab,unit,CI on a clean clone with an empty HOME and only /usr/bin and /bin on the path (9 passed; 0 failed; 15 min 41 s at 4 threads beside make-signoff-8),-,-,-,-,-,-,-,154b2ab
 make-signoff-8,unit,clean clone of 1425218 with an empty build folder: flow of both levels (3 min at 8 threads; DEFs equal to tile-route-10 and top-route-38) then make signoff (tile SIGNOFF PASS 28 passed with record 18 of 18 in 12 min 39 s; top SIGNOFF PASS 31 passed with record 19 of 19 in 34 min 45 s; own checks pass; 50 min 56 s),27.1,0.0,2.3,0,0,-,207542,1425218
+tile-release-5,vce_tile,sign-off --release at dd4d273 on the clean clone of make-signoff-8 (pass; 28 passed; record 18 of 18; tile-route-10; 9 min 54 s at 12 jobs),76.4,0.0,7.7,0,0,3893.6,22047,dd4d273
+top-release-5,vce_top,sign-off --release at dd4d273 (pass; 31 passed; record 19 of 19; faults 11 of 11; top-route-38; 23 min 11 s at 12 jobs),27.1,0.0,2.3,0,0,3520.2,30254,dd4d273
+handoff-5,unit,make handoff at dd4d273 (22 files; MANIFEST names dd4d273; kept as runs/release_1_3.manifest; 14 s),-,-,-,-,-,-,-,dd4d273
+ir-maps-release-5,unit,make ir-maps and make power-breakdown from tile-release-5 and top-release-5 (maps byte for byte those of tile-ir-6 and top-ir-11; unit 84.527 mW; tile 8.197 mW),-,-,-,-,-,-,-,dd4d273

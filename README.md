@@ -13,7 +13,7 @@ needs in [doc/integration.rst](doc/integration.rst).
 
 ![Routed unit: tiles 4 to 7 (mirrored) above the spine strip, tiles 0 to 3 below](doc/images/vce_top_small.png)
 
-**Release 1.3: power recovery on new base layers.** Release 1.3
+**Release 1.3: commit dd4d273, power recovery on new base layers.** Release 1.3
 carries release 1.2's STATUS error change in the RTL and draws 84.53 mW
 under the expand virus, as the top's sign-off counts the unit, against
 release 1.2's 97.68 mW: 13.5% less, where 10% (87.9 mW) was required. Each
@@ -46,8 +46,15 @@ whole on each with its record compared (tile 28 passed, record 18 of 18;
 top 31 passed, record 19 of 19) and the own checks passed:
 make-signoff-8, 50 min 56 s, 3 min of it the flow at 8 threads. CI on a
 clean clone of commit 154b2ab with an empty HOME passed 9 of 9 in
-15 min 41 s at 4 threads (ci-154b2ab). `signoff/pending` is empty. The
-release runs and hand-off of release 1.3 follow at this commit.
+15 min 41 s at 4 threads (ci-154b2ab). At the release commit dd4d273 the
+sign-off command's release runs passed with nothing open and their
+figures compared with the record (tile-release-5, 28 passed, 9 min 54 s;
+top-release-5, 31 passed, 23 min 11 s), and `make handoff` wrote the 22
+hand-off files with a manifest naming the commit (handoff-5, kept as
+`runs/release_1_3.manifest`). The IR maps and power drawn again from the
+release runs are the same: the maps byte for byte, the unit at
+84.527 mW and each tile at 8.197 mW. Release 1.3 is signed off, and
+`signoff/pending` is empty. Commits after dd4d273 change records only.
 
 **Release 1.2: commit 0809a28.** The STATUS error change request made
 after release 1.1 in metal only: a write to STATUS gets SLVERR and
@@ -164,8 +171,6 @@ and 1.2.
 
 Open, and noticed:
 
-- Release 1.3's release runs and hand-off are still to come at this
-  commit.
 - Sign-off's extraction takes the tiles' clock trunk and taps about
   16 ps slower at the fast corner than the flow's extracted-layout stage
   does (top-signoff-8: the tile clock pin at 204.4 against 188.1 ps). The
