@@ -243,3 +243,4 @@ tile-release-5,vce_tile,sign-off --release at dd4d273 on the clean clone of make
 top-release-5,vce_top,sign-off --release at dd4d273 (pass; 31 passed; record 19 of 19; faults 11 of 11; top-route-38; 23 min 11 s at 12 jobs),27.1,0.0,2.3,0,0,3520.2,30254,dd4d273
 handoff-5,unit,make handoff at dd4d273 (22 files; MANIFEST names dd4d273; kept as runs/release_1_3.manifest; 14 s),-,-,-,-,-,-,-,dd4d273
 ir-maps-release-5,unit,make ir-maps and make power-breakdown from tile-release-5 and top-release-5 (maps byte for byte those of tile-ir-6 and top-ir-11; unit 84.527 mW; tile 8.197 mW),-,-,-,-,-,-,-,dd4d273
+ci-b41bd7e,unit,CI on a clean clone with an empty HOME and only /usr/bin and /bin on the path (9 passed; 0 failed; 8 min 21 s at 12 threads),-,-,-,-,-,-,-,b41bd7e

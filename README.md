@@ -54,7 +54,9 @@ hand-off files with a manifest naming the commit (handoff-5, kept as
 `runs/release_1_3.manifest`). The IR maps and power drawn again from the
 release runs are the same: the maps byte for byte, the unit at
 84.527 mW and each tile at 8.197 mW. Release 1.3 is signed off, and
-`signoff/pending` is empty. Commits after dd4d273 change records only.
+`signoff/pending` is empty. Commits after dd4d273 change records only;
+CI on a clean clone of b41bd7e passed 9 of 9 in 8 min 21 s at 12 threads
+(ci-b41bd7e).
 
 **Release 1.2: commit 0809a28.** The STATUS error change request made
 after release 1.1 in metal only: a write to STATUS gets SLVERR and
