@@ -111,6 +111,13 @@ module vce_top
     csr_reset_n <= csr_reset_sync_n;
   end
 
+  // The counters take a write strobe at the next two core_clk edges, so the
+  // register slave refuses counter requests from the synchronizer's output
+  // on. The clocks are synchronous, and these are timed core_clk paths.
+  logic counters_ready;
+
+  assign counters_ready = core_reset_sync_n & tile_reset_n & core_reset_n;
+
   // --------------------------------------------------------------------------
   // Hold
   // --------------------------------------------------------------------------
@@ -318,6 +325,7 @@ module vce_top
     .ops_count      (ops_count),
     .rows_count     (rows_count),
     .holds_count    (holds_count),
+    .counters_ready (counters_ready),
     .status_busy    (busy),
     .status_hold    (hold)
   );

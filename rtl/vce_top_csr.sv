@@ -37,6 +37,7 @@ module vce_top_csr
   input  logic [31:0] ops_count,
   input  logic [31:0] rows_count,
   input  logic [31:0] holds_count,
+  input  logic        counters_ready,
   input  logic        status_busy,
   input  logic        status_hold
 );
@@ -54,6 +55,10 @@ module vce_top_csr
     return offset[1:0] == 2'b00 && offset <= OFFSET_HOLDS;
   endfunction
 
+  function automatic logic is_counter(input logic [7:0] offset);
+    return offset == OFFSET_OPS || offset == OFFSET_ROWS || offset == OFFSET_HOLDS;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Write channels
   // --------------------------------------------------------------------------
@@ -67,6 +72,7 @@ module vce_top_csr
   logic        write_mode_bit;
   logic        write_low_byte;
   logic        write_mapped;
+  logic        write_refused;
   logic        address_held_next;
   logic        data_held_next;
   logic        write_pending_next;
@@ -82,6 +88,11 @@ module vce_top_csr
   assign write_mode_bit = data_held ? write_data[0] : s_axil_wdata[0];
   assign write_low_byte = data_held ? write_strobe[0] : s_axil_wstrb[0];
   assign write_mapped   = is_mapped(write_address);
+
+  // A counter request is refused while any core reset register holds the
+  // reset, so that no counter load meets the core reset.
+  assign write_refused = ~write_mapped | (write_address == OFFSET_STATUS) |
+                         (is_counter(write_address) & ~counters_ready);
 
   assign address_held_next  = (address_held | address_take) & ~write_fire;
   assign data_held_next     = (data_held | data_take) & ~write_fire;
@@ -107,7 +118,7 @@ module vce_top_csr
     if (!rst_n)
       write_error <= 1'b0;
     else if (write_fire)
-      write_error <= ~write_mapped | (write_address == OFFSET_STATUS);
+      write_error <= write_refused;
   end
 
   assign s_axil_bresp = {write_error, 1'b0};
@@ -152,9 +163,9 @@ module vce_top_csr
       write_rows  <= 1'b0;
       write_holds <= 1'b0;
     end else begin
-      write_ops   <= write_fire & (write_address == OFFSET_OPS);
-      write_rows  <= write_fire & (write_address == OFFSET_ROWS);
-      write_holds <= write_fire & (write_address == OFFSET_HOLDS);
+      write_ops   <= write_fire & counters_ready & (write_address == OFFSET_OPS);
+      write_rows  <= write_fire & counters_ready & (write_address == OFFSET_ROWS);
+      write_holds <= write_fire & counters_ready & (write_address == OFFSET_HOLDS);
     end
   end
 
@@ -163,6 +174,7 @@ module vce_top_csr
   // --------------------------------------------------------------------------
   logic        read_take;
   logic        read_mapped;
+  logic        read_refused;
   logic [31:0] read_value;
   logic        read_pending_next;
   logic        read_error;
@@ -171,15 +183,16 @@ module vce_top_csr
 
   assign read_take         = s_axil_arvalid & s_axil_arready;
   assign read_mapped       = is_mapped(s_axil_araddr);
+  assign read_refused      = ~read_mapped | (is_counter(s_axil_araddr) & ~counters_ready);
   assign read_pending_next = read_take | (s_axil_rvalid & ~s_axil_rready);
 
   always_comb begin
     case (s_axil_araddr)
       OFFSET_CTRL:   read_value = {31'd0, ctrl_mode};
       OFFSET_STATUS: read_value = {29'd0, status_error, status_hold, status_busy};
-      OFFSET_OPS:    read_value = ops_count;
-      OFFSET_ROWS:   read_value = rows_count;
-      OFFSET_HOLDS:  read_value = holds_count;
+      OFFSET_OPS:    read_value = counters_ready ? ops_count : '0;
+      OFFSET_ROWS:   read_value = counters_ready ? rows_count : '0;
+      OFFSET_HOLDS:  read_value = counters_ready ? holds_count : '0;
       default:       read_value = '0;
     endcase
   end
@@ -198,7 +211,7 @@ module vce_top_csr
     if (!rst_n)
       read_error <= 1'b0;
     else if (read_take)
-      read_error <= ~read_mapped;
+      read_error <= read_refused;
   end
 
   assign s_axil_rresp = {read_error, 1'b0};
@@ -211,7 +224,7 @@ module vce_top_csr
 
   // A new error at the edge of a STATUS read stays set, since that read
   // returns the flag from before the edge.
-  assign error_set   = (write_fire & (~write_mapped | write_address == OFFSET_STATUS)) | (read_take & ~read_mapped);
+  assign error_set   = (write_fire & write_refused) | (read_take & read_refused);
   assign error_clear = read_take & (s_axil_araddr == OFFSET_STATUS);
 
   always_ff @(posedge clk) begin

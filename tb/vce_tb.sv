@@ -348,7 +348,6 @@ module vce_tb;
     logic [1:0]  resp;
     bit          dropped;
     bit          done;
-    bit          in_core_reset;
     bit          want_core_reset;
     int          want_error;
     string       label;
@@ -631,7 +630,6 @@ module vce_tb;
     axi_log[index].resp          = 2'b00;
     axi_log[index].dropped       = 1'b0;
     axi_log[index].done          = 1'b0;
-    axi_log[index].in_core_reset = 1'b0;
     axi_log[index].want_core_reset = 1'b0;
     axi_log[index].want_error    = -1;
     axi_log[index].label         = label;
@@ -674,6 +672,22 @@ module vce_tb;
   // STATUS is read-only, so a write to it gets SLVERR like an unmapped one
   function automatic bit write_refused(logic [7:0] addr);
     return !register_valid(addr) || addr == REG_STATUS;
+  endfunction
+
+  // Counter requests are refused from the third core_clk edge of a core
+  // reset to the fourth of its release, both counted from the first edge
+  // that samples the new level.
+  function automatic bit counter_refused(logic [7:0] addr, int at);
+    if (addr != REG_OPS && addr != REG_ROWS && addr != REG_HOLDS)
+      return 1'b0;
+    foreach (core_lows[i])
+      if (at >= core_lows[i] + 2 && (i >= core_highs.size() || at <= core_highs[i] + 3))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit request_refused(bit write, logic [7:0] addr, int at);
+    return (write ? write_refused(addr) : !register_valid(addr)) || counter_refused(addr, at);
   endfunction
 
   // Write performed at the edge before bvalid was first seen
@@ -873,7 +887,8 @@ module vce_tb;
           fail(-1, 0, 0, $sformatf("write at 0x%02h performed at edge %0d, handshakes ended at %0d",
                                    axi_log[index].addr, axi_log[index].write_edge, later));
         axi_log[index].resp       = s_bresp;
-        if (s_bresp !== (write_refused(axi_log[index].addr) ? RESP_SLVERR : RESP_OKAY))
+        if (s_bresp !== (request_refused(1'b1, axi_log[index].addr, axi_log[index].write_edge) ?
+                         RESP_SLVERR : RESP_OKAY))
           fail(-1, 0, 0, $sformatf("write at 0x%02h got bresp %0d",
                                    axi_log[index].addr, s_bresp));
       end
@@ -954,7 +969,6 @@ module vce_tb;
     end
     if (w_current >= 0) begin
       if (aw_taken && w_taken) begin
-        axi_log[w_current].in_core_reset = core_refusing(cycle);
         b_wait.push_back(w_current);
         w_current = -1;
       end
@@ -990,7 +1004,6 @@ module vce_tb;
       if (s_rvalid)
         fail(-1, 0, 0, "read address taken while a read response is pending");
       axi_log[r_current].addr_edge     = cycle;
-      axi_log[r_current].in_core_reset = core_refusing(cycle);
       r_wait.push_back(r_current);
       r_current                        = -1;
       last_progress                    = cycle;
@@ -1656,12 +1669,19 @@ module vce_tb;
     return count;
   endfunction
 
-  // Counter history of core resets and writes, in order, with the value each sets
-  int          set_edge  [3][$];
-  int          set_from  [3][$];
-  longint      set_value [3][$];
-  bit          set_write [3][$];
-  bit          set_known [3][$];
+  // Counter history of core resets and writes, in order, with the value each
+  // sets. One flat queue holds all three counters, because Verilator builds
+  // appends to an array of queues by a variable index wrongly.
+  typedef struct {
+    int     which;
+    int     at;
+    int     from;
+    longint value;
+    bit     write;
+    bit     known;
+  } counter_set_t;
+
+  counter_set_t counter_sets [$];
 
   function automatic int counter_index(logic [7:0] addr);
     return (addr == REG_OPS) ? 0 : (addr == REG_ROWS) ? 1 : 2;
@@ -1690,17 +1710,17 @@ module vce_tb;
     longint base;
 
     chosen = -1;
-    foreach (set_edge[which][i])
-      if (set_edge[which][i] < at)
+    foreach (counter_sets[i])
+      if (counter_sets[i].which == which && counter_sets[i].at < at)
         chosen = i;
     known = 1'b1;
     base  = 0;
     from  = 1;
     if (chosen >= 0) begin
-      base  = set_value[which][chosen];
-      known = set_known[which][chosen];
-      from  = set_from[which][chosen];
-      if (set_write[which][chosen] && at <= set_edge[which][chosen] + 2)
+      base  = counter_sets[chosen].value;
+      known = counter_sets[chosen].known;
+      from  = counter_sets[chosen].from;
+      if (counter_sets[chosen].write && at <= counter_sets[chosen].at + 2)
         known = 1'b0;
     end
     foreach (core_lows[i])
@@ -1711,16 +1731,14 @@ module vce_tb;
   endfunction
 
   function automatic void build_counter_history();
+    counter_sets = {};
     for (int which = 0; which < 3; which++) begin
       logic [7:0] addr;
       int         edges  [$];
       int         access [$];
-      addr = (which == 0) ? REG_OPS : (which == 1) ? REG_ROWS : REG_HOLDS;
-      set_edge[which]  = {};
-      set_from[which]  = {};
-      set_value[which] = {};
-      set_write[which] = {};
-      set_known[which] = {};
+      addr   = (which == 0) ? REG_OPS : (which == 1) ? REG_ROWS : REG_HOLDS;
+      edges  = {};
+      access = {};
 
       // Resets (access -1 - index) and writes that reach the counter, by edge
       foreach (core_lows[i]) begin
@@ -1729,7 +1747,7 @@ module vce_tb;
       end
       for (int i = 0; i < axi_count; i++)
         if (axi_log[i].write && axi_log[i].addr == addr && axi_log[i].write_edge >= 0 &&
-            !axi_log[i].in_core_reset && !in_core_reset_window(axi_log[i].write_edge) &&
+            !counter_refused(addr, axi_log[i].write_edge) &&
             axi_log[i].strb != 4'h0) begin
           edges.push_back(axi_log[i].write_edge);
           access.push_back(i);
@@ -1745,11 +1763,8 @@ module vce_tb;
         if (access[n] < 0) begin
           int release_edge;
           release_edge = (-1 - access[n] < core_highs.size()) ? core_highs[-1 - access[n]] : NEVER;
-          set_edge[which].push_back(edges[n]);
-          set_from[which].push_back(release_edge + 3);
-          set_value[which].push_back(0);
-          set_write[which].push_back(1'b0);
-          set_known[which].push_back(1'b1);
+          counter_sets.push_back('{which: which, at: edges[n], from: release_edge + 3, value: 0,
+                                   write: 1'b0, known: 1'b1});
         end
         else begin
           longint      old_low;
@@ -1765,12 +1780,9 @@ module vce_tb;
               merged[8 * b +: 8] = axi_log[index].data[8 * b +: 8];
           if (verbose)
             $display("counter 0x%02h written %08h at edge %0d", addr, merged, edges[n]);
-          set_edge[which].push_back(edges[n]);
-          set_from[which].push_back(edges[n] + 3);
-          set_value[which].push_back(longint'(merged));
-          set_write[which].push_back(1'b1);
-          set_known[which].push_back(axi_log[index].strb == 4'hF ||
-                                     (old_known && old_low == old_high));
+          counter_sets.push_back('{which: which, at: edges[n], from: edges[n] + 3,
+                                   value: longint'(merged), write: 1'b1,
+                                   known: axi_log[index].strb == 4'hF || (old_known && old_low == old_high)});
         end
       end
     end
@@ -1789,12 +1801,13 @@ module vce_tb;
     latest_reset = -1;
     for (int i = 0; i < axi_count; i++) begin
       if (axi_log[i].write) begin
-        if (axi_log[i].write_edge >= 0 && axi_log[i].write_edge < at && write_refused(axi_log[i].addr) &&
+        if (axi_log[i].write_edge >= 0 && axi_log[i].write_edge < at &&
+            request_refused(1'b1, axi_log[i].addr, axi_log[i].write_edge) &&
             axi_log[i].write_edge > latest_set)
           latest_set = axi_log[i].write_edge;
       end
       else if (axi_log[i].addr_edge >= 0 && axi_log[i].addr_edge < at) begin
-        if (!register_valid(axi_log[i].addr) && axi_log[i].addr_edge > latest_set)
+        if (request_refused(1'b0, axi_log[i].addr, axi_log[i].addr_edge) && axi_log[i].addr_edge > latest_set)
           latest_set = axi_log[i].addr_edge;
         if (axi_log[i].addr == REG_STATUS && axi_log[i].addr_edge > latest_read)
           latest_read = axi_log[i].addr_edge;
@@ -1894,7 +1907,7 @@ module vce_tb;
       if (axi_log[i].want_core_reset && !in_core_reset_window(at))
         fail(-1, 0, 0, $sformatf("read at 0x%02h meant for the core reset came at edge %0d", axi_log[i].addr, at));
 
-      if (!register_valid(axi_log[i].addr)) begin
+      if (request_refused(1'b0, axi_log[i].addr, at)) begin
         if (axi_log[i].resp !== RESP_SLVERR || value !== 32'h0)
           fail(-1, 0, 0, $sformatf("read at 0x%02h gave %08h resp %0d, expected 0 with SLVERR",
                                    axi_log[i].addr, value, axi_log[i].resp));
@@ -2670,15 +2683,15 @@ module vce_tb;
   // ==========================================================================
   // Test core_reset
   // ==========================================================================
-  // Reads during the reset see counters and STATUS at 0 and CTRL kept, and a
-  // counter write is lost.
+  // During the reset counter requests are refused, STATUS reads BUSY and
+  // HOLD as 0 and CTRL is kept.
   task automatic registers_in_core_reset();
     int reads [$];
     void'(axi_write(REG_OPS, 32'h0000_0055, 4'hF));
-    reads.push_back(axi_read(REG_OPS, "OPS reads 0 in core reset"));
-    reads.push_back(axi_read(REG_ROWS, "ROWS reads 0 in core reset"));
-    reads.push_back(axi_read(REG_HOLDS, "HOLDS reads 0 in core reset"));
-    reads.push_back(axi_read(REG_STATUS, "STATUS reads 0 in core reset"));
+    reads.push_back(axi_read(REG_OPS, "OPS read refused in core reset"));
+    reads.push_back(axi_read(REG_ROWS, "ROWS read refused in core reset"));
+    reads.push_back(axi_read(REG_HOLDS, "HOLDS read refused in core reset"));
+    reads.push_back(axi_read(REG_STATUS, "STATUS reads BUSY and HOLD 0 in core reset"));
     reads.push_back(axi_read(REG_CTRL, "CTRL kept in core reset"));
     foreach (reads[i])
       axi_log[reads[i]].want_core_reset = 1'b1;
@@ -2744,6 +2757,86 @@ module vce_tb;
     axi_log[k].want_core_reset = 1'b1;
     wait_axi_idle();
     status_read_wait("ERR cleared by a STATUS read in core reset", 0);
+
+    counter_well_inside_reset(REG_OPS, "OPS");
+    counter_well_inside_reset(REG_ROWS, "ROWS");
+    counter_well_inside_reset(REG_HOLDS, "HOLDS");
+    for (int phase = 0; phase < 2; phase++) begin
+      counter_reset_edges(phase[0], 1'b0);
+      counter_reset_edges(phase[0], 1'b1);
+    end
+  endtask
+
+  // Counter write at edge 25 of a 60-cycle core reset and a read two csr
+  // cycles later, with no micro-op in flight
+  task automatic counter_well_inside_reset(logic [7:0] addr, string name);
+    int errors_at_start;
+    int low;
+
+    wait_settled();
+    wait_axi_idle();
+    status_read_wait("", -1);
+    errors_at_start = errors;
+    core_reset_left = 60;
+    while (core_rst_n)
+      @(posedge core_clk);
+    low = core_low;
+    void'(axi_write(addr, 32'h0000_0100, 4'hF, "", 0, 0, 0, low + 24));
+    void'(axi_read(addr, {name, " read well inside a core reset is refused"}, 0, 0, low + 28));
+    while (!core_rst_n)
+      @(posedge core_clk);
+    wait_cycles(8);
+    void'(status_read({name, " refusals in a core reset set ERR"}, 1));
+    void'(axi_read(addr, {name, " keeps its reset value after the release"}));
+    wait_axi_idle();
+    scripted_case({name, " write well inside a core reset is refused"}, errors_at_start);
+  endtask
+
+  // Counter requests at the last edge performed and the first refused as the
+  // core reset starts, and at the last refused and the first performed after
+  // its release. Phase 1 starts the reset at a csr_clk edge. Reads and writes
+  // take the two sides in turn.
+  task automatic counter_reset_edges(bit phase, bit swap);
+    int errors_at_start;
+    int low;
+    int high;
+
+    wait_settled();
+    wait_axi_idle();
+    status_read_wait("", -1);
+    errors_at_start = errors;
+    while (csr_edge_next == phase)
+      @(posedge core_clk);
+    low = cycle + 1;
+    core_reset_left = 30;
+    if (swap) begin
+      void'(axi_write(REG_ROWS, 32'h0000_0A00, 4'h3, "", 0, 0, 0, low));
+      void'(axi_read(REG_OPS, "counter read from the core reset's third edge", 0, 0, low + 2));
+    end
+    else begin
+      void'(axi_read(REG_OPS, "counter read before the core reset's third edge", 0, 0, low));
+      void'(axi_write(REG_ROWS, 32'h0000_0A00, 4'h3, "", 0, 0, 0, low + 2));
+    end
+    while (core_rst_n)
+      @(posedge core_clk);
+    if (core_low != low)
+      fail(-1, 0, 0, $sformatf("core reset started at %0d, expected %0d", core_low, low));
+    while (!core_rst_n)
+      @(posedge core_clk);
+    high = core_high;
+    if (swap) begin
+      void'(axi_read(REG_HOLDS, "counter read before the release's fifth edge", 0, 0, high + 2));
+      void'(axi_write(REG_HOLDS, 32'h0000_0030, 4'h1, "", 0, 0, 0, high + 4));
+    end
+    else begin
+      void'(axi_write(REG_HOLDS, 32'h0000_0030, 4'h1, "", 0, 0, 0, high + 2));
+      void'(axi_read(REG_HOLDS, "counter read from the release's fifth edge", 0, 0, high + 4));
+    end
+    void'(axi_read(REG_HOLDS, "HOLDS after the requests at the release", 0, 0, high + 12));
+    void'(axi_read(REG_ROWS, "ROWS after the requests at the reset", 0, 0, high + 16));
+    wait_axi_idle();
+    scripted_case($sformatf("counter requests at the core reset's edges, phase %0d%s", phase,
+                            swap ? ", swapped" : ""), errors_at_start);
   endtask
 
   // ==========================================================================
