@@ -11,7 +11,7 @@ package vce_pkg;
   localparam int LANE_BYTES   = 16;
   localparam int ROW_BYTES    = LANES * LANE_BYTES;
   localparam int ROWS_MAX     = 16;
-  localparam int STAGE_DEPTH  = 8;
+  localparam int STAGE_DEPTH  = 2;
   localparam int MASK_DEPTH   = 4;
   localparam int SOURCE_DEPTH = 18;
 

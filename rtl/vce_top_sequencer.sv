@@ -30,9 +30,10 @@ module vce_top_sequencer
   output logic             busy
 );
 
-  // At most 22 micro-ops are accepted and not done at STAGE_DEPTH 8: four
+  // At most 14 + STAGE_DEPTH micro-ops are accepted and not done: four
   // queued and one row in each of eight stages, the carry-over, the write
-  // port and the staging entries of the slowest lane. Five bits cover them.
+  // port and the staging entries of the slowest lane. Five bits cover every
+  // depth up to 8.
   localparam int PENDING_WIDTH = 5;
 
   // --------------------------------------------------------------------------
