@@ -13,11 +13,9 @@ def   = "build/flow/vce_top/orfs/results/asap7/vce_top/base/6_final.def"
 gds   = "build/flow/vce_top/orfs/results/asap7/vce_top/base/6_final.gds"
 
 [power]
-# The worse virus at this level: the top's own cells draw 27.3 mW under the
-# expand virus and 25.0 mW under compress (top-power-1), so the unit draws
-# 105.1 mW under expand against 103.8 mW, with each tile at its own virus.
-# The tiles count here with their own run's power (compress, the worse
-# virus for a tile).
+# The expand virus is the worse at this level, for the top's own cells and
+# for the unit. The tiles count with their own run's power, also under the
+# expand virus.
 workload = "test=virus_expand"
 
 # Bumps on a 50 um array over the unit, alternating VDD and VSS, each fed at
@@ -27,23 +25,19 @@ workload = "test=virus_expand"
 # (build/flow/vce_top/orfs/reports/asap7/vce_top/base/bumps.tsv).
 sources.VDD = [
   ["M9",  23.080,  25.000], ["M9",  23.080, 125.000], ["M9",  77.080,  75.000],
-  ["M9",  77.080, 175.000], ["M9", 125.080,  25.000], ["M9", 125.080, 125.000],
-  ["M9", 173.080,  75.000], ["M9", 173.080, 175.000], ["M9", 227.080,  25.000],
-  ["M9", 227.080, 125.000], ["M9", 275.080,  75.000], ["M9", 275.080, 175.000],
+  ["M9", 125.080,  25.000], ["M9", 125.080, 125.000], ["M9", 173.080,  75.000],
+  ["M9", 227.080,  25.000], ["M9", 227.080, 125.000], ["M9", 275.080,  75.000],
   ["M9", 323.080,  25.000], ["M9", 323.080, 125.000], ["M9", 377.080,  75.000],
-  ["M9", 377.080, 175.000], ["M9", 425.080,  25.000], ["M9", 425.080, 125.000],
-  ["M9", 473.080,  75.000], ["M9", 473.080, 175.000], ["M9", 527.080,  25.000],
-  ["M9", 527.080, 125.000], ["M9", 575.080,  75.000], ["M9", 575.080, 175.000],
+  ["M9", 425.080,  25.000], ["M9", 425.080, 125.000], ["M9", 473.080,  75.000],
+  ["M9", 527.080,  25.000], ["M9", 527.080, 125.000],
 ]
 sources.VSS = [
-  ["M9",  26.080,  75.000], ["M9",  26.080, 175.000], ["M9",  74.080,  25.000],
-  ["M9",  74.080, 125.000], ["M9", 122.080,  75.000], ["M9", 122.080, 175.000],
-  ["M9", 176.080,  25.000], ["M9", 176.080, 125.000], ["M9", 224.080,  75.000],
-  ["M9", 224.080, 175.000], ["M9", 272.080,  25.000], ["M9", 272.080, 125.000],
-  ["M9", 326.080,  75.000], ["M9", 326.080, 175.000], ["M9", 374.080,  25.000],
-  ["M9", 374.080, 125.000], ["M9", 422.080,  75.000], ["M9", 422.080, 175.000],
-  ["M9", 476.080,  25.000], ["M9", 476.080, 125.000], ["M9", 524.080,  75.000],
-  ["M9", 524.080, 175.000], ["M9", 572.080,  25.000], ["M9", 572.080, 125.000],
+  ["M9",  26.080,  75.000], ["M9",  74.080,  25.000], ["M9",  74.080, 125.000],
+  ["M9", 122.080,  75.000], ["M9", 176.080,  25.000], ["M9", 176.080, 125.000],
+  ["M9", 224.080,  75.000], ["M9", 272.080,  25.000], ["M9", 272.080, 125.000],
+  ["M9", 326.080,  75.000], ["M9", 374.080,  25.000], ["M9", 374.080, 125.000],
+  ["M9", 422.080,  75.000], ["M9", 476.080,  25.000], ["M9", 476.080, 125.000],
+  ["M9", 524.080,  75.000],
 ]
 
 # ----------------------------------------------------------------------------
@@ -269,3 +263,9 @@ fails = "bench:run/test=axi"
 [[fault]]
 patch = "tests/faults/status_bit_missing.patch"       # STATUS bit 2 always reads 0
 fails = "bench:run/test=axi"
+
+# Counter requests while the core domain is in reset, as release 1.3 took
+# them. The bench's core_reset run must fail.
+[[fault]]
+patch = "tests/faults/counter_reset_release_1_3.patch"  # counter requests in a core reset get OKAY
+fails = "bench:run/test=core_reset"

@@ -48,10 +48,20 @@ if {[info exists ::env(TILE_ROWS)]} {
 } else {
   set rows [expr {int(sqrt($needed_area / $aspect) / $row_height)}]
 }
+# The top puts the north and south pins on its own M3 and M5 tracks, which
+# meet the tile's only when the die width less one margin is a whole number
+# of their common pitch. The width grows by sites until it is.
+set dbu_pitch  [expr {round($::env(TILE_EDGE_PIN_PITCH) * $dbu)}]
+set dbu_margin [expr {round($margin * $dbu)}]
+set dbu_site   [expr {round($site_width * $dbu)}]
 while 1 {
   set core_height [expr {$rows * $row_height}]
   set die_height  [expr {$core_height + 2 * $margin}]
-  set die_width   [expr {round($die_height * $aspect / $site_width) * $site_width}]
+  set die_sites   [expr {round($die_height * $aspect / $site_width)}]
+  while {($die_sites * $dbu_site - $dbu_margin) % $dbu_pitch != 0} {
+    incr die_sites
+  }
+  set die_width   [expr {$die_sites * $site_width}]
   set core_width  [expr {$die_width - 2 * $margin}]
   if {$core_width * $core_height >= $needed_area} {
     break

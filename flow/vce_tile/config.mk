@@ -18,16 +18,14 @@ export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES)
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-export TILE_UTILIZATION   = 52
+export TILE_UTILIZATION    = 52
 
-# The outline of releases 1.0 to 1.2, 135.0 x 54.0 um, stays, so that the
-# top's floorplan, the pins and the abstract stay. The first count that the
-# search tries rounds the square root down, and with the chunk gating of
-# release 1.3 (5 to 7 um2 more) it tried 193 rows first: a die of 7,365 um2,
-# over the die-area goal, at 50.8%.
-export TILE_ROWS          = 192
-export TILE_ASPECT        = 2.5
-export TILE_MARGIN        = 1.08
+# The outline that the search found at STAGE_DEPTH 2 is kept, so that the
+# top's floorplan and bump map stay put.
+export TILE_ROWS           = 181
+export TILE_ASPECT         = 2.5
+export TILE_MARGIN         = 1.08
+export TILE_EDGE_PIN_PITCH = 0.144
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/tile_outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 
