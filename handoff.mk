@@ -35,13 +35,13 @@ signoff: views-tile final-top check-bumps
 # Hand-off views
 # ------------------------------------------------------------------------------
 # For each level: GDS, the routed database and DEF, abstract LEF, Liberty at
-# SS, TT and FF, the routed netlist, the extracted parasitics (one set of
+# SS, TT and FF (the top's for each mode), the routed netlist, the extracted parasitics (one set of
 # rules serves every corner) and the constraints of both modes (which source
 # the sign-off command's SDC helper where it is installed). MANIFEST lists
 # every file with its checksum and the commit that built it.
 HANDOFF := $(abspath $(BUILD))/handoff
 
-# $(call handoff_level,LEVEL,RESULTS,VIEWS)
+# $(call handoff_level,LEVEL,RESULTS,VIEWS,MORE_TIMING_VIEWS)
 define handoff_level
 	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
 	@cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
@@ -50,6 +50,7 @@ define handoff_level
 	@cp $(2)/6_final.v   $(HANDOFF)/$(1)/$(1).v
 	@cp $(3)/$(1).lef    $(HANDOFF)/$(1)/$(1).lef
 	@$(foreach corner,ss tt ff,cp $(3)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).lib &&) true
+	@$(foreach view,$(4),cp $(3)/$(1)_$(view).lib $(HANDOFF)/$(1)/$(1)_$(view).lib &&) true
 	@cp $(3)/$(1)_SS.spef $(HANDOFF)/$(1)/$(1).spef
 	@$(foreach mode,func shift,cp $(ROOT_DIR)/constraints/$(1).$(mode).sdc $(HANDOFF)/$(1)/ &&) true
 endef
@@ -57,7 +58,7 @@ endef
 .PHONY: handoff
 handoff: views-tile views-top
 	$(call handoff_level,vce_tile,$(TILE_RESULTS),$(TILE_VIEWS))
-	$(call handoff_level,vce_top,$(TOP_RESULTS),$(TOP_VIEWS))
+	$(call handoff_level,vce_top,$(TOP_RESULTS),$(TOP_VIEWS),shift_ss shift_tt shift_ff)
 	@commit=$$(git -C $(ROOT_DIR) rev-parse HEAD); \
 	git -C $(ROOT_DIR) diff --quiet HEAD || commit="$$commit with uncommitted changes"; \
 	cd $(HANDOFF) && { echo "# built from commit $$commit"; sha256sum vce_tile/* vce_top/*; } > MANIFEST

@@ -451,22 +451,34 @@ $(IMAGE_DIR)/vce_top_small.png: $(TOP)/final.done
 TOP_VIEWS := $(TOP)/views
 
 $(TOP)/views.sig: $(TOP)/final.done $(TILE)/views.done FORCE
-	@$(STAMP) $@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_SDC) $(FLOW_DIR)/scripts/top_views.tcl \
-	  $(FLOW_DIR)/vce_top/layer_rc.tcl $(TILE_VIEWS)/vce_tile.lef $(wildcard $(TILE_VIEWS)/vce_tile_*.lib)
+	@$(STAMP) $@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_SDC) $(TOP_SHIFT_SDC) \
+	  $(FLOW_DIR)/scripts/top_views.tcl $(FLOW_DIR)/vce_top/layer_rc.tcl $(TILE_VIEWS)/vce_tile.lef \
+	  $(wildcard $(TILE_VIEWS)/vce_tile_*.lib)
 
 # As for the tile: one session per corner, each with the tiles' view of that
-# corner, from the constraints without set_driving_cell.
+# corner, from the constraints without set_driving_cell. The functional views
+# leave scan_en free as the layout does. The shift views come from the shift
+# constraints, in which test_clk is the clock and core_clk and csr_clk stand
+# at 0, so that the scan ports are timed against test_clk.
+TOP_SHIFT_SDC := $(ROOT_DIR)/constraints/vce_top.shift.sdc
+
+# $(call top_view,MODE,CORNER)
+top_view = VIEW_MODE=$(1) VIEW_CORNER=$(2) \
+  VIEW_LIBS="$(call corner_libs,$(2)) $(TILE_VIEWS)/vce_tile_$(call lc,$(2)).lib" \
+  VIEW_MACRO_LEF=$(TILE_VIEWS)/vce_tile.lef VIEW_LAYER_RC=$(FLOW_DIR)/vce_top/layer_rc.tcl VIEW_DIR=$(TOP_VIEWS) \
+  VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SDC=$(TOP_VIEWS)/vce_top.$(1).views.sdc KIT_DIR=$(KIT_DIR) \
+  $(call pnr_script,$(FLOW_DIR)/scripts/top_views.tcl,$(TOP_VIEWS)/views_$(1)_$(2).log)
+
 $(TOP)/views.done: $(TOP)/views.sig
-	@echo "vce_top: abstract and timing views"
+	@echo "vce_top: abstract and timing views of both modes"
 	@mkdir -p $(TOP_VIEWS)
+	@rm -f $(TOP_VIEWS)/views_*.log
 	@$(call flow_sdc,$(TOP_SDC),$(TOP_VIEWS)/vce_top.flow.sdc)
-	@grep -v '^ *set_driving_cell' $(TOP_VIEWS)/vce_top.flow.sdc > $(TOP_VIEWS)/vce_top.views.sdc
-	@$(foreach corner,SS FF TT,\
-	  VIEW_CORNER=$(corner) VIEW_LIBS="$(call corner_libs,$(corner)) $(TILE_VIEWS)/vce_tile_$(call lc,$(corner)).lib" \
-	  VIEW_MACRO_LEF=$(TILE_VIEWS)/vce_tile.lef VIEW_LAYER_RC=$(FLOW_DIR)/vce_top/layer_rc.tcl VIEW_DIR=$(TOP_VIEWS) \
-	  VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SDC=$(TOP_VIEWS)/vce_top.views.sdc KIT_DIR=$(KIT_DIR) \
-	  $(call pnr_script,$(FLOW_DIR)/scripts/top_views.tcl,$(TOP_VIEWS)/views_$(corner).log) &&) true
+	@grep -v '^ *set_driving_cell' $(TOP_VIEWS)/vce_top.flow.sdc > $(TOP_VIEWS)/vce_top.func.views.sdc
+	@grep -v '^ *set_driving_cell' $(TOP_SHIFT_SDC) > $(TOP_VIEWS)/vce_top.shift.views.sdc
+	@$(foreach mode,func shift,$(foreach corner,SS FF TT,$(call top_view,$(mode),$(corner)) &&)) true
 	@grep -h '^view ' $(TOP_VIEWS)/views_*.log
+	@grep -h '^insertion ' $(TOP_VIEWS)/views_*.log
 	@touch $@
 
 # ------------------------------------------------------------------------------
