@@ -30,7 +30,7 @@ array set limit {
   slvt_pct          28.0
 }
 
-set report [open $out/$level.clock.rpt w]
+set report [open $out/$level.$::env(CHECK_MODE).clock.rpt w]
 
 proc line {text} {
   puts $text
@@ -48,6 +48,7 @@ proc judge {name value bound detail} {
 line "level    $level"
 line "database [file normalize $::env(CHECK_DB)]"
 line "corner   $::env(CHECK_CORNER)"
+line "mode     $::env(CHECK_MODE)"
 
 # ----------------------------------------------------------------------------
 # Constraints and parasitics
@@ -171,7 +172,40 @@ if {$level eq "vce_tile"} {
 # The top's registers are timed in this session. A tile's registers arrive
 # at its clock pin's arrival plus the tile's own insertion, from the tile's
 # session on its own database.
-if {$level eq "vce_top"} {
+if {$level eq "vce_top" && $::env(CHECK_MODE) eq "shift"} {
+  source $::env(CHECK_TILE_FIGURES)
+
+  # test_clk has no insertion limit. Its figures are reported for chip
+  # integration, with the tiles' registers at their clock pin plus the
+  # tile's own insertion.
+  set origin [port_arrival test_clk]
+  lassign [spread [arrivals test_clk]] count low mean high late
+  line [format "test_clk top registers %d: min %.1f  mean %.1f  max %.1f  late max %.1f ps" \
+          $count [expr {$low - $origin}] [expr {$mean - $origin}] [expr {$high - $origin}] [expr {$late - $origin}]]
+  set unit_late [expr {$late - $origin}]
+  set tiles 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin  [get_pins [$inst getName]/clk]
+    set pin_late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $pin_late]} {
+      error "clock check: no test_clk arrival at [$inst getName]/clk"
+    }
+    set at [expr {([get_property $pin arrival_min_rise] + $pin_late) / 2.0 - $origin}]
+    line [format "  %-10s clk pin %6.1f ps, registers %6.1f to %6.1f ps" [$inst getName] $at \
+            [expr {$at + $tile_clock(min)}] [expr {$at + $tile_clock(max)}]]
+    set unit_late [expr {max($unit_late, $pin_late - $origin + $tile_clock(late))}]
+    incr tiles
+  }
+  if {$tiles != 8} {
+    error "clock check: $tiles tiles in $level, not 8"
+  }
+  line [format "%-34s %8.1f  (not a limit)" "test_clk port to register (late)" $unit_late]
+}
+
+if {$level eq "vce_top" && $::env(CHECK_MODE) eq "func"} {
   source $::env(CHECK_TILE_FIGURES)
 
   set origin [port_arrival core_clk]

@@ -134,9 +134,10 @@ reset-xcheck-netlist: own-export-tile own-export-top
 # ==============================================================================
 CLOCK_DIR := $(OWN_BUILD)/clock_check
 
-# $(call clock_check,DATABASE,LIBS,SDC,OUT_DIR,TILE_FIGURES,LOG)
+# $(call clock_check,DATABASE,LIBS,SDC,OUT_DIR,TILE_FIGURES,LOG,MODE)
 clock_check = CHECK_DB=$(1) CHECK_LIBS="$(2)" CHECK_SDC=$(3) CHECK_DIR=$(4) CHECK_TILE_FIGURES=$(5) \
-  CHECK_CORNER=slow KIT_DIR=$(KIT_DIR) $(own_limit) $(call pnr_script,$(SCRIPTS_DIR)/clock_check.tcl,$(6))
+  CHECK_MODE=$(or $(7),func) CHECK_CORNER=slow KIT_DIR=$(KIT_DIR) $(own_limit) \
+  $(call pnr_script,$(SCRIPTS_DIR)/clock_check.tcl,$(6))
 
 CLOCK_TILE_LIBS := $(call corner_libs,SS)
 CLOCK_TOP_LIBS  := $(call corner_libs,SS) $(TILE_VIEWS)/vce_tile_ss.lib
@@ -153,11 +154,15 @@ clock-check:
 	@failed=0; \
 	$(call clock_check,$(TILE_DB),$(CLOCK_TILE_LIBS),$(TILE_SDC),$(CLOCK_DIR),,$(CLOCK_DIR)/vce_tile.log) || failed=1; \
 	grep -q '^clock check vce_tile:' $(CLOCK_DIR)/vce_tile.log || { tail -20 $(CLOCK_DIR)/vce_tile.log; exit 1; }; \
-	cat $(CLOCK_DIR)/vce_tile.clock.rpt; \
+	cat $(CLOCK_DIR)/vce_tile.func.clock.rpt; \
 	$(call clock_check,$(TOP_DB),$(CLOCK_TOP_LIBS),$(TOP_SDC),$(CLOCK_DIR),$(CLOCK_DIR)/vce_tile.clock.tcl,$(CLOCK_DIR)/vce_top.log) \
 	  || failed=1; \
 	grep -q '^clock check vce_top:' $(CLOCK_DIR)/vce_top.log || { tail -20 $(CLOCK_DIR)/vce_top.log; exit 1; }; \
-	cat $(CLOCK_DIR)/vce_top.clock.rpt; \
+	cat $(CLOCK_DIR)/vce_top.func.clock.rpt; \
+	$(call clock_check,$(TOP_DB),$(CLOCK_TOP_LIBS),$(ROOT_DIR)/constraints/vce_top.shift.sdc,$(CLOCK_DIR),$(CLOCK_DIR)/vce_tile.clock.tcl,$(CLOCK_DIR)/vce_top_shift.log,shift) \
+	  || failed=1; \
+	grep -q '^clock check vce_top:' $(CLOCK_DIR)/vce_top_shift.log || { tail -20 $(CLOCK_DIR)/vce_top_shift.log; exit 1; }; \
+	cat $(CLOCK_DIR)/vce_top.shift.clock.rpt; \
 	test $$failed -eq 0
 
 # ==============================================================================
@@ -257,7 +262,7 @@ clock-check-fault:
 	  || { tail -20 $(FAULT_DIR)/clock_check/plant.log; exit 1; }
 	@grep '^Planted fault' $(FAULT_DIR)/clock_check/plant.log
 	@! $(call clock_check,$(FAULT_DIR)/clock_check/vce_tile.odb,$(CLOCK_TILE_LIBS),$(TILE_SDC),$(FAULT_DIR)/clock_check,,$(FAULT_DIR)/clock_check/vce_tile.log)
-	@grep -E '^skew within the tile .*FAIL' $(FAULT_DIR)/clock_check/vce_tile.clock.rpt \
+	@grep -E '^skew within the tile .*FAIL' $(FAULT_DIR)/clock_check/vce_tile.func.clock.rpt \
 	  || { echo "$@: the skew within the tile did not fail"; exit 1; }
 
 # A spine bit of tile 0 runs through a string of delay cells in the top.
