@@ -129,9 +129,9 @@ The findings of the first review are listed in the table below.
      - Latency assertion in every run
    * - DR-21
      - Setting the staging depth to reach a cell count adds registers with no function
-     - not adopted
-     - The requirements name the staging depth as the size parameter, and every entry absorbs write back-pressure, so the rule stays
-     - Trial synthesis record in runs/
+     - major
+     - The queue never holds more than two entries, since the hold freezes every stage before the write slot until it drains, so ``STAGE_DEPTH`` is 2, what the queue must hold
+     - Every bench run at depth 2, and ``make depths`` at 2, 3 and 8
 
 The cases of the second reading are listed in the table below. Each held
 for the plan.

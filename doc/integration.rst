@@ -211,14 +211,18 @@ difference from that is taken from, or added to, the port budgets.
      - 547.9 ps (710 ps)
    * - test_clk
      - 10,000 ps
-     - not reported
-     - not reported
-     - not reported
+     - 435.1 ps (425.7 to 491.0)
+     - 268.2 ps (259.8 to 282.1)
+     - 535.4 ps (no limit)
 
 The last column is the project's own clock check (own-checks-12), which
 adds the tile's insertion to each tile pin's arrival. test_clk enters
 through a port buffer and the two clock multiplexers and then takes the
-same trees as core_clk and csr_clk. No run has reported its arrival.
+same trees as core_clk and csr_clk. Its row comes from the layout of
+commit 324d756: the means from the shift-mode view sessions
+(top-views-1) and the last column from the own clock check in shift mode
+(clock-check-17). The other rows come from the earlier layout and runs
+named in the title and above.
 
 4.2 Tile clock pins
 -------------------
@@ -362,10 +366,11 @@ in shift).
      - both
      - The synchronizer takes its reset at any time
 
-The layout adds 25 ps to the hold uncertainty between core_clk and
-csr_clk while it repairs hold, as a margin on the counters' read path
-into the AXI4-Lite read data. The sign-off and the hand-off constraints
-do not carry it.
+The layout adds margins to the hold uncertainty while it repairs hold:
+25 ps between core_clk and csr_clk, as a margin on the counters' read
+path into the AXI4-Lite read data, 75 ps on every csr_clk path, and 50 ps
+on ``scan_out[35:32]``. The sign-off and the hand-off constraints do not
+carry them.
 
 7. Resets
 =========
@@ -586,9 +591,14 @@ in the table below.
    * - ``vce_top.lef``
      - Abstract: outline, pins and obstructions
    * - ``vce_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - Timing models, each written in a session with that corner alone and
-       from constraints without ``set_driving_cell``, so that no driver is
-       counted into the arcs
+     - Timing models of the functional mode, each written in a session with
+       that corner alone and from constraints without ``set_driving_cell``,
+       so that no driver is counted into the arcs. Their arcs refer to
+       core_clk and csr_clk
+   * - ``vce_top_shift_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing models of the shift mode, written the same way from the shift
+       constraints. Their arcs refer to test_clk, with core_clk and csr_clk
+       at 0. The tile has one clock pin, so its models serve both modes
    * - ``vce_top.v``
      - Routed netlist, physical-only cells left out
    * - ``vce_top.spef``
@@ -599,8 +609,10 @@ in the table below.
        command's SDC procedures (``at_mean_arrival``) from their installed
        place, which the integrator needs too
 
-The unit's timing models carry the scan ports with ``scan_en`` left free,
-as in the layout, so that they serve both modes.
+Chip-level timing of the functional mode uses the functional models, and
+timing of scan shift uses the shift models. The functional models carry
+the scan ports with ``scan_en`` left free, as in the layout, but time them
+against core_clk, which is stopped while shifting.
 
 11. Spare cells and metal-only changes
 ======================================

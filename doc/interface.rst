@@ -265,8 +265,9 @@ pairs the ``n``-th beat of every stream.
 
 The unit starts a row once every lane has delivered that row's data
 and mask beats. ``rd_data_ready`` and ``rd_mask_ready`` fall when the
-lane's queue is full, which happens only when another lane, or the
-other stream, lags. With every lane offering both beats in every cycle
+lane's queue is full, which happens when another lane or the other
+stream lags, while a write stall holds the unit, or while beats wait for
+their micro-op. With every lane offering both beats in every cycle
 and no write back-pressure, every beat is taken in the cycle it is
 offered.
 
@@ -302,7 +303,8 @@ micro-op in that lane.
 
 A byte's read cycle is the latest cycle in which any lane completed the
 handshake of its row's data or mask beat, or the cycle after the row's
-micro-op is accepted, whichever is later. In expand the row is the
+micro-op is accepted, or the cycle after the previous row's read cycle,
+whichever is latest. In expand the row is the
 destination row, and its data beat is the packed source row of the same
 index. Counted from the read cycle to the cycle of the byte's write
 handshake, both included, every byte takes at most 10 cycles while
@@ -313,7 +315,8 @@ that meets another write due in the same cycle) takes 10.
 A write stall in any lane holds the whole unit. The hold starts in the
 second cycle after the stall is first seen and lasts until the stalled
 lane's write port and staging queue have drained, which is at most
-``STAGE_DEPTH`` + 1 cycles after ``wr_ready`` returns. If ``wr_ready`` is
+``STAGE_DEPTH`` + 1 cycles (3 at the unit's depth of 2) after ``wr_ready``
+returns. If ``wr_ready`` is
 high again in cycle ``r``, no cycle after ``r + STAGE_DEPTH + 1`` is
 held by that stall. A byte whose way from read to write meets such a
 hold is delayed by the hold's cycles.
@@ -321,7 +324,7 @@ hold is delayed by the hold's cycles.
 With every lane offering its data and mask beats in every cycle and
 ``wr_ready`` high, the unit takes one beat of each stream in every
 cycle, across micro-op boundaries of any mode and width, and a group of
-16 rows takes at most 27 cycles from its first read handshake to its
+16 rows takes at most 27 cycles from its first row's read cycle to its
 last write handshake, both included.
 
 4. Clocks, resets and test
@@ -364,20 +367,34 @@ then is carried out or lost with the rest of the domain's state.
 
 A core reset alone abandons every micro-op in flight. Writes not yet
 handshaken are lost, and no ``uop_done`` is given for the abandoned
-micro-ops. While the core domain is in reset, ``rd_data_ready``,
-``rd_mask_ready``, ``uop_ready``, ``wr_valid`` and ``uop_done`` are low,
-and ``wr_be`` is zero. The csr domain goes on running. It reads the
-counters, STATUS.BUSY and STATUS.HOLD as 0, and a counter write is lost.
-CTRL and STATUS.ERR keep their values, and ERR is set and cleared as in
-normal operation.
+micro-ops. With a core reset, the banks and vector issue drop the
+abandoned micro-ops, so that each read stream starts again with row 0 of
+the first micro-op accepted after the reset. While the core domain is in
+reset, ``rd_data_ready``, ``rd_mask_ready``, ``uop_ready``, ``wr_valid``
+and ``uop_done`` are low, and ``wr_be`` is zero. The csr domain goes on
+running and reads STATUS.BUSY and STATUS.HOLD as 0. CTRL and STATUS.ERR
+keep their values, and ERR is set and cleared as in normal operation.
+
+A read or write of OPS, ROWS or HOLDS taken at a csr_clk edge that
+coincides with core_clk edge 3 of the core reset or a later one
+(integration notes, section 7) is refused. It is answered with SLVERR,
+sets STATUS.ERR, returns 0 for a read and changes no counter. Counter
+requests are performed again from the csr_clk edge that coincides with
+core_clk edge 5 of the release, counted from the first edge that samples
+core_rst_n high, or a later one. A write taken then loads the counter at
+the next two core_clk edges, both after the release. A write taken at an
+earlier csr_clk edge, whose load would meet the release, is refused. A
+counter write taken before the refusal edge is performed and then lost
+with the reset.
 
 A csr reset alone returns CTRL and STATUS.ERR to their reset values at
-the refusal edge at the latest, so micro-ops accepted from then on run
-in compress. The core domain goes on running, and micro-ops already
+the refusal edge. A micro-op accepted at that edge or earlier takes the
+mode that CTRL held, and one accepted after it runs in compress. The core domain goes on running, and micro-ops already
 accepted keep their mode. While the csr domain is in
 reset, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
 ``s_axil_bvalid`` and ``s_axil_rvalid`` are low. A response that was
-pending is dropped.
+pending is dropped. csr_rst_n is the reset of the AXI4-Lite port, so the
+register master is reset with it.
 
 4.3 Test
 --------
@@ -415,7 +432,7 @@ table below.
      - STATUS
      - RO
      - 0
-     - Bit 0, BUSY: a micro-op is accepted and not done. Bit 1, HOLD: the pipeline is held by write back-pressure. Bit 2, ERR: a request was answered with SLVERR since ERR was last cleared. A read of STATUS clears ERR. Other bits read 0
+     - Bit 0, BUSY: a micro-op is accepted and not done. BUSY is 1 from the cycle after the edge that accepts a micro-op, and a micro-op counts as done from the cycle in which its ``uop_done`` is high. Bit 1, HOLD: the pipeline is held by write back-pressure. Bit 2, ERR: a request was answered with SLVERR since ERR was last cleared. A read of STATUS clears ERR. Other bits read 0
    * - 0x08
      - OPS
      - RW
@@ -445,7 +462,9 @@ and change no register other than STATUS.ERR:
 - a read of an offset that is not in the table, or not a multiple of 4,
   which returns 0,
 - a write to such an offset,
-- a write to STATUS.
+- a write to STATUS,
+- a read or write of OPS, ROWS or HOLDS while the core domain is in
+  reset (section 4.2), which returns 0.
 
 STATUS.ERR is set at the csr_clk edge at which the slave takes a request
 that it answers with SLVERR. For a write this is the edge that performs
@@ -457,7 +476,9 @@ it is 1 leave it at 1.
 
 The SLVERR answer to a STATUS write and STATUS.ERR belong to release
 1.2. Release 1.1 and earlier answered a write to STATUS with OKAY and
-read STATUS bit 2 as 0.
+read STATUS bit 2 as 0. The refusal of counter requests during a core reset
+belongs to release 1.4. Release 1.3 and earlier answered them with OKAY,
+read the counters as 0 and dropped a counter write.
 
 5.2 Handshakes
 --------------
@@ -488,7 +509,7 @@ table below.
    * - Counter read while it counts
      - The value held just before the csr_clk edge that takes the read address
    * - Counter write while it counts
-     - The counter holds the written bytes at the end of the next csr_clk cycle. Events in the two core_clk cycles of that csr_clk cycle are not counted
+     - The counter holds the written bytes from the first core_clk edge after the write, so a read taken at the next csr_clk edge returns them. Events in the two core_clk cycles of that csr_clk cycle are not counted
    * - CTRL write while a micro-op runs
      - The running micro-op keeps its mode. A micro-op accepted at a core_clk edge after the edge that completes the write takes the new mode
    * - Micro-op offered during a CTRL write
@@ -499,3 +520,5 @@ table below.
      - The read returns ERR from before the edge, and ERR is 0 after it
    * - STATUS read while the core domain is in reset
      - BUSY and HOLD read 0. ERR is returned and cleared as in normal operation
+   * - Counter read or write while the core domain is in reset
+     - Refused from the csr_clk edge that coincides with core_clk edge 3 of the reset, and performed again from the one that coincides with core_clk edge 5 of the release (section 4.2). A refused request gets SLVERR, sets ERR and changes no counter, and a refused read returns 0

@@ -116,9 +116,11 @@ the staging queue and write port go on draining.
 
 Each row produces at most one write per tile (section 2.5). A stall
 seen in cycle ``t`` freezes the pipeline from cycle ``t + 2``, so at
-most two slices reach the staging queue after it. The ``STAGE_DEPTH``
-entries absorb them at every depth from 2 to 8, and the queue never
-overflows. Without write back-pressure the queue is bypassed and stays
+most two slices reach the staging queue after it, and every stage
+before the write slot stays frozen until the queue has drained, so the
+queue never holds more than two entries. ``STAGE_DEPTH`` is therefore 2,
+what the queue must hold. Every depth from 2 to 8 works, and a deeper
+queue adds registers that are never used. Without write back-pressure the queue is bypassed and stays
 empty, so no hold is raised and throughput does not depend on the
 depth.
 
@@ -201,9 +203,12 @@ decided in the pointer stage (cycle 3) and registered as
 register takes ``up_data``. Each tile loads its next source row into
 ``up_data`` at the end of the following row's cycle 3, which is the same
 edge when the rows follow each other. When a lagging lane delays the
-following row, the load waits for it, because that row's data beat, which
-may be the source row to load, is only certain to be queued once the row
-has started. The following row then finds its window in its own cycle 4.
+following row and the source row to load is that row's own data beat,
+the load waits for it, because the beat is only certain to be queued once
+the row has started. The following row then finds its window in its own
+cycle 4. When the source row belongs to a row that has already started,
+the tile loads it at once, at the end of the cycle that carries
+``ctl_advance``, and frees its data-queue entry then.
 At a micro-op's first row the tile loads the row's own data beat, which
 is packed source row 0, into ``up_data`` at the end of cycle 3, since the
 read pointer starts at 0. No advance is given after a micro-op's last
@@ -360,8 +365,10 @@ from the top's placed paths.
 The plan gave 26,000 cells per tile and 12,000 in the top, or about
 220,000 placed. The first synthesis (tile-synth-1) gave the tile counts
 in the table below, so no staging depth comes near the plan.
-``STAGE_DEPTH`` is 8, the depth nearest it, and the tile's planned size
-is corrected to 18,500 cells at synthesis (18,305 in tile-signoff-2).
+``STAGE_DEPTH`` is 2, what the staging queue must hold (section 2.3), and
+the tile synthesizes to 17,132 cells (tile-signoff-10). Releases 1.0 to
+1.3 set the depth to 8, the depth nearest the plan, for 18,305 to 18,408
+cells.
 The top synthesizes to 8,200 cells (8,192 in top-signoff-2). Placed
 with scan flops, port buffers and repair, the unit held about 196,000
 cells (tile-place-4, top-place-10). Routed, with the clock trees and
@@ -749,9 +756,9 @@ again.
 
 Release 1.3 is a new base-layer release, so the change request of
 release 1.2 is taken into ``rtl/`` and ``tb/`` exactly as its patch made
-it. The testbench is locked at that state: every file under ``tb/``
-must equal the locked copy, which the sign-off command compares. The
-netlist and layout of both levels are built again from it.
+it. The netlist and layout of both levels are built again from it. Only
+the limits files are locked. The testbench is the project's own and
+gains tests with later changes.
 
 The second change is release 1.3's power recovery in the tile's network
 (``vce_tile_network``), whose reason is the power report of release 1.2
@@ -765,7 +772,7 @@ now opens only while the chunk covers a byte or the register still holds
 bytes from its last load (one register a chunk, ``chunk_live``, reset to
 1), and the first level of each rotator gives zero for a chunk that does
 not start that near. The tile's outputs are unchanged in every cycle, and
-the locked bench passes.
+the bench passes.
 
 10. Spare cells
 ===============

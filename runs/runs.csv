@@ -244,3 +244,9 @@ top-release-5,vce_top,sign-off --release at dd4d273 (pass; 31 passed; record 19 
 handoff-5,unit,make handoff at dd4d273 (22 files; MANIFEST names dd4d273; kept as runs/release_1_3.manifest; 14 s),-,-,-,-,-,-,-,dd4d273
 ir-maps-release-5,unit,make ir-maps and make power-breakdown from tile-release-5 and top-release-5 (maps byte for byte those of tile-ir-6 and top-ir-11; unit 84.527 mW; tile 8.197 mW),-,-,-,-,-,-,-,dd4d273
 ci-b41bd7e,unit,CI on a clean clone with an empty HOME and only /usr/bin and /bin on the path (9 passed; 0 failed; 8 min 21 s at 12 threads),-,-,-,-,-,-,-,b41bd7e
+tile-route-11,vce_tile,flow at 324d756: STAGE_DEPTH 2 and 181 rows (127.656 x 51.030 um; 20356 cells; global route 0/0 over; 0 router violations),34.2,0.0,5.9,0,0,3479.1,20356,324d756
+top-route-39,vce_top,flow at 324d756 on tile-route-11 (553.392 x 171.720 um; 31384 cells; global route 1/0 over; 0 router violations),12.1,0.0,8.0,0,0,3593.1,31384,324d756
+tile-signoff-10,vce_tile,whole sign-off without --record on tile-route-11 (27 passed; record failed as figures moved; setup +37.7 ps; hold +7.0 ps; 8.048 mW),37.7,0.0,7.0,-,-,3479.1,-,324d756
+top-signoff-10,vce_top,whole sign-off without --record on top-route-39 (29 passed; levels and record failed; setup +6.2 ps; hold +5.6 ps; unit 83.507 mW; faults 12 of 12),6.2,0.0,5.6,-,-,3593.1,-,324d756
+top-views-1,vce_top,timing views of both modes at dd26088 on top-route-39 (test_clk SS mean 435.1 ps; FF mean 268.2 ps),-,-,-,-,-,-,-,dd26088
+clock-check-17,unit,own clock check with the shift session on tile-route-11 and top-route-39 (0 misses; test_clk late 535.4 ps; core_clk late 488.4 ps),-,-,-,-,-,-,-,dd26088

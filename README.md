@@ -13,6 +13,29 @@ needs in [doc/integration.rst](doc/integration.rst).
 
 ![Routed unit: tiles 4 to 7 (mirrored) above the spine strip, tiles 0 to 3 below](doc/images/vce_top_small.png)
 
+**Work toward release 1.4, not yet released.** Commits d164448 to the
+head make three changes on new base layers of both levels: counter reads
+and writes while the core domain is in reset get SLVERR and set
+STATUS.ERR (interface, section 4.2), `STAGE_DEPTH` is 2, what the staging
+queue must hold (specification, section 2.3), and the top hands off
+timing models of the shift mode beside the functional ones (integration,
+section 10). The tile shrinks to 127.656 x 51.030 um (181 rows, 51.1% at
+the floorplan) and the unit to 553.392 x 171.720 um, whose bump array
+holds 33 bumps. Both levels were laid out from commit 324d756 on the
+working build (tile-route-11, top-route-39) and signed off whole without
+--record: tile-signoff-10 passed every check but the record (27 passed;
+its figures moved: setup +37.7 ps, hold +7.0 ps, 8.05 mW), and
+top-signoff-10 passed every check but levels and the record (29 passed;
+setup +6.2 ps, hold +5.6 ps, unit 83.51 mW, 12 of 12 planted faults
+caught, IR and DRC passed). Levels fails only because the tile's report
+says FAIL on its record. Open: the sign-off runs with --record, the own
+checks on this layout other than the clock check (clock-check-17
+passed), `make signoff` on a clean clone, the release runs, `make
+handoff` with its manifest, the IR maps and power breakdown, the layout
+pictures, and the figures of the table below, which are still release
+1.3's. The testbench is no longer locked; its core_reset run fails on
+release 1.3's RTL (37 errors).
+
 **Release 1.3: commit dd4d273, power recovery on new base layers.** Release 1.3
 carries release 1.2's STATUS error change in the RTL and draws 84.53 mW
 under the expand virus, as the top's sign-off counts the unit, against
@@ -35,7 +58,7 @@ of cell ([runs/power_recovery.rst](runs/power_recovery.rst)):
 Both levels were signed off whole with their figures recorded on the
 working build at commit bc33046 (tile-signoff-9, SIGNOFF PASS, 27 passed;
 top-signoff-9, SIGNOFF PASS, 30 passed), with the own checks
-(own-checks-16, all pass). The testbench is locked and passes; every
+(own-checks-16, all pass). The testbench passed; every
 island of spare cells gained a hold-delay cell; the top's configuration
 plants eleven faults of the STATUS error logic, and the bench fails on
 each. The top's global routing ends with no track over at the flow's
@@ -127,8 +150,9 @@ Release 1.2's figures follow in brackets where they moved.
 | Cells, unit (plan about 220,000) | estimate | 203,438 final, 207,542 with the spares | own-checks-16 |
 | Outline | goal on die area | tile 135.0 x 54.0 um (7,290 um2, goal 7,300); unit 582.768 x 178.2 um (103,849 um2, goal 103,900), strip 61.56 um | sign-off |
 
-The tile is smaller than planned at every staging depth, so
-`STAGE_DEPTH` is 8, the depth nearest the plan. The top holds 21,811
+The tile is smaller than planned at every staging depth. Release 1.3
+and earlier set `STAGE_DEPTH` to 8, the depth nearest the plan; it is now
+2, what the staging queue must hold. The top holds 21,811
 buffers (top-route-38): 4,096 taps and 7,200 trunk repeaters of the
 `spine_data` trees, which carry the 1,024-bit row to all eight tiles,
 about 4,460 buffers of timing repair, 4,275 hold buffers, the port
@@ -190,7 +214,8 @@ Open, and noticed:
   alone and fails in Verilator. No bench run has such a write under
   Verilator 5.046, but the distribution's older 5.032 in `/usr/bin` fails
   the `csr_reset` and `axi` runs' counter reads, so CI puts
-  `/usr/local/bin` first. The bench is locked.
+  `/usr/local/bin` first. The bench's counter history now lives in one
+  flat queue, so the bench no longer uses the pattern.
 - Top mutants 100 and 103 (`chunk_live` without its reset) survive
   because the bench starts every register at zero; 97 and 106 change only
   power (doc/verification.rst, section 3.1).
