@@ -662,8 +662,7 @@ named runs and move with every new layout.
   supply pins (section 8.2).
 - The tile clock pins are reached 20.6 to 21.8 ps later than the plan's
   240 ps (top-route-38). The port-to-register limits hold.
-- test_clk's insertion has not been reported, and capture is not timed
-  (sections 4.1 and 9.2).
+- Capture is not timed (section 9.2).
 - The scan shift check and the four-state reset check run at zero delay,
   without timed simulation.
 - The ``~carry_alone`` mutant (top 4 and tile 96 in release 1.3's draws)

@@ -304,7 +304,8 @@ micro-op in that lane.
 A byte's read cycle is the latest cycle in which any lane completed the
 handshake of its row's data or mask beat, or the cycle after the row's
 micro-op is accepted, or the cycle after the previous row's read cycle,
-whichever is latest. In expand the row is the
+whichever is latest, and the first cycle after the hold if a write stall
+holds the unit in that cycle. In expand the row is the
 destination row, and its data beat is the packed source row of the same
 index. Counted from the read cycle to the cycle of the byte's write
 handshake, both included, every byte takes at most 10 cycles while
