@@ -30,3 +30,12 @@ set_clock_uncertainty -hold 75 [get_clocks csr_clk]
 # the fast corner, and missed hold at scan_out[32] by 4.5 ps, with 23 ps
 # from the register's clock pin to the port. The layout keeps 50 ps there.
 set_min_delay -ignore_clock_latency 50 -to [get_ports {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
+
+# The core_clk inputs are repaired against 20 ps more input delay. Their
+# budgets count from the register nearest the mean clock arrival, and the
+# layout sees only the top's own registers, whose mean lies earlier than
+# the unit's, where every tile register counts. The flat timing missed
+# setup from rd_data_valid[0] into tile 0 by 2.1 ps (own-checks-17), where
+# the layout read at least +12.1 ps.
+set_input_delay {*}$core_reference -max 470 $bank_in
+set_input_delay {*}$core_reference -max 570 $uop_in
