@@ -250,3 +250,12 @@ tile-signoff-10,vce_tile,whole sign-off without --record on tile-route-11 (27 pa
 top-signoff-10,vce_top,whole sign-off without --record on top-route-39 (29 passed; levels and record failed; setup +6.2 ps; hold +5.6 ps; unit 83.507 mW; faults 12 of 12),6.2,0.0,5.6,-,-,3593.1,-,324d756
 top-views-1,vce_top,timing views of both modes at dd26088 on top-route-39 (test_clk SS mean 435.1 ps; FF mean 268.2 ps),-,-,-,-,-,-,-,dd26088
 clock-check-17,unit,own clock check with the shift session on tile-route-11 and top-route-39 (0 misses; test_clk late 535.4 ps; core_clk late 488.4 ps),-,-,-,-,-,-,-,dd26088
+ci-a8929f7,unit,CI on a clean clone with an empty HOME and only /usr/bin and /bin on the path (9 passed; 0 failed; 11 min 7 s at 6 threads beside tile-signoff-11),-,-,-,-,-,-,-,a8929f7
+tile-signoff-11,vce_tile,whole sign-off with --record on tile-route-11 (SIGNOFF PASS; 27 passed; setup +37.7 ps SS; hold +7.0 ps FF; 8.048 mW under expand; IR 0.262% VDD and VSS at 1.0x; mutants 29 of 30 with 30 surviving and 19 of 20; 10 min 37 s at 8 jobs),37.7,0.0,7.0,0,0,3479.1,20755,a8929f7
+own-checks-17,unit,own checks on tile-route-11 and top-route-39 (flat timing failed: setup -2.1 ps SS from rd_data_valid[0] into tile 0; -1.5 and -0.8 ps into tiles 3 and 2; scan shift; reset and clock checks passed; spare distance not reached),-2.1,-,5.5,-,-,-,-,a8929f7
+top-route-40,vce_top,flow at 8ea3f93 on tile-route-11: core_clk inputs repaired against 20 ps more input delay (31001 cells; global route 0/0 over; 0 router violations; views from the constraints: SS setup +26.1 ps; FF hold +2.4 ps; test_clk SS mean 447.6 ps),26.1,0.0,2.4,0,0,3499.5,31001,8ea3f93
+top-slack-5,vce_top,sign-off --only slack and electrical on top-route-40 (pass; setup +21.6 ps SS rd_data_valid[1] into u_tile_1; hold +2.9 ps FF shift and +4.6 ps FF func rd_data_valid[2] into u_tile_2),21.6,0.0,2.9,0,0,3499.5,31913,8ea3f93
+own-checks-18,unit,own checks on tile-route-11 and top-route-40 (pass: 36 chains; reset check; clocks with core_clk late 486.8 ps and skew 27.9 ps; test_clk late 533.7 ps; flat setup +14.3 and hold +8.4 ps; spare distance 12.6 and 24.3 um),14.3,0.0,8.4,-,-,-,197953,8ea3f93
+own-faults-6,unit,planted faults of the own checks on tile-route-11 and top-route-40 (each fails its check),-,-,-,-,-,-,-,8ea3f93
+top-signoff-11,vce_top,whole sign-off with --record on top-route-40 (SIGNOFF PASS; 30 passed; setup +21.6 ps; hold +2.9 ps; unit 82.927 mW; IR 1.482% VDD and 1.741% VSS at 1.0x; faults 12 of 12; mutants 29 of 30 and 17 of 20; 21 min 22 s at 12 jobs),21.6,0.0,2.9,0,0,3499.5,31913,8ea3f93
+pictures-14,unit,make pictures on tile-route-11 and top-route-40 (layout; routed; small; units; clock),-,-,-,-,-,-,-,8ea3f93
