@@ -5,7 +5,7 @@ Ammannia-VCE vector compress/expand unit: integration notes
 1. Placement in the core
 ========================
 
-The unit is a hard macro (``vce_top``) of 582.768 x 178.2 um with eight
+The unit is a hard macro (``vce_top``) of 553.392 x 171.720 um with eight
 lane tiles (``vce_tile``) in two rows about a central spine strip. Each
 lane's register bank abuts the tile that serves it. Banks of lanes 0 to
 3 sit below the south edge and banks of lanes 4 to 7 above the north
@@ -13,8 +13,8 @@ edge. Micro-op, register, clock, reset and test ports are on the west
 edge. The east edge has no pins. Signals route on M1 to M7, and M8 and
 M9 carry only the supply meshes.
 
-The tiles stand at the origins given in the table below (top-route-16).
-Each tile is 135.0 x 54.0 um, and the north row is mirrored about the
+The tiles stand at the origins given in the table below (top-route-40).
+Each tile is 127.656 x 51.030 um, and the north row is mirrored about the
 horizontal axis so that its bank edge faces north.
 
 .. list-table:: Tile placement in the unit
@@ -28,13 +28,13 @@ horizontal axis so that its bank edge faces north.
      - Orientation
    * - ``u_tile_0`` to ``u_tile_3``
      - 0 to 3
-     - 11.232 + 145.152 t
+     - 11.232 + 137.808 t
      - 4.320
      - R0
    * - ``u_tile_4`` to ``u_tile_7``
      - 4 to 7
-     - 11.232 + 145.152 (t - 4)
-     - 119.880
+     - 11.232 + 137.808 (t - 4)
+     - 116.370
      - MX
 
 2. Pin map
@@ -190,7 +190,7 @@ clock port earlier than the registers that face the unit (banks, vector
 issue and the register bus) by the insertion in the table below. Any
 difference from that is taken from, or added to, the port budgets.
 
-.. list-table:: Clock insertion of the unit (top-route-34, flow's final report)
+.. list-table:: Clock insertion of the unit (top-route-40, view sessions)
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -201,28 +201,24 @@ difference from that is taken from, or added to, the port budgets.
      - Port to any register, late at SS (limit)
    * - core_clk
      - 1,000 ps
-     - 468.0 ps (459.1 to 473.0)
-     - 295.1 ps (287.2 to 299.3)
-     - 512.3 ps (600 ps)
+     - 432.0 ps (419.9 to 443.6)
+     - 269.0 ps (260.3 to 278.7)
+     - 486.8 ps (600 ps)
    * - csr_clk
      - 2,000 ps
-     - 509.9 ps (508.7 to 511.9)
-     - 292.2 ps (290.8 to 293.7)
-     - 547.9 ps (710 ps)
+     - 473.2 ps (471.9 to 474.5)
+     - 271.0 ps (269.4 to 272.1)
+     - 512.8 ps (710 ps)
    * - test_clk
      - 10,000 ps
-     - 435.1 ps (425.7 to 491.0)
-     - 268.2 ps (259.8 to 282.1)
-     - 535.4 ps (no limit)
+     - 447.6 ps (434.1 to 489.2)
+     - 276.7 ps (268.0 to 286.4)
+     - 533.7 ps (no limit)
 
-The last column is the project's own clock check (own-checks-12), which
-adds the tile's insertion to each tile pin's arrival. test_clk enters
-through a port buffer and the two clock multiplexers and then takes the
-same trees as core_clk and csr_clk. Its row comes from the layout of
-commit 324d756: the means from the shift-mode view sessions
-(top-views-1) and the last column from the own clock check in shift mode
-(clock-check-17). The other rows come from the earlier layout and runs
-named in the title and above.
+The last column is the project's own clock check (own-checks-18), which
+adds the tile's insertion to each tile pin's arrival, in shift mode for
+test_clk. test_clk enters through a port buffer and the two clock
+multiplexers and then takes the same trees as core_clk and csr_clk.
 
 4.2 Tile clock pins
 -------------------
@@ -241,29 +237,28 @@ and the insertion inside the tile are given in the table below.
      - FF
      - Run
    * - core_clk port to tile ``clk`` pins
-     - 262.6 to 264.0 ps
-     - 177.2 to 178.3 ps
-     - top-route-34
+     - 252.8 to 257.8 ps
+     - 170.8 to 174.0 ps
+     - top-route-40
    * - Tile ``clk`` pins apart (plan 10 ps)
-     - 1.4 ps
-     - 1.1 ps
-     - top-route-34
+     - 5.0 ps
+     - 3.1 ps
+     - top-route-40
    * - Tile ``clk`` pin to its registers, mean (range)
-     - 204.2 ps (196.8 to 211.0)
-     - 120.5 ps (115.0 to 127.4)
-     - tile-route-9
+     - 187.5 ps (181.9 to 193.8)
+     - 112.2 ps (104.2 to 116.3)
+     - tile-route-11
    * - Tile ``clk`` pin to its registers, latest late (limit 350 ps)
-     - 229.3 ps
+     - 211.3 ps
      -
-     - own-checks-12
+     - own-checks-18
 
-The tiles' registers thus sit 0.7 ps before the top's mean at SS and
-3.0 ps after it at FF (tile pins at 263.1 and 177.6 ps on average, plus
+The tiles' registers thus sit 6.9 ps after the top's mean at SS and
+13.7 ps after it at FF (tile pins at 255.3 and 172.4 ps on average, plus
 the tile's insertion), where the top's registers are balanced to the
 tiles' on extracted wires and the fast corner's hold is repaired
-(specification, section 6). The skew across the unit is 15.8 ps against
-a limit of 100 ps (own-checks-12; 35.7 ps in the first cut of release
-1.1, own-checks-11).
+(specification, section 6). The skew across the unit is 27.9 ps against
+a limit of 100 ps (own-checks-18).
 
 5. Port budgets
 ===============
@@ -419,8 +414,8 @@ is given in the interface document, section 4.2.
 -------------------------
 
 The unit's supply pins are its M9 straps, which run the full height of
-the core (y = 1.071 to 177.129 um). They are given in the table below
-(top-route-16).
+the core, from y = 1.071 um to 170.649 um (VDD) and 170.980 um (VSS).
+They are given in the table below (top-route-40).
 
 .. list-table:: Supply pins of vce_top
    :header-rows: 1
@@ -432,16 +427,16 @@ the core (y = 1.071 to 177.129 um). They are given in the table below
      - Centre lines
    * - VDD
      - M9
-     - 97, 1.8 um wide
-     - x = 5.08 + 6.0 k um, k = 0 to 96
+     - 92, 1.8 um wide
+     - x = 5.08 + 6.0 k um, k = 0 to 91
    * - VSS
      - M9
-     - 97, 1.8 um wide
-     - x = 2.08 + 6.0 k um, k = 0 to 96
+     - 92, 1.8 um wide
+     - x = 2.08 + 6.0 k um, k = 0 to 91
 
-Supply enters from bumps on a 50 um array over the whole unit, 12
-columns by 4 rows with centres at (25 + 50 c, 25 + 50 r) um. A bump is
-VDD where c + r is even and VSS otherwise, 24 of each. The unit's IR
+Supply enters from bumps on a 50 um array over the whole unit, 11
+columns by 3 rows with centres at (25 + 50 c, 25 + 50 r) um. A bump is
+VDD where c + r is even and VSS otherwise, 17 VDD and 16 VSS. The unit's IR
 analysis feeds each bump at one point, on the centre line of the M9
 strap of its own net nearest the bump's centre (for example, the VDD
 bump at (25, 25) um lands on the strap at x = 23.08 um). The chip's bump
@@ -471,27 +466,27 @@ measured figures are given in the table below.
      - Runs
    * - Top
      - 1.9% (2.375%)
-     - 1.10% / 1.28%
-     - 1.378% / 1.597%
-     - top-signoff-9, top-ir-11
+     - 1.48% / 1.74%
+     - 1.852% / 2.176%
+     - top-signoff-11, top-ir-12
    * - Tile
      - 0.5% (0.625%)
-     - 0.22% / 0.23%
-     - 0.279% / 0.291%
-     - tile-signoff-9, tile-ir-6
+     - 0.26% / 0.26%
+     - 0.327% / 0.327%
+     - tile-signoff-11, tile-ir-7
    * - Sum
      - 2.4% (3.0%)
-     - 1.32% / 1.51%
-     - 1.657% / 1.888%
+     - 1.74% / 2.00%
+     - 2.179% / 2.503%
      -
 
-The top's figure is taken under the expand virus, at 84.53 mW for the
-unit as the check counts it (top-signoff-9). The tile's is taken under
-the expand virus too, the worse virus for release 1.3's tile, at 8.20 mW
-(tile-signoff-9); up to release 1.2 the tile's worse virus was compress.
+The top's figure is taken under the expand virus, at 82.93 mW for the
+unit as the check counts it, with 33 bumps (top-signoff-11). The tile's
+is taken under the expand virus too, at 8.05 mW (tile-signoff-11); up to
+release 1.2 the tile's worse virus was compress.
 
 The top's analysis does not see inside the tiles. It counts each tile
-at the power of the tile's own sign-off run (8.197 mW) and draws that
+at the power of the tile's own sign-off run (8.048 mW) and draws that
 current at the middle of each of the tile's M6 supply pins, from where
 it flows along the 0.288 um strap to the nearest M7 strap of the top.
 One extra M7 pair runs over the middle of each tile column to take that
@@ -522,25 +517,22 @@ lengths of the released layouts are given in the table below.
      - Run
    * - Tile ``t`` (t = 0 to 7), four chains
      - ``scan_in[4t]`` to ``scan_in[4t+3]``, same bits of ``scan_out``
-     - 1,453
-     - tile-route-10
+     - 1,226
+     - tile-route-11
    * - Top, chains 32 and 34
      - ``scan_in[32]``, ``scan_in[34]``
      - 685
-     - top-route-38
+     - top-route-40
    * - Top, chains 33 and 35
      - ``scan_in[33]``, ``scan_in[35]``
      - 686
-     - top-route-38
+     - top-route-40
 
-In release 1.2 the STATUS error register was a spare flop put to use by
-the metal-only change, on chain 35; in release 1.3 it is a register of
-the netlist, stitched like the others. The unit holds 49,238 scan
-registers (49,174 in release 1.2). Loading or unloading every chain
-takes 1,453 test_clk cycles, 14.5 us at 100 MHz. A chain may invert its
-data from end to end (chains 0 and 32 did in scan-shift-1), and the
-project's scan shift check traces each chain's inversion from the
-layout.
+The unit holds 41,974 scan registers (49,238 in release 1.3, at a
+staging depth of 8). Loading or unloading every chain takes 1,226
+test_clk cycles, 12.3 us at 100 MHz. A chain may invert its data from
+end to end (chains 32 and 34 do in own-checks-18), and the project's
+scan shift check traces each chain's inversion from the layout.
 
 9.2 Shift
 ---------
@@ -650,24 +642,30 @@ be written again, one corner a session.
 The items below are open at hand-off. Layout figures are those of the
 named runs and move with every new layout.
 
-- The top's worst hold slack at sign-off is +2.3 ps (FF, shift,
-  top-signoff-9), from ``scan_in[16]`` into ``u_tile_4/scan_in[0]``, and
-  the unit's in flat timing +8.6 ps (FF, own-checks-16). The unit's flat
-  setup slack is +7.8 ps, from ``rd_data_valid[0]`` into tile 0.
+- The top's worst hold slack at sign-off is +2.9 ps (FF, shift,
+  top-signoff-11), from ``rd_data_valid[2]`` into tile 2, and the unit's
+  in flat timing +8.4 ps (FF, own-checks-18). The unit's flat setup slack
+  is +14.3 ps, at ``uop_ready``.
+- The input budgets count from the register nearest the mean clock
+  arrival of the registers that the timing sees (section 4.1). The top's
+  timing models leave the tiles' registers out of that mean, and the
+  flat timing counts them, which puts its reference about 7 ps later at
+  SS (section 4.2). The top's layout repairs the core_clk inputs with
+  20 ps to spare for that reason.
 - The top's global routing ends with no track over at the flow's placer
-  seed (top-route-38) and 3 tracks over at seed 3 (top-seed3-1), so a
-  change that moves the top's placement must be judged at global routing
+  seed (top-route-40); other seeds were not run on this layout. A change
+  that moves the top's placement must be judged at global routing
   again.
 - The top's IR analysis models each tile's current at the middle of its
   supply pins (section 8.2).
-- The tile clock pins are reached 20.6 to 21.8 ps later than the plan's
-  240 ps (top-route-38). The port-to-register limits hold.
+- The tile clock pins are reached 12.8 to 17.8 ps later than the plan's
+  240 ps (top-route-40). The port-to-register limits hold.
 - Capture is not timed (section 9.2).
 - The scan shift check and the four-state reset check run at zero delay,
   without timed simulation.
-- The ``~carry_alone`` mutant (top 4 and tile 96 in release 1.3's draws)
-  and top 26 of release 1.2's draw are shown invisible at the ports by
-  formal proofs; the proof of the first assumes the spine rules of the
+- The ``~carry_alone`` mutant (top 4 and tile 96 in the draws of
+  releases 1.3 and 1.4) and top 26 of release 1.2's draw are shown
+  invisible at the ports by formal proofs; the proof of the first assumes the spine rules of the
   specification, which only the bench shows the top to keep. Top mutants
   100 and 103 (``chunk_live`` without its reset) survive because the
   bench starts every register at zero (verification, section 3.1).

@@ -366,10 +366,10 @@ The plan gave 26,000 cells per tile and 12,000 in the top, or about
 220,000 placed. The first synthesis (tile-synth-1) gave the tile counts
 in the table below, so no staging depth comes near the plan.
 ``STAGE_DEPTH`` is 2, what the staging queue must hold (section 2.3), and
-the tile synthesizes to 17,132 cells (tile-signoff-10). Releases 1.0 to
+the tile synthesizes to 17,132 cells (tile-signoff-11). Releases 1.0 to
 1.3 set the depth to 8, the depth nearest the plan, for 18,305 to 18,408
 cells.
-The top synthesizes to 8,200 cells (8,192 in top-signoff-2). Placed
+The top synthesizes to 8,184 cells (top-signoff-11). Placed
 with scan flops, port buffers and repair, the unit held about 196,000
 cells (tile-place-4, top-place-10). Routed, with the clock trees and
 hold repair, it held 255,848 in the first full pass (25,731 a tile and
@@ -378,9 +378,11 @@ buffers, held 210,625 after the hold closure (21,716 a tile and 36,897
 in the top, own-checks-8), held 210,894 once the spine_data trees were
 drawn again (37,166 in the top, own-checks-10), held 215,222 with
 the spare cells of section 10 (21,555 a tile and 38,894 in the top, with
-378 and 864 spare cells, own-checks-11), and holds 214,338 with the
+378 and 864 spare cells, own-checks-11), held 214,338 with the
 spine lines spread by free tracks (21,555 a tile and 38,010 in the top,
-with the same spare cells, own-checks-12).
+with the same spare cells, own-checks-12), and holds 197,953 at a
+staging depth of 2 (20,755 a tile and 31,913 in the top, with 399 and
+912 spare cells, own-checks-18).
 
 .. list-table:: Tile cells by staging depth (tile-synth-1)
    :header-rows: 1
@@ -411,9 +413,10 @@ largest register array of the tile.
 --------
 
 A tile is a 2.5:1 rectangle at 52% utilization, its area taken from the
-synthesized cell area with scan flops. This gives a die of 135.0 x 54.0
-um with a core 1.08 um inside it, at 51.1% utilization after the
-floorplan (tile-place-4). Spine and up ports are on the north long
+synthesized cell area with scan flops. At a staging depth of 2 this
+gives a die of 127.656 x 51.030 um (181 rows, the width rounded up to
+the 0.144 um pin pitch) with a core 1.08 um inside it, at 51.1%
+utilization after the floorplan (tile-route-11). Spine and up ports are on the north long
 edge, bank ports on the south long edge, and clock, test and control on
 the west edge, with ``clk`` at the end of the west edge nearest the
 spine strip. The read path runs south to north and the write path north
@@ -460,7 +463,7 @@ with no track over (top-route-30 and later; runs/top_spine_lines.rst).
 The built outline is given in the table below. Core and die are
 1.08 um apart on every side.
 
-.. list-table:: Unit outline (top-route-16)
+.. list-table:: Unit outline (top-route-40)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -468,7 +471,7 @@ The built outline is given in the table below. Core and die are
      - Size (um)
      - Set by
    * - Tile
-     - 135.0 x 54.0
+     - 127.656 x 51.030
      - Synthesized area at 52%, 2.5:1
    * - Channel west of each tile
      - 10.152
@@ -477,14 +480,14 @@ The built outline is given in the table below. Core and die are
      - 3.24
      - 2 um, grown to the M4 pin pitch
    * - Spine strip
-     - 61.56
+     - 61.02
      - 60 um, grown to the M4 pin pitch of the mirrored row
    * - Unit
-     - 582.768 x 178.2
-     - 103,849 um2
+     - 553.392 x 171.720
+     - 95,028 um2
 
-The width is 2 x 1.08 + 4 x (10.152 + 135.0) = 582.768 um and the
-height 2 x 1.08 + 2 x 3.24 + 2 x 54.0 + 61.56 = 178.2 um. The plan gave
+The width is 2 x 1.08 + 4 x (10.152 + 127.656) = 553.392 um and the
+height 2 x 1.08 + 2 x 3.24 + 2 x 51.03 + 61.02 = 171.72 um. The plan gave
 582.3 x 174.7 um with 10.044 um channels, 2.16 um bands and a 60.2 um
 strip, each the planned size rounded up to whole sites or rows. The
 strip stayed at the 60 um that the first global route left it
@@ -503,11 +506,13 @@ top's tracks:
 - The band grows by rows until the south row's origin lies on the
   0.048 um pitch of the west pins on M4, which gives 12 rows (3.24 um).
 - The strip grows by rows until the mirrored north row's west pins meet
-  the same M4 tracks, which gives 228 rows (61.56 um).
+  the same M4 tracks, which gives 226 rows (61.02 um) with release
+  1.4's tile.
 
 The tiles' west pins keep to M4, since no origin of a mirrored tile puts
 both M4 and M6 pins on the top's tracks (tile-route-2). The routes of
-top-route-6 and later used this outline, and it has not changed since.
+top-route-6 to top-route-38 used the outline of the 135.0 x 54.0 um
+tile, and release 1.4's smaller tile gives the one above.
 
 5.3 Layout pictures
 -------------------
@@ -569,9 +574,9 @@ tile clock pins.
    * - Segment
      - Budget
    * - core_clk port to each tile ``clk`` pin
-     - 240 ps planned, 258 ps built (top-route-28); pins within 10 ps of each other
+     - 240 ps planned, 252.8 to 257.8 ps built (top-route-40); pins within 10 ps of each other
    * - Inside a tile, ``clk`` pin to register
-     - about 200 ps, within 30 ps (cap 350 ps); 205 ps mean, 13 ps spread built (tile-route-8)
+     - about 200 ps, within 30 ps (cap 350 ps); 187.5 ps mean, 11.9 ps spread built (tile-route-11)
    * - core_clk port to any core_clk register
      - 600 ps cap, all registers within 100 ps
    * - csr_clk port to any csr_clk register
@@ -590,10 +595,10 @@ columns, and from there a west and an east branch each drive the taps
 of their two columns from the point halfway between them. Every tap
 sees the same cells and the same lengths of wire, and the root-to-tap
 path is about as long as the fishbone's path to its last column. The
-routed tree reaches the tile pins at 262.6 to 264.0 ps at SS, 22.6 to
-24.0 ps over the plan's 240 ps, and within 1.4 ps at SS and 1.1 ps at FF
-of each other (top-route-34, own-checks-12); the port-to-register caps of
-the table still hold. csr_clk reaches only the top's registers.
+routed tree reaches the tile pins at 252.8 to 257.8 ps at SS, 12.8 to
+17.8 ps over the plan's 240 ps, and within 5.0 ps at SS and 3.1 ps at FF
+of each other (top-route-40, own-checks-18); the port-to-register caps
+of the table still hold. csr_clk reaches only the top's registers.
 
 The top's register trees are balanced to the mean arrival at the tiles'
 registers (the tile pins' arrival plus the tile's own insertion) at
@@ -613,6 +618,14 @@ tiles into the spine's registers differ by more, 10.1 ps on the worst
 paths into the spine's 2,248 registers alone; 12 ps on every path put a
 hold buffer at an input that also feeds a tile and cost that input
 3.6 ps of setup (runs/top_spine_lines.rst, section 5).
+
+The input budgets count from the register nearest the mean arrival of
+the registers that the timing sees. In the layout and the top's
+sign-off the tiles are timing models, so that mean is the top's
+registers', which lie 6.9 ps before the tiles' registers at SS
+(top-route-40); in the flat timing every register counts. The top's
+layout therefore repairs the core_clk inputs against 20 ps more input
+delay, a margin of the layout alone (runs/release_1_4.rst, section 4).
 
 The core reset is synchronized and registered once in the top, and that
 register drives every tile's ``rst_n``. Each tile registers it again for
@@ -727,6 +740,12 @@ expand against 8.13 mW under compress (tile-signoff-9, tile-signoff-8),
 so expand is now the tile's workload as well as the top's. The top's own
 cells draw 18.95 mW under expand and 17.66 mW under compress
 (top-signoff-9, top-recover-4).
+
+Release 1.4's tile, at a staging depth of 2, draws 8.05 mW under expand
+(tile-signoff-11), the top's own cells 18.54 mW and the unit 82.93 mW
+(top-signoff-11). The compress virus was not run on these layouts. With
+33 bumps over the smaller unit the top drops 1.48% on VDD and 1.74% on
+VSS at 1.0 times, against its share of 1.9% (integration, section 8.2).
 
 9. RTL freeze
 =============
@@ -886,8 +905,8 @@ as a register.
   global routing there, so the first strip column stands in the first
   strap gap instead.
 
-The sizes and worst distances of the layouts of release 1.3 are given
-in the table below (tile-route-10, top-route-38, own-checks-16). The
+The sizes and worst distances of the layouts of release 1.4 are given
+in the table below (tile-route-11, top-route-40, own-checks-18). The
 worst distance is the largest over the 16 kinds.
 
 .. list-table:: Spare cells by level
@@ -902,17 +921,17 @@ worst distance is the largest over the 16 kinds.
    * - vce_tile
      - 21
      - 399
-     - 2.2% of 18,408
-     - 13.6 um (xor2)
+     - 2.3% of 17,132
+     - 12.6 um (xor2)
    * - vce_top
      - 48
      - 912
-     - 11.1% of 8,190
-     - 21.8 um (xor2)
+     - 11.1% of 8,184
+     - 24.3 um (xnor2)
    * - Unit
      - 216
      - 4,104
-     - 2.6% of 155,454
+     - 2.8% of 145,240
      - 
 
 The tile's spares come to about 2% of its synthesized cells. The top's

@@ -154,8 +154,8 @@ data queue before the window uses it.
 The RTL of release 1.3 moved the sign-off command's draws. In the whole
 runs of release 1.3 (tile-signoff-9, top-signoff-9) the tile's bench
 caught 30 of 30 mutants and 19 of 20 in control logic, and the top's 29
-of 30 and 16 of 20. The bench is locked, so no survivor could get a
-better test, and each stands below with its reason.
+of 30 and 16 of 20. The bench was then locked, so no survivor could get
+a better test, and each stands below with its reason.
 
 .. list-table:: Survivors of release 1.3's draws
    :header-rows: 1
@@ -176,6 +176,54 @@ better test, and each stands below with its reason.
 
 Tile 90 and top 25 and 96 were set aside by the command, and tile 9 was
 proved equivalent by it.
+
+3.2 Release 1.4's draws
+-----------------------
+
+Release 1.4's RTL (the counter refusal and a staging depth of 2) moved
+the tile's draw again. In the whole runs of release 1.4 (tile-signoff-11,
+top-signoff-11) the tile's bench caught 29 of 30 mutants and 19 of 20 in
+control logic, and the top's 29 of 30 and 17 of 20. The survivors are
+given in the table below.
+
+.. list-table:: Survivors of release 1.4's draws
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - Tile 96, top 4
+     - ``~carry_alone`` dropped from ``carry_take_next`` in ``vce_tile_write.sv``
+     - Proved to change nothing under the spine rules (section 4, ``carry_tile``)
+   * - Tile 30
+     - ``start`` stuck at 1 in ``start_compress`` of ``vce_tile_read.sv``
+     - New with this draw. Shown below by reasoning to change no port; no proof has finished
+   * - Top 97
+     - ``chunk_length != 0`` stuck at 1 in ``chunk_any`` (tile 0)
+     - Changes only the power, as in release 1.3
+   * - Top 100, top 103
+     - ``chunk_live`` without its reset to 1 (tiles 2 and 3)
+     - Not seen because the bench starts every register at zero, as in release 1.3
+
+With ``start`` held at 1 in that term, ``start_compress`` follows
+``start_mode`` alone, so in every cycle in which ``start_mode`` is
+compress the read stage clears ``claimed_count`` and loads
+``head_pointer`` with ``row_pointer_step``. ``start_mode`` is loaded only
+by the start register's claim, together with the start that it
+describes, so it reads compress only from a compress start on. That start
+does the same in the RTL, and until the next start ``claim_next`` is 0
+and nothing is claimed, so no load moves ``head_pointer``, and
+``row_pointer`` does not move either. Before the first start the mutant
+moves ``head_pointer`` from reset, but no load can come before a start,
+and the first start of every micro-op loads ``head_pointer`` again. A
+proof job on the whole unit, written as in section 4, ran for 20 minutes
+without an answer from the engine and is not in the tree, so the
+survivor rests on this reasoning; it stays listed in section 7. The bench was not extended for
+it.
+
+Tile 9 and top 25 were proved equivalent by the command, and tile 90 and
+top 96 and 106 were set aside by it.
 
 4. Proofs
 =========
@@ -301,9 +349,9 @@ Release 1.2 answers a write to STATUS with SLVERR and adds the sticky
 error flag STATUS.ERR (interface, sections 5.1 and 5.3). In release 1.2
 the bench of this change was the frozen bench with the change's patch
 applied to a copy in the build folder. From release 1.3 the patch is
-taken into ``tb/`` and ``rtl/`` as it stood, and ``tb/`` is locked at that
-state. The runs below named eco-* ran on the patched copy of release
-1.2, whose files equal the present ones. The bench checks every
+taken into ``tb/`` and ``rtl/`` as it stood. The runs below named eco-*
+ran on the patched copy of release 1.2, whose files equalled those of
+release 1.3. The bench checks every
 write response against the SLVERR rule and every STATUS read against
 its own model of ERR, built from its log of the requests: ERR is set at
 the edge of every request answered with SLVERR, cleared by every STATUS
@@ -455,6 +503,10 @@ netlist, and all 24 passed (top-eco-signoff-3, within make-signoff-7).
 The items below are open in the verification and are not covered by
 another test.
 
+- Tile mutant 30 of release 1.4's draw survives the bench and is shown
+  invisible at the ports only by reasoning (section 3.2); its proof job
+  has not finished.
+
 - Mutants 4 (top) and 95 (tile) are proved only under the spine rules
   (section 4). That the top keeps these rules rests on the bench.
 - The proofs start with every register at 0 and model the clock gate as
@@ -505,7 +557,6 @@ another test.
   Verilator fails it. The distribution's older Verilator (5.032, in
   ``/usr/bin``) fails the case as well, and with it the bench's
   ``csr_reset`` and ``axi`` runs fail their counter reads (ci-r13-1), so
-  CI puts the machine's tools in ``/usr/local/bin`` first. The bench is
-  locked, so the case stays a listed miss. No bench run has such a write, and the case of STATUS.ERR
-  through a core reset stands in ``core_reset`` rather than in ``axi``
-  for that reason.
+  CI puts the machine's tools in ``/usr/local/bin`` first. The bench now
+  keeps the counter history in one flat queue and no longer uses the
+  pattern; the case stays as a listed miss of the simulator.

@@ -259,3 +259,8 @@ own-checks-18,unit,own checks on tile-route-11 and top-route-40 (pass: 36 chains
 own-faults-6,unit,planted faults of the own checks on tile-route-11 and top-route-40 (each fails its check),-,-,-,-,-,-,-,8ea3f93
 top-signoff-11,vce_top,whole sign-off with --record on top-route-40 (SIGNOFF PASS; 30 passed; setup +21.6 ps; hold +2.9 ps; unit 82.927 mW; IR 1.482% VDD and 1.741% VSS at 1.0x; faults 12 of 12; mutants 29 of 30 and 17 of 20; 21 min 22 s at 12 jobs),21.6,0.0,2.9,0,0,3499.5,31913,8ea3f93
 pictures-14,unit,make pictures on tile-route-11 and top-route-40 (layout; routed; small; units; clock),-,-,-,-,-,-,-,8ea3f93
+depths-1,unit,make depths at 8ea3f93 (write_stall and group_stall pass at depths 2; 3 and 8),-,-,-,-,-,-,-,8ea3f93
+tile-ir-7,vce_tile,IR maps at 1.25x from tile-signoff-11 (VDD 0.327%; VSS 0.327%),-,-,-,-,-,-,-,c6c4b7c
+top-ir-12,vce_top,IR maps at 1.25x from top-signoff-11 (VDD 1.852%; VSS 2.176%),-,-,-,-,-,-,-,c6c4b7c
+power-breakdown-2,unit,make power-breakdown on tile-signoff-11 and top-signoff-11 (tile 8.048 mW; top's own cells 18.544 mW; classes add up to both),-,-,-,-,-,-,-,c6c4b7c
+make-signoff-9,unit,clean clone of c6c4b7c with an empty build folder: flow of both levels at 8 threads (DEFs equal to tile-route-11 and top-route-40) then make signoff at 12 jobs (tile SIGNOFF PASS 28 passed with record 18 of 18; top SIGNOFF PASS 31 passed with record 19 of 19; own checks pass; 33 min 20 s),21.6,0.0,2.9,0,0,-,197953,c6c4b7c
