@@ -44,7 +44,7 @@ both beats in every cycle and ``wr_ready`` stays high print
      - Every pair of mode and SEW with no idle cycle, a CTRL write in the middle of a micro-op
      - DR-7, R2-2, R2-3
    * - ``write_stall``
-     - Random ``wr_ready`` per lane, stalls at a group's last row
+     - Random ``wr_ready`` per lane, stalls at a group's last row, one-cycle stalls of each lane at mode boundaries
      - DR-3, R2-1
    * - ``group_stall``
      - Back-to-back groups with one active element in row 1, stalls at the last row, then two short stalls of one lane at full rate with 24 spacings
@@ -183,8 +183,8 @@ proved equivalent by it.
 Release 1.4's RTL (the counter refusal and a staging depth of 2) moved
 the tile's draw again. In the whole runs of release 1.4 (tile-signoff-11,
 top-signoff-11) the tile's bench caught 29 of 30 mutants and 19 of 20 in
-control logic, and the top's 29 of 30 and 17 of 20. The survivors are
-given in the table below.
+control logic, and the top's 29 of 30 and 17 of 20. The survivors and
+their outcome are given in the table below.
 
 .. list-table:: Survivors of release 1.4's draws
    :header-rows: 1
@@ -198,7 +198,7 @@ given in the table below.
      - Proved to change nothing under the spine rules (section 4, ``carry_tile``)
    * - Tile 30
      - ``start`` stuck at 1 in ``start_compress`` of ``vce_tile_read.sv``
-     - New with this draw. Shown below by reasoning to change no port; no proof has finished
+     - Caught by the mode-boundary case of ``write_stall``, added for it
    * - Top 97
      - ``chunk_length != 0`` stuck at 1 in ``chunk_any`` (tile 0)
      - Changes only the power, as in release 1.3
@@ -206,21 +206,29 @@ given in the table below.
      - ``chunk_live`` without its reset to 1 (tiles 2 and 3)
      - Not seen because the bench starts every register at zero, as in release 1.3
 
-With ``start`` held at 1 in that term, ``start_compress`` follows
-``start_mode`` alone, so in every cycle in which ``start_mode`` is
-compress the read stage clears ``claimed_count`` and loads
-``head_pointer`` with ``row_pointer_step``. ``start_mode`` is loaded only
-by the start register's claim, together with the start that it
-describes, so it reads compress only from a compress start on. That start
-does the same in the RTL, and until the next start ``claim_next`` is 0
-and nothing is claimed, so no load moves ``head_pointer``, and
-``row_pointer`` does not move either. Before the first start the mutant
-moves ``head_pointer`` from reset, but no load can come before a start,
-and the first start of every micro-op loads ``head_pointer`` again. A
-proof job on the whole unit, written as in section 4, ran for 20 minutes
-without an answer from the engine and is not in the tree, so the
-survivor rests on this reasoning; it stays listed in section 7. The bench was not extended for
-it.
+With ``start`` held at 1 in that term, the tile's read stage acts on the
+compress mode as soon as the start register holds it, while a hold
+still keeps the compress group's first start back. That happens when a
+hold begins in the cycle in which that row is claimed. The stage then
+releases the source rows claimed by the expand group before it and
+moves its head past them, and when the hold ends, the expand group's
+delayed window advance loads from the wrong queue entry, so the expand
+group's last row writes bytes of the compress group's source data. The
+bench had no stall at that point of a mode boundary.
+
+``write_stall`` now ends with a case of one-cycle stalls at mode
+boundaries. A group of 8 rows is followed at once by a group of 4 rows
+in the other mode, every row fully active with random data, while one
+lane's ``wr_ready`` is low for one cycle, from 2 cycles before to 3
+cycles after the read of the second group's first row. It runs for
+every lane in SEW 64 and SEW 8 with expand first, and for lanes 0 and 4
+with compress first. On a copy of the RTL with the mutant, ``write_stall``
+fails at seeds 1, 2 and 3 (at seed 1 with 4,081 errors, the first
+``lane 0 row 7 ... (expand SEW 64 then compress, lane 0 onset 1): byte 0
+is 28, expected 99``), every lane failing at onset +1, and on the RTL
+every run of the bench passes (bench-boundary-1). The compress-first
+order does not show the mutant. The case takes ``write_stall`` from
+1,047 to 2,795 cycles.
 
 Tile 9 and top 25 were proved equivalent by the command, and tile 90 and
 top 96 and 106 were set aside by it.
@@ -503,9 +511,6 @@ netlist, and all 24 passed (top-eco-signoff-3, within make-signoff-7).
 The items below are open in the verification and are not covered by
 another test.
 
-- Tile mutant 30 of release 1.4's draw survives the bench and is shown
-  invisible at the ports only by reasoning (section 3.2); its proof job
-  has not finished.
 
 - Mutants 4 (top) and 95 (tile) are proved only under the spine rules
   (section 4). That the top keeps these rules rests on the bench.

@@ -188,8 +188,12 @@ within their shares.
 6. Unchecked and open
 =====================
 
-- Tile mutant 30 survives the bench (``start`` stuck at 1 in
-  ``start_compress`` of ``vce_tile_read.sv``). It is new with this RTL's
-  draw; ``doc/verification.rst``, section 3.2, gives its status.
+- Tile mutant 30 (``start`` stuck at 1 in ``start_compress`` of
+  ``vce_tile_read.sv``) survived the bench in tile-signoff-11. A proof
+  job on the whole unit found it visible at the bank write port, where
+  reasoning had taken it for invisible, and ``write_stall`` gained a case
+  of one-cycle stalls at mode boundaries on which it fails
+  (``doc/verification.rst``, section 3.2; bench-boundary-1). The sign-off
+  runs named above ran the bench without that case.
 - The top's worst hold is +2.9 ps. It rests on the tiles' timing
   models; the flat timing gives the boundary at least 14.0 ps.

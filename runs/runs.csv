@@ -264,3 +264,6 @@ tile-ir-7,vce_tile,IR maps at 1.25x from tile-signoff-11 (VDD 0.327%; VSS 0.327%
 top-ir-12,vce_top,IR maps at 1.25x from top-signoff-11 (VDD 1.852%; VSS 2.176%),-,-,-,-,-,-,-,c6c4b7c
 power-breakdown-2,unit,make power-breakdown on tile-signoff-11 and top-signoff-11 (tile 8.048 mW; top's own cells 18.544 mW; classes add up to both),-,-,-,-,-,-,-,c6c4b7c
 make-signoff-9,unit,clean clone of c6c4b7c with an empty build folder: flow of both levels at 8 threads (DEFs equal to tile-route-11 and top-route-40) then make signoff at 12 jobs (tile SIGNOFF PASS 28 passed with record 18 of 18; top SIGNOFF PASS 31 passed with record 19 of 19; own checks pass; 33 min 20 s),21.6,0.0,2.9,0,0,-,197953,c6c4b7c
+tile-release-6,vce_tile,sign-off --release at 05cbd28 on the clean clone of make-signoff-9 (pass; 28 passed; 8 min 10 s at 12 jobs; superseded: the bench gained a case after it),37.7,0.0,7.0,0,0,3479.1,20755,05cbd28
+top-release-6,vce_top,sign-off --release at 05cbd28 (stopped by the kernel for memory after the levels and goals checks while bench builds ran beside it at 12 jobs; no verdict; superseded),-,-,-,-,-,-,-,05cbd28
+bench-boundary-1,unit,bench with the mode-boundary case of write_stall: sign-off --only design and bench on the RTL (all runs pass; write_stall 2795 cycles against 1047) and write_stall on a copy with tile mutant 30 (fails at seeds 1 to 3; 4081 errors at seed 1),-,-,-,-,-,-,-,uncommitted

@@ -2451,6 +2451,78 @@ module vce_tb;
       stall_at_end(k, 0);
     end
     close_case();
+    wait_settled();
+
+    // One-cycle stalls at a mode boundary, once no hold can remain
+    random_ready = 1'b0;
+    wait_cycles(HOLD_REACH + 4);
+    boundary_stall(SEW_64, EXPAND, LANES);
+    boundary_stall(SEW_8, EXPAND, LANES);
+    boundary_stall(SEW_64, COMPRESS, 2);
+    boundary_stall(SEW_8, COMPRESS, 2);
+  endtask
+
+  // A group of 8 rows is followed at once by a group of 4 rows in the other
+  // mode, every row fully active with random data, so that each expand row
+  // takes a whole new source row. Each lane and onset gets a pair of its
+  // own, chained behind the last, and the lane's wr_ready is low for one
+  // cycle, from 2 cycles before to 3 cycles after the cycle in which the
+  // second group's first row is read at full rate. The hold that follows
+  // thus meets the start of that row at each step, while the first group's
+  // last rows still wait for their source rows.
+  task automatic boundary_stall(int sew, bit first_mode, int lane_count);
+    int    firsts  [$];
+    int    seconds [$];
+    int    lanes   [$];
+    int    onsets  [$];
+    int    first;
+    int    lane;
+    int    stalls_before;
+    string name;
+
+    name = $sformatf("%s %s then %s", mode_name(first_mode), sew_name(sew), mode_name(!first_mode));
+    void'(open_case($sformatf("%s at once, wr_ready of %0d lanes low for a cycle at onsets -2 to +3 from the boundary",
+                              name, lane_count)));
+
+    // Lead-in keeps every write port busy up to the first boundary
+    void'(push_uop(density_uop({name, " lead-in"}, sew, 4, 100), !first_mode));
+
+    // One pair for each lane and onset
+    for (int l = 0; l < lane_count; l++)
+      for (int onset = -2; onset <= 3; onset++) begin
+        lane  = l * (LANES / lane_count);
+        first = push_uop(density_uop($sformatf("%s, lane %0d onset %0d", name, lane, onset), sew, 8, 100),
+                         first_mode);
+        firsts.push_back(first);
+        seconds.push_back(push_uop(density_uop($sformatf("%s, lane %0d onset %0d, second", name, lane, onset),
+                                               sew, 4, 100), !first_mode));
+        lanes.push_back(lane);
+        onsets.push_back(onset);
+      end
+    close_case();
+
+    // Stall counted from the read of the first group's row 0
+    foreach (firsts[i]) begin
+      first = firsts[i];
+      lane  = lanes[i];
+      wait_row_read(first, 0);
+      if (cycle != row_read[row_base[first]])
+        fail(first, lane, 0, "boundary stall scheduled after its group had started");
+      stalls_before = lane_stall_sum[lane][cycle];
+      repeat (plan[first].rows - 1 + onsets[i])
+        lane_ready_plan[lane].push_back(1'b1);
+      lane_ready_plan[lane].push_back(1'b0);
+      while (lane_ready_plan[lane].size() > 0)
+        @(posedge core_clk);
+      if (lane_stall_sum[lane][cycle] == stalls_before)
+        fail(first, lane, 0, $sformatf("boundary stall at onset %0d met no write", onsets[i]));
+
+      // The second group is accepted by the read of the first group's last row
+      wait_row_read(first, plan[first].rows - 1);
+      if (op_accept[seconds[i]] < 0 || op_accept[seconds[i]] > row_read[row_base[first] + plan[first].rows - 1])
+        fail(seconds[i], lane, 0, "second group did not follow the first at once");
+    end
+    wait_settled();
   endtask
 
   // ==========================================================================

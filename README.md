@@ -31,6 +31,11 @@ synthesis ([runs/release_1_4.rst](runs/release_1_4.rst)):
   shift constraints, beside the functional ones (integration, section
   10), and test_clk's insertion is reported (section 4.1 there).
 
+Tile mutant 30 of the new RTL's draw survived the bench in
+tile-signoff-11 and is visible at the ports, so `write_stall` gained a
+case of one-cycle stalls at mode boundaries, on which the mutant fails
+(doc/verification.rst, section 3.2).
+
 The first top layout of the new RTL failed the own flat timing by 2.1 ps
 (own-checks-17), because the input budgets count from the mean clock
 arrival of every register, the tiles' among them, which the layout does
@@ -46,8 +51,9 @@ the flow at 8 threads rebuilt both layouts byte for byte (the same DEFs),
 and `make signoff` passed: the sign-off command whole on each level with
 its record compared (tile 28 passed, record 18 of 18; top 31 passed,
 record 19 of 19) and the own checks (make-signoff-9, 33 min 20 s with the
-sign-off at 12 jobs). The release runs, `make handoff` and the IR maps
-and power drawn from the release runs are run at the release commit and
+sign-off at 12 jobs). `make signoff` on a clean clone of the release
+commit, whose bench has the mode-boundary case, the release runs, `make
+handoff` and the IR maps and power drawn from the release runs are
 recorded after it.
 
 **Release 1.3: commit dd4d273, power recovery on new base layers.** Release
@@ -127,7 +133,7 @@ follow in brackets where they moved.
 | Global-route overflow, end of the first route / of the stage | zero | tile 0 / 0 tracks; top 0 / 0 tracks at the flow's seed (not run at other seeds for this layout) | tile-route-11, top-route-40 |
 | Spare cells: an unused one of each kind within 25 um of every register | <= 25 um | tile 12.6 um (xor2), top 24.3 um (xnor2); 16 kinds, a hold-delay cell among them | own-checks-18 |
 | Coverage, lines and branches | >= 90% | 100% at both levels | sign-off |
-| Mutants caught, all / control | >= 85% / 70% | tile 29 of 30 / 19 of 20; top 29 of 30 / 17 of 20 (survivors in doc/verification.rst, section 3.2) | sign-off |
+| Mutants caught, all / control | >= 85% / 70% | tile 29 of 30 / 19 of 20; top 29 of 30 / 17 of 20 (survivors in doc/verification.rst, section 3.2; tile 30 is caught by a case added to the bench since, bench-boundary-1) | tile-signoff-11, top-signoff-11 |
 | Planted faults of the register slave | each fails the bench | 12 of 12 | top-signoff-11 |
 | Hold buffers, tile / top | | 768 / 4,921 (696 / 4,275) | power-breakdown-2 |
 | Cells, tile (plan 26,000) | estimate | 17,132 synthesized (18,408), 20,356 final with 399 spare cells besides (21,648) | tile-signoff-11, tile-route-11 |
@@ -201,10 +207,6 @@ Open, and noticed:
   traced.
 - The top's IR drop at 1.25 times is 2.176% on VSS against 2.375%, with
   33 bumps over the smaller unit (release 1.3: 1.597% with 48).
-- Tile mutant 30 (`start` stuck at 1 in `start_compress` of
-  `vce_tile_read.sv`) survives the bench; it is shown invisible at the
-  ports by reasoning only, and its proof job has not finished
-  (doc/verification.rst, section 3.2).
 - Top mutants 100 and 103 (`chunk_live` without its reset) survive
   because the bench starts every register at zero; 97 changes only
   power (doc/verification.rst, section 3.1).
