@@ -228,7 +228,8 @@ fails at seeds 1, 2 and 3 (at seed 1 with 4,081 errors, the first
 is 28, expected 99``), every lane failing at onset +1, and on the RTL
 every run of the bench passes (bench-boundary-1). The compress-first
 order does not show the mutant. The case takes ``write_stall`` from
-1,047 to 2,795 cycles.
+1,047 to 2,795 cycles. With it, the tile's bench caught 30 of 30 of the
+same draw in the whole sign-off of make-signoff-11.
 
 Tile 9 and top 25 were proved equivalent by the command, and tile 90 and
 top 96 and 106 were set aside by it.

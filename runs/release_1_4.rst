@@ -177,7 +177,7 @@ own-checks-16.
      - PASS, 27 and 30 passed
    * - Mutants caught, tile / top (all; control)
      - 30 of 30, 19 of 20 / 29 of 30, 16 of 20
-     - 29 of 30, 19 of 20 / 29 of 30, 17 of 20
+     - 29 of 30 (30 of 30 with the case of section 7, make-signoff-11), 19 of 20 / 29 of 30, 17 of 20
 
 The tile's worst setup path is now the input ``ctl_sew[1]`` into
 ``u_pack.up_count[3]``, at +37.7 ps against +76.4 ps in release 1.3. The
@@ -185,7 +185,43 @@ cause of the loss was not traced. The tile's drop rose with its power density, a
 with the unit's smaller bump array (33 bumps against 48). Both stay
 within their shares.
 
-6. Unchecked and open
+6. Clean build and release runs
+===============================
+
+On clean clones with empty build folders the flow at 8 threads rebuilt
+both layouts with the same DEFs. The runs are given in the table below.
+
+.. list-table:: Clean builds and release runs
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Run
+     - Commit
+     - Result
+   * - make-signoff-9
+     - c6c4b7c
+     - Pass: tile 28 passed, record 18 of 18; top 31 passed, record 19 of 19; own checks pass (33 min 20 s, sign-off at 12 jobs)
+   * - make-signoff-10
+     - 425b800
+     - Failed: tile 28 passed, record 18 of 18, mutants 30 of 30; the top stopped by the kernel for memory in its fault check at 12 jobs, after every other check passed
+   * - make-signoff-11
+     - 425b800
+     - Pass at 8 jobs: tile 28 passed; top 31 passed, record 19 of 19, faults 12 of 12; own checks pass (47 min 36 s)
+   * - tile-release-7, top-release-7
+     - 425b800
+     - Pass with ``--release``: 28 and 31 passed, records compared, nothing open
+   * - handoff-6
+     - 425b800
+     - 25 files, the top's shift models among them; ``runs/release_1_4.manifest``
+   * - ir-maps-release-6
+     - 425b800
+     - IR maps byte for byte those of tile-ir-7 and top-ir-12; unit 82.927 mW, tile 8.048 mW
+
+The top's fault check builds one bench a job, about 2.8 GB each, so at
+12 jobs the top's sign-off ran out of the machine's 48 GB, as did
+top-release-6 at 05cbd28 with other builds beside it.
+
+7. Unchecked and open
 =====================
 
 - Tile mutant 30 (``start`` stuck at 1 in ``start_compress`` of

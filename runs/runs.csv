@@ -267,3 +267,9 @@ make-signoff-9,unit,clean clone of c6c4b7c with an empty build folder: flow of b
 tile-release-6,vce_tile,sign-off --release at 05cbd28 on the clean clone of make-signoff-9 (pass; 28 passed; 8 min 10 s at 12 jobs; superseded: the bench gained a case after it),37.7,0.0,7.0,0,0,3479.1,20755,05cbd28
 top-release-6,vce_top,sign-off --release at 05cbd28 (stopped by the kernel for memory after the levels and goals checks while bench builds ran beside it at 12 jobs; no verdict; superseded),-,-,-,-,-,-,-,05cbd28
 bench-boundary-1,unit,bench with the mode-boundary case of write_stall: sign-off --only design and bench on the RTL (all runs pass; write_stall 2795 cycles against 1047) and write_stall on a copy with tile mutant 30 (fails at seeds 1 to 3; 4081 errors at seed 1),-,-,-,-,-,-,-,uncommitted
+make-signoff-10,unit,clean clone of 425b800 with an empty build folder: flow at 8 threads (DEFs equal to tile-route-11 and top-route-40) then make signoff at 12 jobs (tile SIGNOFF PASS 28 passed with record 18 of 18 and mutants 30 of 30; top stopped by the kernel for memory in its fault check after every other check passed: twelve bench builds of about 2.8 GB each; own checks pass; failed),-,-,-,-,-,-,197953,425b800
+make-signoff-11,unit,make signoff at 8 jobs on the clean clone and build of make-signoff-10 at 425b800 (layouts as built there; tile SIGNOFF PASS 28 passed with record 18 of 18 and mutants 30 of 30 and 19 of 20; top SIGNOFF PASS 31 passed with record 19 of 19; faults 12 of 12; own checks pass; 47 min 36 s),21.6,0.0,2.9,0,0,-,197953,425b800
+tile-release-7,vce_tile,sign-off --release at 425b800 on the clean clone of make-signoff-10 (pass; 28 passed; record 18 of 18; tile-route-11; 11 min 41 s at 8 jobs),37.7,0.0,7.0,0,0,3479.1,20755,425b800
+top-release-7,vce_top,sign-off --release at 425b800 (pass; 31 passed; record 19 of 19; faults 12 of 12; top-route-40; 33 min 14 s at 8 jobs),21.6,0.0,2.9,0,0,3499.5,31913,425b800
+handoff-6,unit,make handoff at 425b800 (25 files with the top's shift models; MANIFEST names 425b800; kept as runs/release_1_4.manifest),-,-,-,-,-,-,-,425b800
+ir-maps-release-6,unit,make ir-maps and make power-breakdown from tile-release-7 and top-release-7 (maps byte for byte those of tile-ir-7 and top-ir-12; unit 82.927 mW; tile 8.048 mW),-,-,-,-,-,-,-,425b800

@@ -13,8 +13,8 @@ needs in [doc/integration.rst](doc/integration.rst).
 
 ![Routed unit: tiles 4 to 7 (mirrored) above the spine strip, tiles 0 to 3 below](doc/images/vce_top_small.png)
 
-**Release 1.4: counter requests in a core reset, staging depth 2 and
-shift-mode timing models, on new base layers.** Release 1.4 repairs
+**Release 1.4: commit 425b800, counter requests in a core reset,
+staging depth 2 and shift-mode timing models, on new base layers.** Release 1.4 repairs
 three faults of release 1.3 in one new layout of both levels, from
 synthesis ([runs/release_1_4.rst](runs/release_1_4.rst)):
 
@@ -51,10 +51,20 @@ the flow at 8 threads rebuilt both layouts byte for byte (the same DEFs),
 and `make signoff` passed: the sign-off command whole on each level with
 its record compared (tile 28 passed, record 18 of 18; top 31 passed,
 record 19 of 19) and the own checks (make-signoff-9, 33 min 20 s with the
-sign-off at 12 jobs). `make signoff` on a clean clone of the release
-commit, whose bench has the mode-boundary case, the release runs, `make
-handoff` and the IR maps and power drawn from the release runs are
-recorded after it.
+sign-off at 12 jobs). On a clean clone of the release commit 425b800,
+whose bench has the mode-boundary case, the flow rebuilt the same DEFs
+and `make signoff` passed at 8 jobs (make-signoff-11: tile 28 passed,
+record 18 of 18, mutants 30 of 30; top 31 passed, record 19 of 19; own
+checks pass; 47 min 36 s). At 425b800 the sign-off command's release
+runs passed with nothing open and their figures compared with the record
+(tile-release-7, 28 passed, 11 min 41 s; top-release-7, 31 passed,
+33 min 14 s), and `make handoff` wrote the 25 hand-off files, the top's
+shift models among them, with a manifest naming the commit (handoff-6,
+kept as `runs/release_1_4.manifest`). The IR maps and power drawn again
+from the release runs are the same: the maps byte for byte, the unit at
+82.927 mW and each tile at 8.048 mW. Release 1.4 is signed off, and
+`signoff/pending` is empty. Commits after 425b800 change records and
+documents only.
 
 **Release 1.3: commit dd4d273, power recovery on new base layers.** Release
 1.3 carries release 1.2's STATUS error change in the RTL and cuts the
@@ -133,7 +143,7 @@ follow in brackets where they moved.
 | Global-route overflow, end of the first route / of the stage | zero | tile 0 / 0 tracks; top 0 / 0 tracks at the flow's seed (not run at other seeds for this layout) | tile-route-11, top-route-40 |
 | Spare cells: an unused one of each kind within 25 um of every register | <= 25 um | tile 12.6 um (xor2), top 24.3 um (xnor2); 16 kinds, a hold-delay cell among them | own-checks-18 |
 | Coverage, lines and branches | >= 90% | 100% at both levels | sign-off |
-| Mutants caught, all / control | >= 85% / 70% | tile 29 of 30 / 19 of 20; top 29 of 30 / 17 of 20 (survivors in doc/verification.rst, section 3.2; tile 30 is caught by a case added to the bench since, bench-boundary-1) | tile-signoff-11, top-signoff-11 |
+| Mutants caught, all / control | >= 85% / 70% | tile 30 of 30 / 19 of 20 (29 of 30 before the mode-boundary case); top 29 of 30 / 17 of 20 (survivors in doc/verification.rst, section 3.2) | make-signoff-11, tile-signoff-11, top-signoff-11 |
 | Planted faults of the register slave | each fails the bench | 12 of 12 | top-signoff-11 |
 | Hold buffers, tile / top | | 768 / 4,921 (696 / 4,275) | power-breakdown-2 |
 | Cells, tile (plan 26,000) | estimate | 17,132 synthesized (18,408), 20,356 final with 399 spare cells besides (21,648) | tile-signoff-11, tile-route-11 |
@@ -240,6 +250,11 @@ Open, and noticed:
   specification's spine rules, which only the bench shows the top to
   keep. The bench checks write-stall latency against the interface's
   bound, which is far looser than the design's two cycles.
+- The top's whole sign-off needs more memory than the machine's 48 GB
+  at 12 jobs with the present bench: its fault check builds one bench a
+  job, about 2.8 GB each, and the kernel stopped it (make-signoff-10,
+  top-release-6). At 8 jobs it passes (make-signoff-11), and `make
+  signoff` takes `THREADS` as its job count.
 - The sign-off command's RTL check of the top's final netlist rests on
   20,000 random cycles, not a proof, for 2 of its 19,821 compare points
   (`u_pointer.row_offset[54]` and `[55]`; top-signoff-11, as in
